@@ -1,0 +1,45 @@
+// ----------------------------------------------------------------------------
+// tsu_pkg.sv               Shared sizes and types of the TSU
+// ----------------------------------------------------------------------------
+
+package tsu_pkg;
+
+  // Sizes
+  localparam int NUM_LANES    = 4;
+  localparam int NUM_CHANNELS = 32;
+  localparam int NUM_BANKS    = 12;
+  localparam int NUM_GROUPS   = 8;
+  localparam int GROUP_SIZE   = 4;
+  localparam int QUEUE_DEPTH  = 8;
+  localparam int NUM_SLOTS    = 3;
+  localparam int LATE_AGE     = 188;
+  localparam int EXPIRE_AGE   = 8192;
+  localparam int FRAME_COUNT  = 49152;
+
+  // Frame number as 12 x block + pos, pos in 0 to 11
+  typedef struct packed {
+    logic [11:0] block;
+    logic [3:0]  pos;
+  } frame_t;
+
+  // Read request, from stage M to the bank read port
+  typedef struct packed {
+    logic       zero;
+    logic       late;
+    logic       line;
+    logic [1:0] slot;
+    logic [4:0] channel;
+    logic       half;
+    frame_t     frame;
+  } read_req_t;
+
+  // Read result, from the bank capture register to the crossbar
+  typedef struct packed {
+    logic       late;
+    logic       line;
+    logic [1:0] slot;
+    logic [4:0] channel;
+    logic [15:0] data;
+  } read_result_t;
+
+endpackage

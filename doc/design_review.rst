@@ -1,0 +1,152 @@
+.. ---------------------------------------------------------------------------
+.. design_review.rst        Faults found in the plan and their cover
+.. ---------------------------------------------------------------------------
+
+=========================
+Dewas-TSU design review
+=========================
+
+1 Result
+========
+
+The plan was reviewed before any design work, against the requirements
+alone, by reviewers who had no part in it. They worked concrete cases
+through it and recomputed its budgets. Cases R1 to R9 come from that review.
+Cases R10 to R13 come from a second review of the plan, made by reading
+only, with nothing run. Every fault was fixed in the specification.
+
+The faults are listed in the following table, with the test or run that
+covers each. Bench runs are named by their ``+test`` plusarg. Every entry is
+planned and its status changes as the runs land.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 7 30 17 7
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - R1
+     - With a linear bank offset (c + floor(c/24)) a delay that falls by 2
+       samples a channel cancels the frame step, so channels 0 to 23 share
+       one bank. A line then needs 16 to 24 cycles a focal point and falls
+       189 frames behind in about 40 us.
+     - high
+     - A non-linear offset table h, chosen by a committed script against
+       gradients of -3 to +3 samples a channel and the focusing curvature
+       from 20 to 150 mm, with h(w), h(w+8), h(w+16) and h(w+24) distinct.
+     - workload (steered lines at the ends of the range), bank offset script
+       report and check
+     - planned
+   * - R2
+     - Bank 7 holds 4 entries and each line offers 4 requests to it. Each
+       line's own check passes, the queue reaches 11 of 8, three reads are
+       lost and both lines hang.
+     - high
+     - Joint accept. Both offers are taken only if occupancy plus both
+       counts fit, else the line that has the turn if it fits. Counts are computed one
+       stage early.
+     - model (both models), crowd
+     - planned
+   * - R3
+     - A read of the oldest allowed frame waits in a queue until the lanes
+       write the same row, and returns the newer sample without LATE. A
+       binary 16-bit frame counter makes the ring position jump at its
+       wrap.
+     - high
+     - Age re-checked at grant against the frame being written, late reads
+       return zero with LATE. The frame counter counts modulo 49,152.
+     - late_wrap
+     - planned
+   * - R4
+     - The regions needed 2,849 x 2,166 um in an outline of 2,800 x
+       2,150 um that started at 45%, and 55% was not defined.
+     - high
+     - Utilization defined on the synthesized cell area with scan flops.
+       The outline is derived from it at 55% and the regions sum to it.
+       The line units move into the channels. Growth in recorded steps up
+       to 6.5 mm2.
+     - floorplan check, first global route overflow
+     - planned
+   * - R5
+     - Line 1 starting at group 4 has a latency of 17 cycles with no spare,
+       and two slots limit a line to 8.5 cycles a focal point.
+     - medium
+     - Line 1 runs four cycles behind line 0 with group 0 first. Three slots
+       a line.
+     - latency, workload
+     - planned
+   * - R6
+     - From the Liberty the clock insertion reaches 3.8 to 4.0 ns instead of
+       3.6 ns, and a centred trunk would cross banks that block met1 to
+       met4.
+     - medium
+     - Budget from the Liberty, 4.0 ns with no margin. Trunk down the gap
+       between columns 2 and 3, branches along channel B and the gaps,
+       tree trial before routing.
+     - clock tree trial
+     - planned
+   * - R7
+     - Six complex gates take 7.6 to 8.3 ns against 7.7 ns, and stage M had
+       about ten levels with a modulo 12.
+     - medium
+     - Five complex gates a stage. The accumulators keep the index so that
+       stage M has no modulo.
+     - placed timing
+     - planned
+   * - R8
+     - A lane reset during a line leaves the line waiting for good, or lets
+       it finish on the next acquisition without a flag.
+     - medium
+     - The write side records the last aligned frame. Later frames return
+       zero with ALIGN_LOST and the line completes. Abort per line.
+     - resets
+     - planned
+   * - R9
+     - In mode shift the reset synchronizers sit in the chains and reset
+       every core flop in the middle of a shift.
+     - medium
+     - With test_mode high the reset synchronizer passes the raw pin, which
+       the tester holds inactive.
+     - scan shift simulation
+     - planned
+   * - R10
+     - All lanes go quiet while a group waits for a frame. An abort waits
+       for started focal points that cannot leave, so the line hangs, and
+       after the next acquisition the group would mix two transmit events.
+     - high
+     - A per-line LIMIT frame. Abort sets it to the frame being written and
+       a new marker sets it for lines bound to an older marker. Requests
+       at or after it return zero, with ENDED for a new marker.
+     - abort
+     - planned
+   * - R11
+     - An asynchronous core reset during a table or bank write changes the
+       SRAM address while chip select is still active and overwrites
+       another word, although SRAM contents must survive resets.
+     - high
+     - The SRAM address, data and write-enable registers have no reset.
+       Chip select is cut by an enable flop with asynchronous reset.
+     - resets (table contents after a core reset during a write), netlist
+       check of the port registers
+     - planned
+   * - R12
+     - After a stall of 2.5 to 4.9 ms the modular frame compare wraps and
+       returns samples one counter wrap later without LATE.
+     - high
+     - A line that falls 8,192 frames behind is EXPIRED, and returns zeros
+       with LATE until its count ends.
+     - backpressure
+     - planned
+   * - R13
+     - The marker that a START binds to was not defined, and two lines
+       started by two writes could bind to different transmit events.
+     - medium
+     - START binds to the first marker released after the write. One
+       CONTROL write starts both lines. State and bound frame are shown in
+       LINE_STATUS.
+     - abort
+     - planned

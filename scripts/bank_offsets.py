@@ -4,7 +4,6 @@
 # ----------------------------------------------------------------------------
 
 import argparse
-import math
 import pathlib
 import re
 import sys
@@ -41,10 +40,9 @@ ANGLE_STEP_DEG = 0.25
 PHASE_STEPS = 32
 
 SEED = 20261222
-RESTARTS = 16
+RESTARTS = 4
 MOVES = 2000
 SUBSET = 2000
-GROWTH = 500
 
 
 def linear_profiles():
@@ -80,7 +78,7 @@ def frame_patterns(delays):
     # A shift of two samples moves every frame by one and only rotates the
     # banks, so start phases over two samples cover every phase.
     phases = np.arange(PHASE_STEPS) * (2.0 / PHASE_STEPS)
-    samples = np.floor(delays[:, None, :] + phases[None, :, None] + 1e-9)
+    samples = np.floor(delays[:, None, :] + phases[None, :, None])
     frames = np.floor_divide(samples.astype(np.int64), 2).reshape(-1, CHANNELS)
     relative = np.mod(frames - frames[:, :1], BANKS).astype(np.int8)
     return np.unique(relative, axis=0)
@@ -98,12 +96,14 @@ def loads(table, patterns):
     return focal, group
 
 
-def distinct(table):
+def repeated_words(table):
+    """Words w whose four channels w, w+8, w+16, w+24 share a bank offset."""
+    words = []
     for word in range(LANE_WORDS):
         column = [table[word + LANE_WORDS * lane] for lane in range(4)]
-        if len(set(column)) != 4:
-            return False
-    return all(0 <= value < BANKS for value in table)
+        if len(set(column)) != 4 or not all(0 <= v < BANKS for v in column):
+            words.append(word)
+    return words
 
 
 def allowed_values(table, channel):
@@ -209,7 +209,7 @@ def search(patterns):
                                    (group > subset_group.max()))
             if worse.size == 0:
                 break
-            active = np.union1d(active, worse[:GROWTH])
+            active = np.union1d(active, worse)
 
         cost = Loads.score(focal, group)
         if best_cost is None or cost < best_cost:
@@ -265,14 +265,20 @@ def summary(name, table, linear, focused):
     for label, patterns in (("gradients", linear), ("focused", focused),
                             ("all", np.concatenate([linear, focused]))):
         focal, group = loads(table, patterns)
-        lines.append(f"{name:<18s} {label:<10s} {int(focal.max()):>11d} "
-                     f"{int(group.max()):>11d} "
-                     f"{100 * (focal == focal.max()).mean():>10.2f}")
+        lines.append(f"  {name:<16s} {label:<10s} {int(focal.max()):>6d} "
+                     f"{int((focal == focal.max()).sum()):>9d} "
+                     f"{int(group.max()):>6d} "
+                     f"{int((group == group.max()).sum()):>9d}")
     return lines
 
 
-def report_text(table, linear, focused, focal_rows, linear_rows):
+def report_text(table, linear, focused, linear_profiles, focused_profiles):
     rule = "-" * 78
+    patterns = np.concatenate([linear, focused])
+    focal, _ = loads(table, patterns)
+    histogram = "  ".join(f"{load}: {int((focal == load).sum())}"
+                          for load in range(int(focal.min()),
+                                            int(focal.max()) + 1))
     lines = [
         rule,
         "bank_offsets.txt         Worst bank loads of the offset table",
@@ -281,26 +287,37 @@ def report_text(table, linear, focused, focal_rows, linear_rows):
         "Covered range",
         f"  gradients         {-GRADIENT_LIMIT:+.0f} to {GRADIENT_LIMIT:+.0f} "
         f"samples a channel, step 1/{round(1 / GRADIENT_STEP)}",
-        f"  focused           depth {DEPTH_FIRST_MM} to {DEPTH_LAST_MM} mm "
-        f"step {DEPTH_STEP_MM} mm, angle up to {ANGLE_LIMIT_DEG:.0f} deg "
-        f"step {ANGLE_STEP_DEG} deg,",
-        f"                    steepest step within {GRADIENT_LIMIT:.0f} "
-        f"samples a channel, pitch {PITCH_MM} mm, "
+        f"  focused           depth {DEPTH_FIRST_MM} to {DEPTH_LAST_MM} mm, "
+        f"step {DEPTH_STEP_MM} mm",
+        f"                    angle from the quarter centre up to "
+        f"{ANGLE_LIMIT_DEG:.0f} deg, step {ANGLE_STEP_DEG} deg",
+        f"                    steepest step at most {GRADIENT_LIMIT:.0f} "
+        f"samples a channel",
+        f"                    pitch {PITCH_MM} mm, "
         f"{SOUND_MM_PER_S / 1e3:.0f} m/s, {SAMPLE_RATE / 1e6:.0f} MS/s",
         f"  start phase       0 to 2 samples, step 1/{PHASE_STEPS // 2}",
-        f"  delay profiles    {linear_rows} gradients, {focal_rows} focused",
+        f"  delay profiles    {linear_profiles} gradients, "
+        f"{focused_profiles} focused",
         f"  frame patterns    {linear.shape[0]} gradients, "
-        f"{focused.shape[0]} focused (distinct, modulo 12)",
+        f"{focused.shape[0]} focused (distinct modulo 12)",
         "",
-        "Worst reads that one bank receives, per focal point (32 reads) and "
-        "per group (4 reads)",
-        f"  {'table':<18s} {'set':<10s} {'focal point':>11s} {'group':>11s} "
-        f"{'% at worst':>10s}",
+        "Worst reads that one bank receives in one focal point (32 reads) and",
+        "in one group (4 reads), with the number of patterns at that worst",
+        "",
+        f"  {'table':<16s} {'set':<10s} {'focal':>6s} {'patterns':>9s} "
+        f"{'group':>6s} {'patterns':>9s}",
     ]
-    lines += ["  " + line for line in summary("h", table, linear, focused)]
-    lines += ["  " + line for line in
-              summary("c + floor(c/24)", linear_table(), linear, focused)]
-    lines += ["", "h", "  " + " ".join(f"{value:d}" for value in table), ""]
+    lines += summary("h", table, linear, focused)
+    lines += summary("c + floor(c/24)", linear_table(), linear, focused)
+    lines += [
+        "",
+        "Patterns by worst focal point load of h, all sets",
+        "  " + histogram,
+        "",
+        "h(0) to h(31)",
+        "  " + " ".join(f"{value:d}" for value in table),
+        "",
+    ]
     return "\n".join(lines)
 
 
@@ -319,16 +336,22 @@ def main():
     focused = frame_patterns(focused_delays)
     table = search(np.concatenate([linear, focused]))
 
-    if not distinct(table):
+    if repeated_words(table):
         print("bank_offsets: search gave a table that breaks the column rule")
         return 1
 
     if arguments.check:
         failed = False
-        committed = read_package(arguments.package)
-        if not distinct(committed):
-            print(f"bank_offsets: {arguments.package}: h(w), h(w+8), h(w+16), "
-                  f"h(w+24) not distinct")
+        try:
+            committed = read_package(arguments.package)
+        except (OSError, ValueError) as problem:
+            print(f"bank_offsets: {problem}")
+            print("bank_offsets: check FAILED")
+            return 1
+        for word in repeated_words(committed):
+            print(f"bank_offsets: {arguments.package}: h({word}), "
+                  f"h({word + 8}), h({word + 16}), h({word + 24}) "
+                  f"not distinct in 0 to 11")
             failed = True
         if arguments.package.read_text() != package_text(table):
             print(f"bank_offsets: {arguments.package} differs from the "
@@ -339,8 +362,8 @@ def main():
 
     arguments.package.write_text(package_text(table))
     arguments.report.write_text(report_text(table, linear, focused,
-                                            focused_delays.shape[0],
-                                            linear_delays.shape[0]))
+                                            linear_delays.shape[0],
+                                            focused_delays.shape[0]))
     print(arguments.report.read_text())
     return 0
 

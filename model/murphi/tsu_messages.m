@@ -96,7 +96,7 @@ var
   result    : array [bank_t] of result_t;
 
 -- ----------------------------------------------------------------------------
--- Helpers
+-- Functions
 -- ----------------------------------------------------------------------------
 function slot_of(sequence : sequence_t) : slot_t;
 begin

@@ -85,7 +85,7 @@ var
   delay     : array [stage_t] of array [bank_t] of tag_t;
 
 -- ----------------------------------------------------------------------------
--- Helpers
+-- Functions
 -- ----------------------------------------------------------------------------
 function channel_of(group : group_t; member : member_t) : channel_t;
 begin

@@ -153,8 +153,9 @@ Bits         Content
 
 laneL_marker is high on word 0 of the first frame of an acquisition, on all
 four lanes. The lanes may be skewed by up to eight words against one
-another. A skew of more than eight words sets SKEW_ERROR and the markers
-are searched again.
+another. A skew of 12 words or more sets SKEW_ERROR and the markers are
+searched again. A skew of 9 to 11 words may align or set SKEW_ERROR,
+because the lane clocks are asynchronous to the core clock.
 
 The lanes may send at any rate up to one word a cycle. The TSU drains up to
 105 Mwords/s a lane while aligned, and the buffer of a lane holds 16 words.
@@ -255,7 +256,7 @@ ID       [3:0]   LINES          Number of lines (0x5453_5512 with two)
 CONTROL  [1:0]   START          Write 1 to start line L
 CONTROL  [5:4]   ABORT          Write 1 to abort line L
 STATUS   [3:0]   LANE_OVERFLOW  A word of lane L met a full buffer
-STATUS   [4]     SKEW_ERROR     Lanes skewed by more than eight words
+STATUS   [4]     SKEW_ERROR     Lanes skewed beyond the deskew's reach
 STATUS   [5]     MARKER_ERROR   Marker on some lanes only, or not at word 0
 STATUS   [6]     LANE_RESET     A lane was reset while the core ran
 STATUS   [9:8]   LATE           Line L returned a zero for a late frame

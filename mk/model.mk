@@ -5,7 +5,7 @@
 MODEL_DIR     := model/murphi
 MODEL_BUILD   ?= build/murphi
 MODEL_THREADS ?= 4
-MODELS        := tsu_messages tsu_pipeline
+MURPHI_MODELS        := tsu_messages tsu_pipeline
 
 # The verifiers use 128-bit compare-and-swap, hence -mcx16
 MODEL_CFLAGS  := -std=c11 -O2 -mcx16
@@ -15,8 +15,8 @@ MODEL_CFLAGS  := -std=c11 -O2 -mcx16
 # ----------------------------------------------------------------------------
 # Models, which must pass
 # ----------------------------------------------------------------------------
-model: $(MODELS:%=$(MODEL_BUILD)/%)
-	@set -e; for name in $(MODELS); do \
+model: $(MURPHI_MODELS:%=$(MODEL_BUILD)/%)
+	@set -e; for name in $(MURPHI_MODELS); do \
 	  echo "model: $$name"; \
 	  if ! $(MODEL_BUILD)/$$name > $(MODEL_BUILD)/$$name.log 2>&1; then \
 	    sed -n '/error trace/,$$p' $(MODEL_BUILD)/$$name.log | tail -60; \
@@ -31,8 +31,8 @@ model: $(MODELS:%=$(MODEL_BUILD)/%)
 # ----------------------------------------------------------------------------
 # Review finding R2: each line checks only its own count against the queue
 # occupancy. Both models must end in a replay queue overflow.
-model-faults: $(MODELS:%=$(MODEL_BUILD)/%_r2)
-	@set -e; for name in $(MODELS:%=%_r2); do \
+model-faults: $(MURPHI_MODELS:%=$(MODEL_BUILD)/%_r2)
+	@set -e; for name in $(MURPHI_MODELS:%=%_r2); do \
 	  echo "model-faults: $$name"; \
 	  if $(MODEL_BUILD)/$$name > $(MODEL_BUILD)/$$name.log 2>&1; then \
 	    echo "model-faults: $$name passed, expected a counterexample"; exit 1; \

@@ -1,0 +1,146 @@
+# ----------------------------------------------------------------------------
+# checks.mk                Own sign-off checks and their fault runs
+# ----------------------------------------------------------------------------
+
+CHECK_BUILD   := $(TSU_ROOT)/build/checks
+CHECK_SCRIPTS := $(TSU_ROOT)/scripts/checks
+CHECK_CASES   := $(TSU_ROOT)/tests/cases
+CHECK_THREADS ?= 4
+
+# The layout after the clock tree, or a later one, as DEF. The make include
+# of the tools writes it from the router's database.
+CHECK_DEF     ?= $(CHECK_BUILD)/tsu_layout.def
+CHECK_NETLIST := $(CHECK_BUILD)/tsu_layout.v
+CHECK_RTL     := $(addprefix $(dir $(DESIGN_JSON)),$(shell python3 -c 'import json, sys; \
+                   print(*json.load(open(sys.argv[1]))["files"])' $(DESIGN_JSON)))
+
+LAYOUT_ENV = FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) SDC_FILE=$(FUNC_SDC) \
+             SRAM_LIBS="$(SRAM_LIBS)" SPEF_FILE=$(CHECK_SPEF) LAYOUT_STAGE=$(CHECK_STAGE)
+OPENROAD_CHECK = $(OPENROAD) -exit -no_splash -threads $(CHECK_THREADS)
+
+# A check that stops before writing its result leaves this one instead
+# $(1) result file, $(2) name
+define no_result
+	@[ -s $(1) ] || { mkdir -p $(dir $(1)); \
+	  printf '%s: FAIL\nno result written, see the log beside it\n' $(2) > $(1); \
+	  echo "$(2): FAIL"; exit 1; }
+endef
+
+# $(1) result file
+define passed
+	@head -1 $(1) | grep -q ': PASS'
+endef
+
+.PHONY: own-checks own-checks-faults
+.PHONY: check-scan-shift check-reset-state check-clock-tree check-gray-buses check-utilization
+
+# ----------------------------------------------------------------------------
+# All checks
+# ----------------------------------------------------------------------------
+
+# Every check runs, and each one's line is printed, before the verdict
+OWN_CHECKS := scan-shift reset-state clock-tree gray-buses utilization
+
+own-checks:
+	@mkdir -p $(CHECK_BUILD); \
+	failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  result=$(CHECK_BUILD)/$$(echo $$check | tr - _).txt; \
+	  rm -f $$result; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check \
+	    > $(CHECK_BUILD)/$$check.make.log 2>&1 || failed=1; \
+	  head -1 $$result 2>/dev/null || echo "$$check: FAIL no result, see $$check.make.log"; \
+	done; \
+	exit $$failed
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+$(CHECK_NETLIST): $(CHECK_DEF) $(CHECK_SCRIPTS)/layout_netlist.tcl
+	env DEF_FILE=$(CHECK_DEF) NETLIST=$@ FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) \
+	  $(OPENROAD_CHECK) $(CHECK_SCRIPTS)/layout_netlist.tcl > $(CHECK_BUILD)/layout_netlist.log 2>&1
+
+# Run-time copies of the SRAM models, without the message at every access
+CHECK_SRAM_MODELS := $(foreach sram,$(SRAMS),$(CHECK_BUILD)/models/$(sram).v)
+
+$(CHECK_BUILD)/models/%.v: $(SRAM_DIR)/verilog/%.v
+	@mkdir -p $(dir $@)
+	sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' $< > $@
+	grep -q 'parameter VERBOSE = 0 ;' $@
+
+# ----------------------------------------------------------------------------
+# Clock tree and Gray pointer buses
+# ----------------------------------------------------------------------------
+
+# $(1) check, $(2) DEF, $(3) result file
+define timing_run
+	@mkdir -p $(dir $(3))
+	@rm -f $(3)
+	-env $(LAYOUT_ENV) DEF_FILE=$(2) RESULT_FILE=$(3) \
+	  $(OPENROAD_CHECK) $(CHECK_SCRIPTS)/$(1).tcl > $(3:.txt=.log) 2>&1
+	$(call no_result,$(3),$(1))
+endef
+
+check-clock-tree: $(CHECK_DEF) $(SRAM_LIBS)
+	$(call timing_run,clock_tree,$(CHECK_DEF),$(CHECK_BUILD)/clock_tree.txt)
+	$(call passed,$(CHECK_BUILD)/clock_tree.txt)
+
+check-gray-buses: $(CHECK_DEF) $(SRAM_LIBS)
+	$(call timing_run,gray_buses,$(CHECK_DEF),$(CHECK_BUILD)/gray_buses.txt)
+	$(call passed,$(CHECK_BUILD)/gray_buses.txt)
+
+# ----------------------------------------------------------------------------
+# Utilization of the placed design
+# ----------------------------------------------------------------------------
+check-utilization:
+	@mkdir -p $(CHECK_BUILD)
+	@rm -f $(CHECK_BUILD)/utilization.txt
+	-python3 $(CHECK_SCRIPTS)/utilization.py --def $(PLACED_DEF) --lef $(TECH_LEF) \
+	  --lef $(CELL_LEF) $(addprefix --lef ,$(SRAM_LEFS)) --result $(CHECK_BUILD)/utilization.txt
+	$(call no_result,$(CHECK_BUILD)/utilization.txt,utilization)
+	$(call passed,$(CHECK_BUILD)/utilization.txt)
+
+# ----------------------------------------------------------------------------
+# Fault runs, each of which must fail
+# ----------------------------------------------------------------------------
+FAULTS := $(CHECK_BUILD)/faults
+
+# $(1) result file, $(2) text its first line must hold
+define expect_failure
+	@if head -1 $(1) | grep -q ': PASS'; then \
+	  echo "$(notdir $(1:.txt=)): passed a bad input"; exit 1; fi
+	@head -1 $(1) | grep -q -- '$(2)' || { \
+	  echo "$(notdir $(1:.txt=)): failed for another reason"; head -3 $(1); exit 1; }
+	@echo "$(notdir $(1:.txt=)): refused as it should be"
+endef
+
+.PHONY: fault-clock-tree fault-gray-buses fault-utilization
+own-checks-faults: fault-scan-shift fault-reset-state fault-clock-tree fault-gray-buses \
+                   fault-utilization
+
+# A leaf buffer of the clock tree moved to the far corner of the die
+fault-clock-tree: $(CHECK_DEF) $(SRAM_LIBS)
+	@mkdir -p $(FAULTS)
+	python3 $(CHECK_CASES)/move_component.py --pattern 'clkbuf_leaf_' --to 2700 50 \
+	  $(CHECK_DEF) $(FAULTS)/displaced_leaf.def
+	$(call timing_run,clock_tree,$(FAULTS)/displaced_leaf.def,$(FAULTS)/clock_tree.txt)
+	$(call expect_failure,$(FAULTS)/clock_tree.txt,FAIL over the limits)
+
+# One bit of lane 0's write pointer synchronizer moved to the east edge
+fault-gray-buses: $(CHECK_DEF) $(SRAM_LIBS)
+	@mkdir -p $(FAULTS)
+	python3 $(CHECK_CASES)/move_component.py \
+	  --pattern 'gen_lane\\\[0\\\]\.u_lane_rx\.u_write_pointer_sync\.sync_meta\\\[2\\\]' \
+	  --to 2700 1000 $(CHECK_DEF) $(FAULTS)/displaced_synchronizer.def
+	$(call timing_run,gray_buses,$(FAULTS)/displaced_synchronizer.def,$(FAULTS)/gray_buses.txt)
+	$(call expect_failure,$(FAULTS)/gray_buses.txt,lane 0 write at)
+
+# A small layout whose cells fill 70% of the core outside its macro
+fault-utilization:
+	@mkdir -p $(FAULTS)
+	python3 $(CHECK_CASES)/dense_layout.py $(FAULTS)/dense_layout.def
+	-python3 $(CHECK_SCRIPTS)/utilization.py --def $(FAULTS)/dense_layout.def --lef $(TECH_LEF) \
+	  --lef $(CELL_LEF) $(addprefix --lef ,$(SRAM_LEFS)) --result $(FAULTS)/utilization.txt
+	$(call expect_failure,$(FAULTS)/utilization.txt,against 55%)
+
+include $(TSU_ROOT)/tools/checks.mk

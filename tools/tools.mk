@@ -1,0 +1,111 @@
+# ----------------------------------------------------------------------------
+# tools.mk                 Synthesis, layout stages and cell models
+# ----------------------------------------------------------------------------
+
+include $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../flow/flow.mk)
+
+GATESYN ?= gatesyn
+LAYPNR  ?= $(shell command -v laypnr)
+
+SYNTH_DIR := $(FLOW_BUILD)/synth
+NETLIST   := $(SYNTH_DIR)/tsu.v
+MODELS    := $(FLOW_BUILD)/models/sky130_fd_sc_hd.v
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# Flops without a scan twin, scan flops, latches and plain clock gates stay
+# out of the netlist, so that every register can be swapped after the
+# floorplan.
+SYNTH_DONT_USE := sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* \
+                  sky130_fd_sc_hd__dfbb* sky130_fd_sc_hd__dfrbp* \
+                  sky130_fd_sc_hd__dfsbp* sky130_fd_sc_hd__dfxbp* \
+                  sky130_fd_sc_hd__dfrtn* sky130_fd_sc_hd__edf* \
+                  sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__sdf* \
+                  sky130_fd_sc_hd__dl* sky130_fd_sc_hd__einv* \
+                  sky130_fd_sc_hd__ebuf*
+
+RTL_FILES = $(addprefix $(dir $(DESIGN_JSON)),$(shell sed -n '/"files"/,/\]/p' $(DESIGN_JSON) \
+              | grep -o '"[^"]*\.s\?v"' | tr -d '"'))
+
+.PHONY: synth
+synth: $(SRAM_LIBS)
+	$(call staged,synth,$(DESIGN_JSON) $(RTL_FILES) $(FUNC_SDC) $(TSU_ROOT)/tools/synth.tcl $(SRAM_LIBS),\
+	  $(SYNTH_DONT_USE) $(THREADS),$(NETLIST),\
+	  env DESIGN_JSON=$(DESIGN_JSON) SYNTH_DIR=$(SYNTH_DIR) SYNTH_SDC=$(FUNC_SDC) \
+	    SYNTH_THREADS=$(THREADS) SYNTH_SLOW_LIB=$(SLOW_LIB) SYNTH_MACRO_LIBS="$(SRAM_LIBS)" \
+	    SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_CELL_LEF=$(CELL_LEF) SYNTH_MACRO_LEFS="$(SRAM_LEFS)" \
+	    SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	  $(GATESYN) $(TSU_ROOT)/tools/synth.tcl > $(SYNTH_DIR).log 2>&1)
+
+# Simulation models of the kit's cells, without delays. Clock gates get
+# none and need a model of their own.
+.PHONY: models
+models:
+	$(call staged,models,$(TYP_LIB),,$(MODELS),\
+	  mkdir -p $(dir $(MODELS)) && $(GATESYN) models --lib $(TYP_LIB) -o $(MODELS) \
+	    > $(FLOW_BUILD)/models.log 2>&1)
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+
+# The stock flow runs each stage on the router's engine. Its own rules go
+# by dates, so the stages are started by their do- targets and the stamps
+# decide. Each stage leaves its database in ORFS_RESULT. The layout starts
+# from the netlist's content, so a synthesis that gives the same netlist
+# reruns nothing after it.
+ORFS_WORK   := $(FLOW_BUILD)/orfs
+ORFS_RESULT := $(ORFS_WORK)/results/sky130hd/tsu/base
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(ORFS_WORK) FLOW_BUILD=$(FLOW_BUILD) \
+       SDC_FILE=$(FUNC_SDC) TSU_SDC=$(FUNC_SDC) SYNTH_NETLIST_FILES=$(NETLIST) \
+       OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS)
+HOOKS := $(TSU_ROOT)/flow
+
+.PHONY: layout-synth floorplan place cts global-route
+layout-synth: synth
+	$(call staged,layout-synth,$(NETLIST) $(FUNC_SDC) $(FLOW_CONFIG) $(SRAM_LIBS),,\
+	  $(ORFS_RESULT)/1_synth.odb,$(ORFS) do-yosys do-1_synth)
+
+floorplan: layout-synth
+	$(call staged,floorplan,$(STAMPS)/layout-synth $(FLOW_CONFIG) \
+	  $(addprefix $(HOOKS)/,floorplan.tcl scan_swap.tcl macro_place.tcl tapcell.tcl pdn.tcl),\
+	  $(TSU_GROWTH),$(ORFS_RESULT)/2_floorplan.odb,$(ORFS) do-floorplan)
+
+place: floorplan
+	$(call staged,place,$(STAMPS)/floorplan $(FLOW_CONFIG) \
+	  $(addprefix $(HOOKS)/,pins.tcl scan_stitch.tcl),,$(ORFS_RESULT)/3_place.odb,\
+	  $(ORFS) do-place)
+
+cts: place
+	$(call staged,cts,$(STAMPS)/place $(FLOW_CONFIG) $(FUNC_SDC) \
+	  $(addprefix $(HOOKS)/,cts.tcl cts_balance.tcl),,$(ORFS_RESULT)/4_cts.odb,\
+	  $(ORFS) do-cts)
+
+global-route: cts
+	$(call staged,global-route,$(STAMPS)/cts $(FLOW_CONFIG),,$(ORFS_RESULT)/5_1_grt.odb,\
+	  $(ORFS) do-5_1_grt)
+
+# Insertion delay and skew of the trees at the slow corner.
+.PHONY: clock-report
+clock-report: cts
+	env SLOW_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" DATABASE=$(ORFS_RESULT)/4_cts.odb \
+	  SDC_FILE=$(ORFS_RESULT)/4_cts.sdc FLOW_HOME=$(FLOW_HOME) \
+	  $(LAYPNR) -exit -no_splash -threads $(THREADS) $(HOOKS)/clock_report.tcl \
+	  > $(FLOW_BUILD)/clock_report.log 2>&1 || status=$$?; \
+	grep -A12 '^clock ' $(FLOW_BUILD)/clock_report.log; exit $${status:-0}
+
+# ----------------------------------------------------------------------------
+# Exports
+# ----------------------------------------------------------------------------
+
+# OpenROAD and the sign-off checks cannot read the router's database, so
+# the placed design also goes out as DEF.
+.PHONY: placed-def
+placed-def: place
+	$(call staged,placed-def,$(STAMPS)/place,,$(PLACED_DEF),\
+	  env DATABASE=$(ORFS_RESULT)/3_place.odb DEF_FILE=$(PLACED_DEF) \
+	  $(LAYPNR) -exit -no_splash -threads $(THREADS) $(HOOKS)/write_def.tcl \
+	    > $(FLOW_BUILD)/placed_def.log 2>&1)

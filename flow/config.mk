@@ -1,0 +1,85 @@
+# ----------------------------------------------------------------------------
+# config.mk                Layout configuration of the TSU block
+# ----------------------------------------------------------------------------
+
+TSU_ROOT   ?= $(abspath $(dir $(DESIGN_CONFIG))/..)
+FLOW_BUILD ?= $(TSU_ROOT)/build/flow
+SRAM_DIR    = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+KIT_LIB     = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+# ----------------------------------------------------------------------------
+# Design and views
+# ----------------------------------------------------------------------------
+export PLATFORM                      =  sky130hd
+export DESIGN_NAME                   =  tsu
+export DESIGN_NICKNAME               =  tsu
+
+export SYNTH_NETLIST_FILES           ?= $(FLOW_BUILD)/synth/tsu.v
+export SDC_FILE                      ?= $(TSU_ROOT)/constraints/tsu_func.sdc
+
+export ADDITIONAL_LEFS               =  $(SRAM_DIR)/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+                                        $(SRAM_DIR)/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+export ADDITIONAL_GDS                =  $(SRAM_DIR)/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds \
+                                        $(SRAM_DIR)/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds
+
+# The SRAMs have a typical view only, which serves both corners. These are
+# run-time copies without the 0.04 ns pin slew limit.
+export ADDITIONAL_LIBS               =  $(FLOW_BUILD)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+                                        $(FLOW_BUILD)/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+
+export CORNERS                       =  slow fast
+export SLOW_LIB_FILES                =  $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES                =  $(KIT_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# Flops without a scan twin, latches other than the lockup latch, and plain
+# clock gates stay out of every repair.
+export DONT_USE_CELLS                =  sky130_fd_sc_hd__dfbb* sky130_fd_sc_hd__dfrbp* \
+                                        sky130_fd_sc_hd__dfsbp* sky130_fd_sc_hd__dfxbp* \
+                                        sky130_fd_sc_hd__dfrtn* sky130_fd_sc_hd__edf* \
+                                        sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__dlclkp* \
+                                        sky130_fd_sc_hd__dlxb* sky130_fd_sc_hd__dlxtp* \
+                                        sky130_fd_sc_hd__dlr* sky130_fd_sc_hd__einv* \
+                                        sky130_fd_sc_hd__ebuf*
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+export TSU_UTILIZATION               =  0.55
+export TSU_ASPECT                    =  1.3
+export TSU_MAX_AREA_UM2              =  6500000
+
+# Growth of the core area over the outline at 55%, in steps of 5% with a
+# run record each. Two steps, because the first global routes overflowed.
+export TSU_GROWTH                    ?= 1.10
+
+export PRE_FLOORPLAN_TCL             =  $(TSU_ROOT)/flow/floorplan.tcl
+export POST_FLOORPLAN_TCL            =  $(TSU_ROOT)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL           =  $(TSU_ROOT)/flow/macro_place.tcl
+export MACRO_PLACE_HALO              =  5 5
+export TAPCELL_TCL                   =  $(TSU_ROOT)/flow/tapcell.tcl
+export PDN_TCL                       =  $(TSU_ROOT)/flow/pdn.tcl
+export PRE_IO_PLACEMENT_TCL          =  $(TSU_ROOT)/flow/pins.tcl
+export IO_PLACER_H                   =  met3
+export IO_PLACER_V                   =  met2
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export POST_GLOBAL_PLACE_SKIP_IO_TCL =  $(TSU_ROOT)/flow/scan_stitch.tcl
+export GPL_TIMING_DRIVEN             =  1
+export GPL_ROUTABILITY_DRIVEN        =  1
+export PLACE_DENSITY                 =  0.68
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+export PRE_CTS_TCL                   =  $(TSU_ROOT)/flow/cts.tcl
+export POST_CTS_TCL                  =  $(TSU_ROOT)/flow/cts_balance.tcl
+export SKIP_CTS_REPAIR_TIMING        =  1
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+export MIN_ROUTING_LAYER             =  met1
+export MAX_ROUTING_LAYER             =  met4
+export MIN_CLK_ROUTING_LAYER         =  met3

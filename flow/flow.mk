@@ -1,0 +1,81 @@
+# ----------------------------------------------------------------------------
+# flow.mk                  Layout paths, stamps and tool-neutral checks
+# ----------------------------------------------------------------------------
+
+TSU_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_BUILD  ?= $(TSU_ROOT)/build/flow
+FLOW_CONFIG := $(TSU_ROOT)/flow/config.mk
+DESIGN_JSON ?= $(TSU_ROOT)/design.json
+FUNC_SDC    ?= $(TSU_ROOT)/constraints/tsu_func.sdc
+THREADS     ?= 8
+OPENROAD    ?= openroad
+
+# ----------------------------------------------------------------------------
+# Kit views
+# ----------------------------------------------------------------------------
+PDK_ROOT  ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+KIT       := $(PDK_ROOT)/sky130A/libs.ref
+SRAM_DIR  := $(KIT)/sky130_sram_macros
+SRAMS     := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+
+SLOW_LIB  := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+TYP_LIB   := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+SRAM_LIBS := $(foreach sram,$(SRAMS),$(FLOW_BUILD)/lib/$(sram)_TT_1p8V_25C.lib)
+SRAM_LEFS := $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+TECH_LEF  := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+CELL_LEF  := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+
+# The SRAM Liberty asks for 0.04 ns on address and mask pins, which no cell
+# meets and which stops repair at the slow corner. The flow reads a copy
+# without that limit, and the constraints bound those pins instead.
+$(FLOW_BUILD)/lib/%_TT_1p8V_25C.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
+	@mkdir -p $(dir $@)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stage runs again when the hash of its inputs and settings differs from
+# the one stored at its last good run, or when its result is missing. Dates
+# are not looked at, so a checkout or a copy reruns nothing.
+# $(1) stage, $(2) input files, $(3) settings, $(4) result, $(5) command
+STAMPS := $(FLOW_BUILD)/stamps
+
+define staged
+	@mkdir -p $(STAMPS)
+	@hash=$$( { sha256sum $(sort $(2)) | cut -d' ' -f1; printf '%s\n' '$(3)'; } | sha256sum | cut -c1-64 ); \
+	if [ -f $(4) ] && [ -f $(STAMPS)/$(1) ] && [ "$$(cat $(STAMPS)/$(1))" = "$$hash" ]; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  rm -f $(STAMPS)/$(1); \
+	  echo "$(1): running"; \
+	  $(5) && echo $$hash > $(STAMPS)/$(1); \
+	fi
+endef
+
+# ----------------------------------------------------------------------------
+# Checks on the placed design
+# ----------------------------------------------------------------------------
+PLACED_DEF := $(FLOW_BUILD)/tsu_placed.def
+CHECK_ENV   = FLOW_CONFIG=$(FLOW_CONFIG) FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT)
+
+.PHONY: floorplan-check floorplan-case layout-picture
+floorplan-check: placed-def
+	env DEF_FILE=$(PLACED_DEF) $(CHECK_ENV) \
+	  $(OPENROAD) -exit -no_splash -threads $(THREADS) $(TSU_ROOT)/flow/check_floorplan.tcl
+
+# The check must refuse a copy of the placed design with one bank turned.
+floorplan-case: placed-def
+	env $(CHECK_ENV) $(TSU_ROOT)/tests/cases/rotated_bank.sh $(PLACED_DEF) $(FLOW_BUILD)/cases
+
+# The cells show only at 2.5 um a pixel or finer, so the picture is drawn
+# at that scale and then scaled down to a small file.
+LAYOUT_PICTURE ?= $(TSU_ROOT)/doc/images/tsu_placed.png
+layout-picture: placed-def
+	@mkdir -p $(dir $(LAYOUT_PICTURE))
+	env QT_QPA_PLATFORM=offscreen DEF_FILE=$(PLACED_DEF) IMAGE_FILE=$(FLOW_BUILD)/tsu_placed_full.png \
+	  IMAGE_RESOLUTION=2.5 $(CHECK_ENV) \
+	  $(OPENROAD) -exit -no_splash $(TSU_ROOT)/flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1
+	magick $(FLOW_BUILD)/tsu_placed_full.png -resize 640x -colors 32 $(LAYOUT_PICTURE)

@@ -1,0 +1,125 @@
+# ----------------------------------------------------------------------------
+# macro_place.tcl          Bank grid and coefficient tables of the TSU
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+set core  [$block getCoreArea]
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_y0 [expr {double([$core yMin]) / $dbu}]
+set core_x1 [expr {double([$core xMax]) / $dbu}]
+set core_y1 [expr {double([$core yMax]) / $dbu}]
+
+# Flattened names keep the escapes of the hierarchy, as in gen_bank\[3\].
+set banks {}
+set tables {}
+foreach inst [$block getInsts] {
+  if {[regexp {^gen_bank\\?\[(\d+)\\?\]\.u_bank\.u_sram\.u_macro$} [$inst getName] -> bank]} {
+    dict set banks $bank $inst
+  }
+  if {[regexp {^gen_line\\?\[(\d+)\\?\]\.u_coef_table\.u_sram\.u_macro$} [$inst getName] -> line]} {
+    dict set tables $line $inst
+  }
+}
+if {[dict size $banks] != 12 || ![dict exists $tables 0]} {
+  utl::error FLW 10 "found [dict size $banks] banks and [dict size $tables] tables"
+}
+
+set bank_master  [[dict get $banks 0] getMaster]
+set table_master [[dict get $tables 0] getMaster]
+set bank_width   [expr {double([$bank_master getWidth]) / $dbu}]
+set bank_height  [expr {double([$bank_master getHeight]) / $dbu}]
+set table_width  [expr {double([$table_master getWidth]) / $dbu}]
+set table_height [expr {double([$table_master getHeight]) / $dbu}]
+
+# ----------------------------------------------------------------------------
+# Region widths and heights
+# ----------------------------------------------------------------------------
+
+# Column gaps carry the vertical buses and the clock trunk. The east column
+# holds the tables with a gap on their port-0 side and room for the port-1
+# address pins on their east edge. The west strip takes what is left.
+set gap         30.0
+set east_clear  20.0
+set east_width  [expr {$gap + $table_width + $east_clear}]
+set core_width  [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+set west_width  [expr {$core_width - 3 * $bank_width - 2 * $gap - $east_width}]
+
+# The height left by the banks is shared out by bus count: the write
+# strips (south, B, north) carry the 148-bit broadcast in 55 um and the
+# read channels (A, C) their 340 bits in 124 um, both at 80% of the tracks.
+set write_least 55.0
+set read_least  124.0
+set spare [expr {$core_height - 4 * $bank_height}]
+set write_channel [expr {$spare * $write_least / (3 * $write_least + 2 * $read_least)}]
+set read_channel  [expr {$spare * $read_least / (3 * $write_least + 2 * $read_least)}]
+set channels [list $write_channel $read_channel $write_channel $read_channel $write_channel]
+
+utl::report [format "West strip %.1f um, east column %.1f um, write strips %.1f um,\
+  read channels %.1f um" $west_width $east_width $write_channel $read_channel]
+
+# The lane logic needs a west strip of 90 um. A smaller outline stops here
+# with the growth that would fit.
+set least_width  [expr {$core_width - $west_width + 90.0}]
+set least_height [expr {4 * $bank_height + 3 * $write_least + 2 * $read_least}]
+if {$west_width < 90.0 || $write_channel < $write_least} {
+  set need [expr {$::env(TSU_GROWTH) * max(pow($least_width / $core_width, 2), \
+    pow($least_height / $core_height, 2))}]
+  utl::error FLW 11 [format "the outline cannot hold the region plan; TSU_GROWTH %.3f fits" $need]
+}
+
+# SRAM top edges sit 1.5 um above a multiple of 6.9 um, where columns of
+# these SRAMs have routed clean before.
+proc snap_top {y height} {
+  set top [expr {$y + $height}]
+  set top [expr {round(($top - 1.5) / 6.9) * 6.9 + 1.5}]
+  return [expr {round(($top - $height) * 200) / 200.0}]
+}
+
+# ----------------------------------------------------------------------------
+# Bank grid
+# ----------------------------------------------------------------------------
+
+# Bank B sits in row B / 3 (south first) and column B mod 3 (west first).
+# Rows 1 and 3 face port 1 into channels A and C, and column 2 is mirrored so
+# that its port pins face the gaps.
+set row_orient {R0 MX R0 MX}
+set row_y {}
+set nominal $core_y0
+for {set row 0} {$row < 4} {incr row} {
+  set nominal [expr {$nominal + [lindex $channels $row]}]
+  lappend row_y [snap_top $nominal $bank_height]
+  set nominal [expr {$nominal + $bank_height}]
+}
+
+dict for {bank inst} $banks {
+  set row    [expr {$bank / 3}]
+  set column [expr {$bank % 3}]
+  set orient [lindex $row_orient $row]
+  if {$column == 1} {
+    set orient [dict get {R0 MY MX R180} $orient]
+  }
+  set x [expr {$core_x0 + $west_width + $column * ($bank_width + $gap)}]
+  place_macro -macro_name [$inst getName] -location [list $x [lindex $row_y $row]] \
+    -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+}
+
+# ----------------------------------------------------------------------------
+# Coefficient tables
+# ----------------------------------------------------------------------------
+
+# T0 sits level with bank row 1 and T1 level with row 4, each with port 1
+# towards the hub between them.
+set table_x [expr {$core_x1 - $east_clear - $table_width}]
+set table_place [list \
+  R0 [snap_top [lindex $row_y 0] $table_height] \
+  MX [snap_top [expr {[lindex $row_y 3] + $bank_height - $table_height}] $table_height]]
+
+dict for {line inst} $tables {
+  lassign [lrange $table_place [expr {2 * $line}] [expr {2 * $line + 1}]] orient y
+  place_macro -macro_name [$inst getName] -location [list $table_x $y] \
+    -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+}

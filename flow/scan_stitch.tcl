@@ -1,0 +1,170 @@
+# ----------------------------------------------------------------------------
+# scan_stitch.tcl          Sixteen scan chains stitched by location
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDefUnits]
+set chain_count 16
+
+# ----------------------------------------------------------------------------
+# First global placement
+# ----------------------------------------------------------------------------
+
+# The stock step skips this placement when every pin is fixed, and the
+# chains need places to be ordered by.
+set unplaced 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "NONE"} {
+    incr unplaced
+  }
+}
+if {$unplaced > 0} {
+  global_placement -skip_io -density [place_density_with_lb_addon]
+}
+
+# ----------------------------------------------------------------------------
+# Scan flops by clock root
+# ----------------------------------------------------------------------------
+
+# A flop's root is the clock mux that its clock comes from, through clock
+# gates and buffers.
+proc clock_root {iterm} {
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return [$net getName]
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match *sdlclkp* $master]} {
+      set iterm [$driver findITerm CLK]
+    } elseif {[regexp {__(clk)?(buf|inv)} $master]} {
+      set iterm [$driver findITerm A]
+    } else {
+      return [$driver getName]
+    }
+  }
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {![regexp {^sky130_fd_sc_hd__sdf[rxs]tp_\d+$} [[$inst getMaster] getName]]} continue
+  set clock [$inst findITerm CLK]
+  set root [clock_root $clock]
+  lassign [$inst getLocation] x y
+  lappend flops [list $root $x $y $inst [$clock getNet]]
+}
+
+# ----------------------------------------------------------------------------
+# Order by location
+# ----------------------------------------------------------------------------
+
+# Within each root the flops run in bands of 40 um, west to east in even
+# bands and back in odd ones. Roots follow one another, so a chain changes
+# root only where one root's flops end.
+set band [expr {40 * $dbu}]
+set keyed {}
+foreach flop $flops {
+  lassign $flop root x y
+  set row [expr {$y / $band}]
+  set along [expr {$row % 2 ? -$x : $x}]
+  lappend keyed [list $root $row $along {*}$flop]
+}
+set ordered [lmap entry [lsort -index 0 [lsort -index 1 -integer [lsort -index 2 -integer $keyed]]] {
+  lrange $entry 3 end
+}]
+
+# ----------------------------------------------------------------------------
+# Cut into balanced chains
+# ----------------------------------------------------------------------------
+set total [llength $ordered]
+set base  [expr {$total / $chain_count}]
+set extra [expr {$total % $chain_count}]
+set chains {}
+set start 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set length [expr {$base + ($chain < $extra ? 1 : 0)}]
+  set members [lrange $ordered $start [expr {$start + $length - 1}]]
+  incr start $length
+
+  # The first stage of a synchronizer may go metastable, so it never drives
+  # a scan output. It moves up the chain past the nearest ordinary flop.
+  set last [expr {[llength $members] - 1}]
+  set other $last
+  while {$other > 0 && [regexp {(sync|stage)_meta} [[lindex $members $other 3] getName]]} {
+    incr other -1
+  }
+  if {$other != $last} {
+    set moved [lindex $members $other]
+    set members [lreplace $members $other $other]
+    lappend members $moved
+  }
+  lappend chains $members
+}
+
+# ----------------------------------------------------------------------------
+# Stitch
+# ----------------------------------------------------------------------------
+set latch_master [$db findMaster sky130_fd_sc_hd__dlxtn_1]
+set latch_count 0
+
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set source [$scan_in getNet]
+  if {$source eq "NULL"} {
+    set source [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $scan_in connect $source
+  }
+
+  set previous ""
+  foreach flop [lindex $chains $chain] {
+    lassign $flop root x y inst clock_net
+    if {$previous ne "" && [lindex $previous 0] ne $root} {
+      # A lockup latch, open while the launching clock is low, holds the
+      # bit for half a cycle where the chain crosses to another root.
+      lassign $previous - previous_x previous_y - previous_clock
+      set latch [odb::dbInst_create $block $latch_master "scan_lockup_$chain\_$latch_count"]
+      $latch setLocation $previous_x $previous_y
+      $latch setPlacementStatus PLACED
+      [$latch findITerm D] connect $source
+      [$latch findITerm GATE_N] connect $previous_clock
+      set source [odb::dbNet_create $block "scan_lockup_$chain\_$latch_count"]
+      [$latch findITerm Q] connect $source
+      incr latch_count
+    }
+    [$inst findITerm SCD] connect $source
+    set output [$inst findITerm Q]
+    if {[$output getNet] eq "NULL"} {
+      $output connect [odb::dbNet_create $block "[$inst getName]_scan"]
+    }
+    set source [$output getNet]
+    set previous $flop
+  }
+
+  # The scan output is tied low in the RTL. Its port leaves the tie and
+  # takes the last flop's output instead.
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set tied [$scan_out getNet]
+  $scan_out disconnect
+  $scan_out connect $source
+  if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
+    foreach pin [$tied getITerms] {
+      set tie [$pin getInst]
+      if {[$pin isOutputSignal] && [llength [$tied getITerms]] == 1} {
+        odb::dbInst_destroy $tie
+      }
+    }
+  }
+}
+
+utl::report "Stitched $total scan flops into $chain_count chains of $base to\
+  [expr {$base + ($extra > 0)}] with $latch_count lockup latches"

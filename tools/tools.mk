@@ -65,7 +65,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 HOOKS := $(TSU_ROOT)/flow
 
 .PHONY: layout-synth floorplan place cts global-route
-layout-synth: synth
+layout-synth: synth $(SRAM_LAYOUT_LEFS)
 	$(call staged,layout-synth,$(NETLIST) $(FUNC_SDC) $(FLOW_CONFIG) $(SRAM_LIBS),,\
 	  $(ORFS_RESULT)/1_synth.odb,$(ORFS) do-yosys do-1_synth)
 
@@ -76,7 +76,8 @@ floorplan: layout-synth
 
 place: floorplan
 	$(call staged,place,$(STAMPS)/floorplan $(FLOW_CONFIG) \
-	  $(addprefix $(HOOKS)/,pins.tcl scan_stitch.tcl),,$(ORFS_RESULT)/3_place.odb,\
+	  $(addprefix $(HOOKS)/,regions.tcl pins.tcl scan_stitch.tcl padding.tcl place_repair.tcl),\
+	  $(TSU_HUB_DENSITY) $(TSU_ASSEMBLY_DENSITY),$(ORFS_RESULT)/3_place.odb,\
 	  $(ORFS) do-place)
 
 cts: place
@@ -85,8 +86,23 @@ cts: place
 	  $(ORFS) do-cts)
 
 global-route: cts
-	$(call staged,global-route,$(STAMPS)/cts $(FLOW_CONFIG),,$(ORFS_RESULT)/5_1_grt.odb,\
+	$(call staged,global-route,$(STAMPS)/cts $(FLOW_CONFIG) \
+	  $(addprefix $(HOOKS)/,global_route.tcl antennas.tcl),,$(ORFS_RESULT)/5_1_grt.odb,\
 	  $(ORFS) do-5_1_grt)
+
+# Detailed route and filler cells, then metal fill, the final reports and
+# the GDS merge. Sign-off reads the final layout as DEF, because OpenROAD
+# cannot read the router's database.
+.PHONY: route gds
+route: global-route
+	$(call staged,route,$(STAMPS)/global-route $(FLOW_CONFIG),,$(ORFS_RESULT)/5_route.odb,\
+	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+gds: route
+	$(call staged,gds,$(STAMPS)/route $(FLOW_CONFIG),,$(FINAL_GDS),\
+	  $(ORFS) do-finish do-gds \
+	  && cp $(ORFS_RESULT)/6_final.def $(FINAL_DEF) \
+	  && cp $(ORFS_RESULT)/6_final.gds $(FINAL_GDS))
 
 # Insertion delay and skew of the trees at the slow corner.
 .PHONY: clock-report

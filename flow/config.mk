@@ -17,8 +17,10 @@ export DESIGN_NICKNAME               =  tsu
 export SYNTH_NETLIST_FILES           ?= $(FLOW_BUILD)/synth/tsu.v
 export SDC_FILE                      ?= $(TSU_ROOT)/constraints/tsu_func.sdc
 
-export ADDITIONAL_LEFS               =  $(SRAM_DIR)/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
-                                        $(SRAM_DIR)/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+# Run-time copies of the SRAM LEFs with a gate area on every input pin, so
+# that antenna repair protects the nets into the macros.
+export ADDITIONAL_LEFS               =  $(FLOW_BUILD)/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+                                        $(FLOW_BUILD)/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef
 export ADDITIONAL_GDS                =  $(SRAM_DIR)/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds \
                                         $(SRAM_DIR)/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds
 
@@ -65,10 +67,17 @@ export IO_PLACER_V                   =  met2
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  =  $(TSU_ROOT)/flow/regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL =  $(TSU_ROOT)/flow/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL          =  $(TSU_ROOT)/flow/padding.tcl
+export POST_DETAIL_PLACE_TCL         =  $(TSU_ROOT)/flow/place_repair.tcl
 export GPL_TIMING_DRIVEN             =  1
 export GPL_ROUTABILITY_DRIVEN        =  1
 export PLACE_DENSITY                 =  0.68
+
+# Densities of the hub regions: arbiter and crossbar, and each assembly.
+export TSU_HUB_DENSITY               ?= 0.62
+export TSU_ASSEMBLY_DENSITY          ?= 0.55
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -83,3 +92,18 @@ export SKIP_CTS_REPAIR_TIMING        =  1
 export MIN_ROUTING_LAYER             =  met1
 export MAX_ROUTING_LAYER             =  met4
 export MIN_CLK_ROUTING_LAYER         =  met3
+export PRE_GLOBAL_ROUTE_TCL          =  $(TSU_ROOT)/flow/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL         =  $(TSU_ROOT)/flow/antennas.tcl
+
+# Hold is repaired at both corners to this margin, which covers the step
+# from estimated to extracted wires at ff.
+export HOLD_SLACK_MARGIN             =  0.15
+
+# Antennas left by the detailed routes get up to three more rounds of
+# diodes and rerouting.
+export MAX_REPAIR_ANTENNAS_ITER_DRT  =  3
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+export USE_FILL                      =  1

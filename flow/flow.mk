@@ -33,6 +33,16 @@ $(FLOW_BUILD)/lib/%_TT_1p8V_25C.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
 	@mkdir -p $(dir $@)
 	sed '/max_transition *: *0\.04 *;/d' $< > $@
 
+# The SRAM LEFs give no antenna values, so nets into the macros could break
+# the rule in the GDS while the antenna check passes. The layout reads
+# copies in which every input pin has a gate area, and the repair protects
+# those nets.
+SRAM_LAYOUT_LEFS := $(foreach sram,$(SRAMS),$(FLOW_BUILD)/lef/$(sram).lef)
+
+$(FLOW_BUILD)/lef/%.lef: $(SRAM_DIR)/lef/%.lef
+	@mkdir -p $(dir $@)
+	awk '{ print } /DIRECTION INPUT *;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
+
 # ----------------------------------------------------------------------------
 # Content stamps
 # ----------------------------------------------------------------------------
@@ -59,6 +69,8 @@ endef
 # Checks on the placed design
 # ----------------------------------------------------------------------------
 PLACED_DEF := $(FLOW_BUILD)/tsu_placed.def
+FINAL_DEF  := $(FLOW_BUILD)/tsu_final.def
+FINAL_GDS  := $(FLOW_BUILD)/tsu_final.gds
 CHECK_ENV   = FLOW_CONFIG=$(FLOW_CONFIG) FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT)
 
 .PHONY: floorplan-check floorplan-case layout-picture
@@ -79,3 +91,13 @@ layout-picture: placed-def
 	  IMAGE_RESOLUTION=2.5 $(CHECK_ENV) \
 	  $(OPENROAD) -exit -no_splash $(TSU_ROOT)/flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1
 	magick $(FLOW_BUILD)/tsu_placed_full.png -resize 640x -colors 32 $(LAYOUT_PICTURE)
+
+# The routed picture shows the wires as well, at a coarser scale.
+ROUTED_PICTURE ?= $(TSU_ROOT)/doc/images/tsu_routed.png
+.PHONY: routed-picture
+routed-picture: gds
+	@mkdir -p $(dir $(ROUTED_PICTURE))
+	env QT_QPA_PLATFORM=offscreen DEF_FILE=$(FINAL_DEF) IMAGE_FILE=$(FLOW_BUILD)/tsu_routed_full.png \
+	  IMAGE_RESOLUTION=2.5 IMAGE_WIRES=1 $(CHECK_ENV) \
+	  $(OPENROAD) -exit -no_splash $(TSU_ROOT)/flow/picture.tcl > $(FLOW_BUILD)/routed_picture.log 2>&1
+	magick $(FLOW_BUILD)/tsu_routed_full.png -resize 640x -colors 32 $(ROUTED_PICTURE)

@@ -36,15 +36,27 @@ set table_height [expr {double([$table_master getHeight]) / $dbu}]
 # Region widths and heights
 # ----------------------------------------------------------------------------
 
-# Column gaps carry the vertical buses and the clock trunk. The east column
-# holds the tables with a gap on their port-0 side and room for the port-1
-# address pins on their east edge. The west strip takes what is left.
+# Column gaps carry the vertical buses and the clock trunk. The west strip
+# holds the lane receivers, deskew and write swizzle at 60% and is at least
+# 90 um wide. The east column takes the rest of the width, because its hub
+# holds the arbiter, the crossbar and both assemblies, which came out at
+# three times their planned cells. The tables keep a gap on their port-0
+# side and room for the port-1 address pins on their east edge.
 set gap         30.0
 set east_clear  20.0
-set east_width  [expr {$gap + $table_width + $east_clear}]
+set west_least  90.0
+set west_fill   0.60
 set core_width  [expr {$core_x1 - $core_x0}]
 set core_height [expr {$core_y1 - $core_y0}]
-set west_width  [expr {$core_width - 3 * $bank_width - 2 * $gap - $east_width}]
+
+set west_area 0.0
+foreach inst [$block getInsts] {
+  if {![regexp {^(gen_lane\\?\[\d\\?\]|u_deskew|u_write_swizzle)\.} [$inst getName]]} continue
+  set master [$inst getMaster]
+  set west_area [expr {$west_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set west_width [expr {max($west_least, ceil($west_area / $west_fill / $core_height))}]
+set east_width [expr {$core_width - 3 * $bank_width - 2 * $gap - $west_width}]
 
 # The height left by the banks is shared out by bus count: the write
 # strips (south, B, north) carry the 148-bit broadcast in 55 um and the
@@ -59,11 +71,11 @@ set channels [list $write_channel $read_channel $write_channel $read_channel $wr
 utl::report [format "West strip %.1f um, east column %.1f um, write strips %.1f um,\
   read channels %.1f um" $west_width $east_width $write_channel $read_channel]
 
-# The lane logic needs a west strip of 90 um. A smaller outline stops here
-# with the growth that would fit.
-set least_width  [expr {$core_width - $west_width + 90.0}]
+# The east column must hold a table with its gap and clearance. A smaller
+# outline stops here with the growth that would fit.
+set least_width  [expr {3 * $bank_width + 2 * $gap + $west_width + $gap + $table_width + $east_clear}]
 set least_height [expr {4 * $bank_height + 3 * $write_least + 2 * $read_least}]
-if {$west_width < 90.0 || $write_channel < $write_least} {
+if {$least_width > $core_width || $write_channel < $write_least} {
   set need [expr {$::env(TSU_GROWTH) * max(pow($least_width / $core_width, 2), \
     pow($least_height / $core_height, 2))}]
   utl::error FLW 11 [format "the outline cannot hold the region plan; TSU_GROWTH %.3f fits" $need]

@@ -10,10 +10,19 @@ read_lef $srams/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 read_lef $srams/sky130_sram_1kbyte_1rw1r_32x256_8.lef
 read_def $::env(DEF_FILE)
 
-# Cells and macros only: the grid would cover them.
-save_image -resolution $::env(IMAGE_RESOLUTION) \
-  -display_option {Nets/* false} \
-  -display_option {{Shape Types/Routing/*} false} \
-  -display_option {Instances/Physical/* false} \
-  -display_option {{Misc/Instances/Names} false} \
-  $::env(IMAGE_FILE)
+# Cells and macros only, or with the signal wires. The supply grid would
+# cover them either way.
+set options {
+  {Instances/Physical/*}  false
+  {Misc/Instances/Names}  false
+}
+if {[info exists ::env(IMAGE_WIRES)] && $::env(IMAGE_WIRES)} {
+  lappend options {Nets/Power} false {Nets/Ground} false
+} else {
+  lappend options {Nets/*} false {Shape Types/Routing/*} false
+}
+set arguments {}
+foreach {option value} $options {
+  lappend arguments -display_option [list $option $value]
+}
+save_image -resolution $::env(IMAGE_RESOLUTION) {*}$arguments $::env(IMAGE_FILE)

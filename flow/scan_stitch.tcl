@@ -84,30 +84,63 @@ set ordered [lmap entry [lsort -index 0 [lsort -index 1 -integer [lsort -index 2
 }]
 
 # ----------------------------------------------------------------------------
+# Chain ends
+# ----------------------------------------------------------------------------
+
+# Every chain ends on a flop with an asynchronous reset or set, so that its
+# scan output is known once reset is asserted in functional mode. Many
+# stretches of the order hold no such flop, so the ends are chosen first:
+# for each chain, the free one nearest to where its stretch ends, counting a
+# change of root as 200 um. Synchronizer flops never end a chain, because a
+# first stage may go metastable.
+set total [llength $ordered]
+set length [expr {double($total - $chain_count) / $chain_count}]
+set candidates [lmap flop $ordered {
+  set inst [lindex $flop 3]
+  if {![regexp {__sdf[rs]tp_} [[$inst getMaster] getName]]} continue
+  if {[regexp {(sync|stage)_(meta|q)} [$inst getName]]} continue
+  set flop
+}]
+
+set ends {}
+set taken {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  lassign [lindex $ordered [expr {int(($chain + 1) * $length) - 1}]] root x y
+  set best ""
+  set best_cost 0
+  foreach flop $candidates {
+    lassign $flop other_root other_x other_y inst
+    if {[dict exists $taken $inst]} continue
+    set cost [expr {abs($other_x - $x) + abs($other_y - $y) \
+      + ($other_root ne $root ? 200 * $dbu : 0)}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $flop
+      set best_cost $cost
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 30 "no flop with a reset is left to end scan chain $chain"
+  }
+  dict set taken [lindex $best 3] 1
+  lappend ends $best
+}
+set ordered [lmap flop $ordered {
+  if {[dict exists $taken [lindex $flop 3]]} continue
+  set flop
+}]
+
+# ----------------------------------------------------------------------------
 # Cut into balanced chains
 # ----------------------------------------------------------------------------
-set total [llength $ordered]
-set base  [expr {$total / $chain_count}]
-set extra [expr {$total % $chain_count}]
+set base  [expr {[llength $ordered] / $chain_count}]
+set extra [expr {[llength $ordered] % $chain_count}]
 set chains {}
 set start 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set length [expr {$base + ($chain < $extra ? 1 : 0)}]
   set members [lrange $ordered $start [expr {$start + $length - 1}]]
   incr start $length
-
-  # The first stage of a synchronizer may go metastable, so it never drives
-  # a scan output. It moves up the chain past the nearest ordinary flop.
-  set last [expr {[llength $members] - 1}]
-  set other $last
-  while {$other > 0 && [regexp {(sync|stage)_meta} [[lindex $members $other 3] getName]]} {
-    incr other -1
-  }
-  if {$other != $last} {
-    set moved [lindex $members $other]
-    set members [lreplace $members $other $other]
-    lappend members $moved
-  }
+  lappend members [lindex $ends $chain]
   lappend chains $members
 }
 
@@ -166,5 +199,5 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 }
 
-utl::report "Stitched $total scan flops into $chain_count chains of $base to\
-  [expr {$base + ($extra > 0)}] with $latch_count lockup latches"
+utl::report "Stitched $total scan flops into $chain_count chains of [expr {$base + 1}] to\
+  [expr {$base + 1 + ($extra > 0)}] with $latch_count lockup latches"

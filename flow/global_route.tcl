@@ -1,0 +1,7 @@
+# ----------------------------------------------------------------------------
+# global_route.tcl         Settings ahead of the global route
+# ----------------------------------------------------------------------------
+
+# A conb_1 that abuts some cells breaks the kit's npc.2 rule, and the repair
+# of this stage legalizes again.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

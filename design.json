@@ -27,23 +27,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 9.523, "target_ns": 9.523},
-    {"port": "rx_clk0",  "period_ns": 10.0,  "target_ns": 10.0},
-    {"port": "rx_clk1",  "period_ns": 10.0,  "target_ns": 10.0},
-    {"port": "rx_clk2",  "period_ns": 10.0,  "target_ns": 10.0},
-    {"port": "rx_clk3",  "period_ns": 10.0,  "target_ns": 10.0},
-    {"port": "scan_clk", "period_ns": null,  "target_ns": 40.0}
+    {
+      "port": "core_clk",
+      "period_ns": 9.523,
+      "target_ns": 9.523
+    },
+    {
+      "port": "rx_clk0",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "rx_clk1",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "rx_clk2",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "rx_clk3",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rx_rst0_n", "active": "low", "sync": false},
-    {"port": "rx_rst1_n", "active": "low", "sync": false},
-    {"port": "rx_rst2_n", "active": "low", "sync": false},
-    {"port": "rx_rst3_n", "active": "low", "sync": false}
+    {
+      "port": "rx_rst0_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst1_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst2_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst3_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "tsu_tb",
-    "files": ["model/tsu_ref_pkg.sv", "tb/tsu_tb.sv"],
+    "files": [
+      "model/tsu_ref_pkg.sv",
+      "tb/tsu_tb_pkg.sv",
+      "tb/tsu_tb.sv"
+    ],
     "inc": [],
     "seconds": 40,
     "plusargs": [
@@ -62,9 +110,23 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/tsu_ref_pkg.sv",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "sky130_sram_1kbyte_1rw1r_32x256_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/tsu_func.sdc"]},
-  "goal": {"figure": "bench_focal_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/tsu_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_focal_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,1629 @@
+// ----------------------------------------------------------------------------
+// tsu_tb.sv                Self-checking top-level testbench of the TSU
+// ----------------------------------------------------------------------------
+
+module tsu_tb;
+
+  import tsu_ref_pkg::*;
+  import tsu_tb_pkg::*;
+
+  // ==========================================================================
+  // Settings
+  // ==========================================================================
+
+  localparam real LANE_PERIOD_NS  = 10.0;
+  localparam int  MAX_REPORTS     = 40;
+
+  // Register addresses
+  localparam int ADDR_ID       = 'h000;
+  localparam int ADDR_CONTROL  = 'h001;
+  localparam int ADDR_STATUS   = 'h002;
+  localparam int ADDR_FRAME    = 'h003;
+  localparam int ADDR_MARKER   = 'h004;
+  localparam int ADDR_CONFIG   = 'h010;
+  localparam int ADDR_LSTATUS  = 'h011;
+  localparam int ADDR_DONE     = 'h012;
+  localparam int ADDR_LATENCY  = 'h013;
+  localparam int ADDR_HOLD     = 'h014;
+  localparam int ADDR_CONFLICT = 'h015;
+  localparam int ADDR_ELAPSED  = 'h016;
+  localparam int ADDR_TABLE    = 'h100;
+
+  localparam bit [31:0] STICKY_BITS = 32'h0000_FF7F;
+
+  // Line states
+  localparam int STATE_IDLE  = 0;
+  localparam int STATE_ARMED = 1;
+
+  // Ready patterns of the output streams
+  localparam int READY_HIGH   = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_LOW    = 2;
+
+  // Lane rates
+  localparam int RATE_FULL  = 0;
+  localparam int RATE_BURST = 1;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+
+  string  test_name = "workload";
+  real    core_period_ns = 9.523;
+  real    watchdog_ns = 3.0e6;
+  longint cycle = 0;
+
+  logic        core_clk = 0;
+  logic        rx_clk [NUM_LANES];
+  logic        core_rst_n = 0;
+  logic        rx_rst_n [NUM_LANES];
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  always @(posedge core_clk)
+    cycle <= cycle + 1;
+
+  for (genvar l = 0; l < NUM_LANES; l++) begin : gen_rx_clock
+    initial begin
+      rx_clk[l]   = 0;
+      rx_rst_n[l] = 0;
+      #(1.3 + 2.35 * l);
+      forever #(LANE_PERIOD_NS / 2.0) rx_clk[l] = ~rx_clk[l];
+    end
+  end
+
+  // ==========================================================================
+  // Block under test
+  // ==========================================================================
+
+  logic [31:0]  lane_data [NUM_LANES];
+  logic         lane_marker [NUM_LANES];
+  logic         lane_valid [NUM_LANES];
+
+  logic [1:0]   fp_valid;
+  logic [1:0]   fp_last;
+  logic [511:0] fp_data;
+  logic [1:0]   fp_ready = 0;
+
+  logic         cfg_req = 0;
+  logic         cfg_write = 0;
+  logic [9:0]   cfg_addr = 0;
+  logic [31:0]  cfg_wdata = 0;
+  logic         cfg_ack;
+  logic [31:0]  cfg_rdata;
+
+  logic [15:0]  scan_out;
+
+  tsu dut (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .rx_clk0      (rx_clk[0]),
+    .rx_clk1      (rx_clk[1]),
+    .rx_clk2      (rx_clk[2]),
+    .rx_clk3      (rx_clk[3]),
+    .rx_rst0_n    (rx_rst_n[0]),
+    .rx_rst1_n    (rx_rst_n[1]),
+    .rx_rst2_n    (rx_rst_n[2]),
+    .rx_rst3_n    (rx_rst_n[3]),
+    .lane0_data   (lane_data[0]),
+    .lane0_marker (lane_marker[0]),
+    .lane0_valid  (lane_valid[0]),
+    .lane1_data   (lane_data[1]),
+    .lane1_marker (lane_marker[1]),
+    .lane1_valid  (lane_valid[1]),
+    .lane2_data   (lane_data[2]),
+    .lane2_marker (lane_marker[2]),
+    .lane2_valid  (lane_valid[2]),
+    .lane3_data   (lane_data[3]),
+    .lane3_marker (lane_marker[3]),
+    .lane3_valid  (lane_valid[3]),
+    .fp_valid     (fp_valid),
+    .fp_last      (fp_last),
+    .fp_data      (fp_data),
+    .fp_ready     (fp_ready),
+    .cfg_req      (cfg_req),
+    .cfg_write    (cfg_write),
+    .cfg_addr     (cfg_addr),
+    .cfg_wdata    (cfg_wdata),
+    .cfg_ack      (cfg_ack),
+    .cfg_rdata    (cfg_rdata),
+    .scan_clk     (1'b0),
+    .scan_en      (1'b0),
+    .test_mode    (1'b0),
+    .scan_in      (16'h0),
+    .scan_out     (scan_out)
+  );
+
+  // ==========================================================================
+  // Reference model, random numbers, errors
+  // ==========================================================================
+
+  tsu_ref_model     model = new();
+  tsu_tb_scoreboard scoreboard = new(model);
+
+  // The bench keeps its own generator so that a run repeats on any simulator
+  bit [63:0] random_state = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic bit [31:0] random_word();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state[43:12];
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random_word() % (high - low + 1));
+  endfunction
+
+  // Both half-words nonzero, so that every zero at the output is a zero read
+  function automatic bit [31:0] sample_word();
+    bit [31:0] word;
+    word = random_word();
+    if (word[15:0] == 0)
+      word[15:0] = 16'h0001;
+    if (word[31:16] == 0)
+      word[31:16] = 16'h0001;
+    return word;
+  endfunction
+
+  int errors = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= MAX_REPORTS)
+      $display("ERROR %0.1f ns: %s", $realtime, message);
+  endfunction
+
+  task automatic finish_run();
+    foreach (model.errors[i])
+      fail({"model: ", model.errors[i]});
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+    $finish;
+  endtask
+
+  initial begin
+    #(watchdog_ns);
+    fail("watchdog: the run did not finish");
+    finish_run();
+  end
+
+  // ==========================================================================
+  // Lane drivers
+  // ==========================================================================
+
+  // A queue entry is one word, or a run of random words when count > 0
+  typedef struct {
+    int        count;
+    bit        marker;
+    bit [31:0] data;
+  } lane_entry_t;
+
+  lane_entry_t lane_queue [NUM_LANES][$];
+  int          lane_rate = RATE_FULL;
+  longint      lane_tick [NUM_LANES];
+  int          lane_edges [NUM_LANES];
+  int          lane_probes [NUM_LANES];
+
+  function automatic bit lane_in_reset(int l);
+    return !(rx_rst_n[l] && core_rst_n);
+  endfunction
+
+  function automatic bit lane_slot_open(int l);
+    if (lane_rate == RATE_BURST)
+      return 1;
+    return lane_tick[l] % 5 != 4;
+  endfunction
+
+  function automatic void lane_idle(int l);
+    bit [31:0] noise;
+    noise = random_word();
+    lane_valid[l]  = 0;
+    lane_data[l]   = noise;
+    lane_marker[l] = noise[7];
+  endfunction
+
+  // Next queued word, or a random one from a run
+  function automatic lane_entry_t lane_take(int l);
+    lane_entry_t entry;
+    entry = lane_queue[l][0];
+    if (entry.count > 0) begin
+      entry.data   = sample_word();
+      entry.marker = 0;
+      lane_queue[l][0].count--;
+      if (lane_queue[l][0].count == 0)
+        void'(lane_queue[l].pop_front());
+    end
+    else
+      void'(lane_queue[l].pop_front());
+    return entry;
+  endfunction
+
+  // Words at the first two edges after a reset are dropped and the third is
+  // free, so only probes go out there and queued words wait for the fourth.
+  function automatic void lane_drive(int l);
+    int          next_edge;
+    lane_entry_t entry;
+
+    next_edge = lane_in_reset(l) ? 0 : lane_edges[l] + 1;
+    lane_tick[l]++;
+
+    if (next_edge >= 1 && next_edge <= 2 && lane_probes[l] > 0) begin
+      lane_probes[l]--;
+      lane_valid[l]  = 1;
+      lane_marker[l] = 1;
+      lane_data[l]   = sample_word();
+      return;
+    end
+
+    if (next_edge >= 1 && next_edge <= 3) begin
+      lane_idle(l);
+      return;
+    end
+    lane_probes[l] = 0;
+
+    if (!lane_slot_open(l) || lane_queue[l].size() == 0) begin
+      lane_idle(l);
+      return;
+    end
+
+    entry = lane_take(l);
+    lane_valid[l]  = 1;
+    lane_marker[l] = entry.marker;
+    lane_data[l]   = entry.data;
+    if (next_edge >= 4)
+      model.push(l, entry.data, entry.marker, $realtime);
+  endfunction
+
+  for (genvar l = 0; l < NUM_LANES; l++) begin : gen_lane_driver
+    initial begin
+      lane_tick[l]   = 0;
+      lane_edges[l]  = 0;
+      lane_probes[l] = 0;
+      lane_idle(l);
+      forever begin
+        @(posedge rx_clk[l]);
+        if (lane_in_reset(l))
+          lane_edges[l] = 0;
+        else if (lane_edges[l] < 1000)
+          lane_edges[l]++;
+        @(negedge rx_clk[l]);
+        lane_drive(l);
+      end
+    end
+  end
+
+  // A word every lane cycle, where the core drains faster than that
+  function automatic int burst_rate();
+    return core_period_ns < LANE_PERIOD_NS * 0.98 ? RATE_BURST : RATE_FULL;
+  endfunction
+
+  function automatic bit lanes_idle();
+    foreach (lane_queue[l])
+      if (lane_queue[l].size() != 0)
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_lanes_idle();
+    while (!lanes_idle())
+      @(posedge core_clk);
+    repeat (40) @(posedge core_clk);
+  endtask
+
+  function automatic void queue_word(int l, bit [31:0] data, bit marker);
+    lane_queue[l].push_back('{0, marker, data});
+  endfunction
+
+  function automatic void queue_random(int l, int count);
+    if (count > 0)
+      lane_queue[l].push_back('{count, 0, 0});
+  endfunction
+
+  // An acquisition: skew words before the marker, then frames of samples
+  function automatic void queue_acquisition(int frames, int skew [NUM_LANES]);
+    foreach (lane_queue[l]) begin
+      queue_random(l, skew[l]);
+      queue_word(l, sample_word(), 1);
+      queue_random(l, frames * WORDS_PER_LANE - 1);
+    end
+  endfunction
+
+  function automatic void queue_frames(int frames);
+    foreach (lane_queue[l])
+      queue_random(l, frames * WORDS_PER_LANE);
+  endfunction
+
+  function automatic void queue_marker_frames(int frames);
+    int skew [NUM_LANES];
+    skew = '{default: 0};
+    queue_acquisition(frames, skew);
+  endfunction
+
+  // ==========================================================================
+  // Output streams
+  // ==========================================================================
+
+  focal_t     focal_seen [NUM_LINES][$];
+  int         ready_mode [NUM_LINES];
+  int         ready_low_left [NUM_LINES];
+  int         ready_percent [NUM_LINES];
+  int         ready_long_low [NUM_LINES];
+  bit         beat0_held [NUM_LINES];
+  focal_t     beat0 [NUM_LINES];
+  bit         stall_open [NUM_LINES];
+  bit [256:0] stall_beat [NUM_LINES];
+  int         reset_cycles = 0;
+
+  initial
+    foreach (ready_mode[line]) begin
+      ready_mode[line]     = READY_HIGH;
+      ready_low_left[line] = 0;
+      ready_percent[line]  = 70;
+      ready_long_low[line] = 0;
+      beat0_held[line]     = 0;
+      stall_open[line]     = 0;
+    end
+
+  // Ready for the next rising edge
+  function automatic bit next_ready(int line);
+    case (ready_mode[line])
+      READY_HIGH: return 1;
+      READY_LOW:  return 0;
+      default: begin
+        if (ready_low_left[line] > 0) begin
+          ready_low_left[line]--;
+          return 0;
+        end
+        if (ready_long_low[line] > 0 && random_range(0, 199) == 0) begin
+          ready_low_left[line] = random_range(20, ready_long_low[line]);
+          return 0;
+        end
+        return random_range(0, 99) < ready_percent[line];
+      end
+    endcase
+  endfunction
+
+  // Outputs are sampled at the falling edge, where fp_ready is also set for
+  // the next rising edge, at which the handshake then happens.
+  function automatic void watch_line(int line);
+    bit         valid;
+    bit         last;
+    bit [255:0] data;
+
+    fp_ready[line] = next_ready(line);
+    valid = fp_valid[line];
+    last  = fp_last[line];
+    data  = fp_data[256 * line +: 256];
+
+    if (stall_open[line]) begin
+      if (!valid)
+        fail($sformatf("line %0d: fp_valid fell without a transfer", line));
+      else if ({last, data} != stall_beat[line])
+        fail($sformatf("line %0d: beat changed while fp_ready was low", line));
+    end
+
+    stall_open[line] = valid && !fp_ready[line];
+    stall_beat[line] = {last, data};
+
+    if (!(valid && fp_ready[line]))
+      return;
+
+    if (!beat0_held[line]) begin
+      if (last)
+        fail($sformatf("line %0d: beat 0 of focal point %0d has fp_last set", line, focal_seen[line].size()));
+      beat0[line].data0  = data;
+      beat0[line].cycle0 = cycle + 1;
+      beat0[line].time0  = $realtime + core_period_ns / 2.0;
+      beat0_held[line]   = 1;
+    end
+    else begin
+      if (!last)
+        fail($sformatf("line %0d: beat 1 of focal point %0d has fp_last clear", line, focal_seen[line].size()));
+      beat0[line].data1  = data;
+      beat0[line].cycle1 = cycle + 1;
+      beat0[line].time1  = $realtime + core_period_ns / 2.0;
+      beat0_held[line]   = 0;
+      focal_seen[line].push_back(beat0[line]);
+    end
+  endfunction
+
+  // Port rules while the core is in reset, and the register handshake
+  bit         ack_seen = 0;
+  bit [31:0]  ack_data = 0;
+
+  always @(negedge core_clk) begin
+    if (!core_rst_n) begin
+      reset_cycles++;
+      if (reset_cycles >= 2) begin
+        if (fp_valid !== 2'b00)
+          fail("fp_valid is high during core reset");
+        if (cfg_ack !== 1'b0)
+          fail("cfg_ack is high during core reset");
+      end
+      foreach (stall_open[line]) begin
+        stall_open[line] = 0;
+        beat0_held[line] = 0;
+      end
+      fp_ready = 2'(random_word());
+      ack_seen = 0;
+    end
+    else begin
+      reset_cycles = 0;
+      for (int line = 0; line < NUM_LINES; line++)
+        watch_line(line);
+      if (cfg_ack && ack_seen && cfg_rdata !== ack_data)
+        fail("cfg_rdata changed while cfg_ack was high");
+      if (cfg_ack && !cfg_busy)
+        fail("cfg_ack is high with no access under way");
+      ack_seen = cfg_ack;
+      ack_data = cfg_rdata;
+    end
+  end
+
+  // ==========================================================================
+  // Register port
+  // ==========================================================================
+
+  real last_request_ns;
+  real last_ack_ns;
+  bit  cfg_busy = 0;
+
+  task automatic wait_ack(bit level, real limit_ns, string what);
+    real start_ns;
+    start_ns = $realtime;
+    while (cfg_ack !== level) begin
+      @(cfg_ack or posedge core_clk);
+      if ($realtime - start_ns > limit_ns) begin
+        fail($sformatf("cfg_ack did not go to %0d within %0.0f ns (%s)", level, limit_ns, what));
+        finish_run();
+      end
+    end
+  endtask
+
+  // One four-phase access. The host answers each edge of cfg_ack after a
+  // short random delay, and raises the next request as soon as it may.
+  task automatic cfg_access(input bit write, input int address, input bit [31:0] wdata,
+                            output bit [31:0] rdata);
+    real rise_ns;
+    real fall_ns;
+    string what;
+
+    what = $sformatf("%s 0x%03x", write ? "write" : "read", address);
+    cfg_write = write;
+    cfg_addr  = address[9:0];
+    cfg_wdata = wdata;
+    #(0.2 + 0.1 * random_range(0, 9));
+    cfg_busy = 1;
+    cfg_req = 1;
+    rise_ns = $realtime;
+    last_request_ns = rise_ns;
+
+    wait_ack(1, 20 * core_period_ns, what);
+    last_ack_ns = $realtime;
+    if (core_rst_n && $realtime - rise_ns < 1.0 * core_period_ns)
+      fail($sformatf("cfg_ack rose %0.1f ns after cfg_req (%s)", $realtime - rise_ns, what));
+    if (core_rst_n && $realtime - rise_ns > 11.0 * core_period_ns)
+      fail($sformatf("cfg_ack rose %0.1f ns after cfg_req (%s)", $realtime - rise_ns, what));
+    #(0.1 * random_range(1, 30));
+    rdata = cfg_rdata;
+    if (core_rst_n && !cfg_ack)
+      fail($sformatf("cfg_ack fell while cfg_req was high (%s)", what));
+
+    cfg_req = 0;
+    fall_ns = $realtime;
+    wait_ack(0, 20 * core_period_ns, what);
+    cfg_busy = 0;
+    if ($realtime - fall_ns < 1.0 * core_period_ns)
+      fail($sformatf("cfg_ack fell %0.1f ns after cfg_req (%s)", $realtime - fall_ns, what));
+    if ($realtime - fall_ns > 5.0 * core_period_ns)
+      fail($sformatf("cfg_ack fell %0.1f ns after cfg_req (%s)", $realtime - fall_ns, what));
+    cfg_write = random_word();
+    cfg_addr  = random_word();
+    cfg_wdata = random_word();
+  endtask
+
+  // One process drives the port. Callers queue a request and wait for its
+  // turn, so the access code exists once in the compiled bench.
+  typedef struct {
+    bit        write;
+    int        address;
+    bit [31:0] data;
+  } cfg_request_t;
+
+  cfg_request_t cfg_requests [$];
+  bit [31:0]    cfg_result;
+  int           cfg_issued = 0;
+  int           cfg_finished = 0;
+  event         cfg_submitted;
+  event         cfg_completed;
+
+  initial begin : cfg_server
+    cfg_request_t request;
+    bit [31:0]    rdata;
+    forever begin
+      while (cfg_requests.size() == 0)
+        @(cfg_submitted);
+      request = cfg_requests.pop_front();
+      cfg_access(request.write, request.address, request.data, rdata);
+      cfg_result = rdata;
+      cfg_finished++;
+      ->cfg_completed;
+    end
+  end
+
+  task automatic reg_access(bit write, int address, bit [31:0] data, output bit [31:0] rdata);
+    cfg_requests.push_back('{write, address, data});
+    cfg_issued++;
+    ->cfg_submitted;
+    while (cfg_finished != cfg_issued)
+      @(cfg_completed);
+    rdata = cfg_result;
+  endtask
+
+  task automatic reg_write(int address, bit [31:0] data);
+    bit [31:0] ignored;
+    reg_access(1, address, data, ignored);
+  endtask
+
+  task automatic reg_read(int address, output bit [31:0] data);
+    reg_access(0, address, 0, data);
+  endtask
+
+  task automatic expect_reg(int address, bit [31:0] mask, bit [31:0] expected, string what);
+    bit [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s: register 0x%03x reads 0x%08x, expected 0x%08x under mask 0x%08x",
+                     what, address, data, expected, mask));
+  endtask
+
+  // ==========================================================================
+  // Lines and tables
+  // ==========================================================================
+
+  function automatic int table_address(int line, int word);
+    return ADDR_TABLE * (line + 1) + word;
+  endfunction
+
+  // The model sets TABLE_REFUSED where the block must refuse the write
+  task automatic table_write(int line, int word, bit [31:0] data);
+    reg_write(table_address(line, word), data);
+    void'(model.table_write(line, word, data));
+  endtask
+
+  // Frame number that the next marker will start
+  function automatic int next_marker_number();
+    return model.number_of(model.frame_next);
+  endfunction
+
+  task automatic load_profile(int line, int profile, profile_t words);
+    for (int i = 0; i < PROFILE_WORDS; i++)
+      table_write(line, PROFILE_WORDS * profile + i, words[i]);
+  endtask
+
+  // A preset is taken within eight cycles of cfg_ack
+  task automatic write_frame(int number);
+    reg_write(ADDR_FRAME, number);
+    repeat (10) @(posedge core_clk);
+  endtask
+
+  task automatic configure_line(int line, int profile, int count);
+    bit [31:0] value;
+    value = {count[15:0], 14'h0, profile[1:0]};
+    reg_write(ADDR_CONFIG + 8 * line, value);
+    model.line_config[line] = value;
+  endtask
+
+  // One CONTROL write with START bits
+  task automatic start_lines(bit [1:0] lines);
+    reg_write(ADDR_CONTROL, {30'h0, lines});
+    for (int line = 0; line < NUM_LINES; line++)
+      if (lines[line])
+        void'(model.start(line, last_request_ns, last_ack_ns));
+  endtask
+
+  task automatic abort_lines(bit [1:0] lines);
+    reg_write(ADDR_CONTROL, {26'h0, lines, 4'h0});
+    for (int line = 0; line < NUM_LINES; line++)
+      if (lines[line])
+        model.abort(line, last_request_ns, last_ack_ns);
+  endtask
+
+  task automatic read_line_state(int line, output int state, output bit [31:0] value);
+    reg_read(ADDR_LSTATUS + 8 * line, value);
+    state = value[2:0];
+  endtask
+
+  // FRAME and LINE_DONE while traffic runs, against what the bench has seen
+  // between the request and the acknowledge
+  task automatic check_live(int line);
+    bit [31:0] value;
+    int        seen_before;
+    longint    low;
+    longint    high;
+
+    reg_read(ADDR_FRAME, value);
+    if (!model.counting_lost && !model.uncertain) begin
+      low  = model.frame_low(last_request_ns);
+      high = model.frame_high(last_ack_ns);
+      if (!model.frame_number_possible(value[15:0], last_request_ns, last_ack_ns))
+        fail($sformatf("FRAME reads %0d during traffic, expected %0d to %0d",
+                       value[15:0], model.number_of(low), model.number_of(high)));
+    end
+
+    seen_before = focal_seen[line].size();
+    reg_read(ADDR_DONE + 8 * line, value);
+    if (value[15:0] + 1 < seen_before || value[15:0] > focal_seen[line].size() + 1)
+      fail($sformatf("line %0d: LINE_DONE reads %0d while %0d to %0d focal points had left",
+                     line, value[15:0], seen_before, focal_seen[line].size()));
+  endtask
+
+  // Wait until the line has sent its count and reads IDLE
+  task automatic wait_line_done(int line, real limit_ns);
+    tsu_ref_run run;
+    real        start_ns;
+    int         state;
+    bit [31:0]  value;
+
+    run = model.newest(line);
+    start_ns = $realtime;
+    while (run != null && !run.aborted && focal_seen[line].size() < run.count) begin
+      repeat (32) @(posedge core_clk);
+      check_live(line);
+      if ($realtime - start_ns > limit_ns) begin
+        fail($sformatf("line %0d: %0d of %0d focal points after %0.0f ns", line,
+                       focal_seen[line].size(), run.count, limit_ns));
+        finish_run();
+      end
+    end
+    do begin
+      repeat (8) @(posedge core_clk);
+      read_line_state(line, state, value);
+      if ($realtime - start_ns > limit_ns) begin
+        fail($sformatf("line %0d: still in state %0d after %0.0f ns", line, state, limit_ns));
+        finish_run();
+      end
+    end while (state != STATE_IDLE);
+    model.finish(line);
+  endtask
+
+  // ==========================================================================
+  // Scoreboard
+  // ==========================================================================
+
+  function automatic void drain_messages();
+    foreach (scoreboard.messages[i])
+      fail(scoreboard.messages[i]);
+    scoreboard.messages.delete();
+  endfunction
+
+  // Compare the focal points seen on a line with one run of the model
+  function automatic void check_run(int line, tsu_ref_run run, int expected_count);
+    focal_t seen [$];
+    seen = focal_seen[line];
+    focal_seen[line].delete();
+    scoreboard.check_run(line, run, seen, expected_count);
+    drain_messages();
+  endfunction
+
+  // Compare STATUS with the model, then clear the sticky bits
+  task automatic check_status(string what);
+    bit [31:0] status;
+    bit [31:0] must;
+    bit [31:0] may;
+
+    reg_read(ADDR_STATUS, status);
+    must = (model.status_must | scoreboard.flags_must) & STICKY_BITS;
+    may  = must | model.status_may | scoreboard.flags_may;
+    if ((status & must) != must)
+      fail($sformatf("%s: STATUS 0x%05x lacks bits 0x%05x", what, status, must & ~status));
+    if ((status & STICKY_BITS & ~may) != 0)
+      fail($sformatf("%s: STATUS 0x%05x has unexpected bits 0x%05x", what, status, status & STICKY_BITS & ~may));
+
+    reg_write(ADDR_STATUS, STICKY_BITS);
+    model.status_must     = 0;
+    model.status_may      = 0;
+    scoreboard.flags_must = 0;
+    scoreboard.flags_may  = 0;
+    expect_reg(ADDR_STATUS, STICKY_BITS, 0, {what, ", STATUS after clearing"});
+  endtask
+
+  task automatic check_aligned(bit expected, string what);
+    expect_reg(ADDR_STATUS, 1 << STATUS_ALIGNED, 32'(expected) << STATUS_ALIGNED, what);
+    expect_reg(ADDR_FRAME, 1 << STATUS_ALIGNED, 32'(expected) << STATUS_ALIGNED, what);
+    if (model.aligned != expected)
+      fail($sformatf("%s: the model is %0saligned", what, model.aligned ? "" : "un"));
+  endtask
+
+  // FRAME read while the lanes are quiet, which also settles the model
+  // after a loss of alignment
+  task automatic settle_frame(string what);
+    bit [31:0] value;
+    reg_read(ADDR_FRAME, value);
+    if (value[16] != model.aligned)
+      fail($sformatf("%s: FRAME shows aligned %0d, expected %0d", what, value[16], model.aligned));
+    model.resolve_frame(value[15:0]);
+  endtask
+
+  task automatic check_marker(string what);
+    bit [31:0] value;
+    reg_read(ADDR_MARKER, value);
+    if (!model.marker_known)
+      return;
+    if (value[16] != model.marker_seen)
+      fail($sformatf("%s: MARKER seen bit %0d, expected %0d", what, value[16], model.marker_seen));
+    else if (model.marker_seen && value[15:0] != model.number_of(model.marker_frame))
+      fail($sformatf("%s: MARKER reads %0d, expected %0d", what, value[15:0],
+                     model.number_of(model.marker_frame)));
+  endtask
+
+  // Counters and state of a line after it finished
+  task automatic check_line_registers(int line, tsu_ref_run run, int done);
+    bit [31:0] value;
+    int        state;
+
+    read_line_state(line, state, value);
+    if (state != STATE_IDLE)
+      fail($sformatf("line %0d: state %0d after the run, expected IDLE", line, state));
+    if (run.bound && value[31:16] != run.marker_number)
+      fail($sformatf("line %0d: F0 reads %0d, bound to %0d", line, value[31:16], run.marker_number));
+    if (run.bound && value[5] != run.limit_set)
+      fail($sformatf("line %0d: LIMIT bit %0d after the run, expected %0d", line, value[5], run.limit_set));
+    expect_reg(ADDR_DONE + 8 * line, 32'hFFFF, done, $sformatf("line %0d LINE_DONE", line));
+  endtask
+
+  // LATENCY and ELAPSED against the transfers of beat 1
+  task automatic check_line_timing(int line, focal_t seen [$], output int latency);
+    bit [31:0] elapsed;
+    bit [31:0] value;
+    longint    span;
+
+    reg_read(ADDR_LATENCY + 8 * line, value);
+    latency = value[7:0];
+    if (value[31:8] != 0)
+      fail($sformatf("line %0d: LINE_LATENCY reads 0x%08x", line, value));
+    reg_read(ADDR_ELAPSED + 8 * line, elapsed);
+    if (seen.size() == 0)
+      return;
+    span = seen[$].cycle1 - seen[0].cycle1;
+    if (latency < 255 && longint'(elapsed) != span + latency)
+      fail($sformatf("line %0d: ELAPSED %0d, LATENCY %0d, %0d cycles between the first and last beat 1",
+                     line, elapsed, latency, span));
+    if (latency == 255 && longint'(elapsed) < span + 255)
+      fail($sformatf("line %0d: ELAPSED %0d with LATENCY saturated, span %0d", line, elapsed, span));
+    if (latency < 16)
+      fail($sformatf("line %0d: LATENCY %0d is below the pipeline depth", line, latency));
+  endtask
+
+  // ==========================================================================
+  // Common steps
+  // ==========================================================================
+
+  task automatic reset_block();
+    core_rst_n = 0;
+    foreach (rx_rst_n[l])
+      rx_rst_n[l] = 0;
+    repeat (10) @(posedge core_clk);
+    foreach (rx_rst_n[l])
+      rx_rst_n[l] = 1;
+    #1;
+    core_rst_n = 1;
+    model.reset_core($realtime);
+    repeat (10) @(posedge core_clk);
+  endtask
+
+  // Run one acquisition on the lines given, and check every focal point
+  task automatic run_lines(bit [1:0] lines, int frames, real limit_ns);
+    tsu_ref_run run [NUM_LINES];
+    start_lines(lines);
+    queue_marker_frames(frames);
+    for (int line = 0; line < NUM_LINES; line++)
+      if (lines[line])
+        wait_line_done(line, limit_ns);
+    for (int line = 0; line < NUM_LINES; line++)
+      if (lines[line]) begin
+        run[line] = model.newest(line);
+        check_run(line, run[line], run[line].count);
+        check_line_registers(line, run[line], run[line].count);
+      end
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  // Sustained traffic at the ends of the gradient range, for throughput and
+  // for the activity of the power analysis
+  task automatic test_workload();
+    localparam int COUNT = 640;
+    localparam int FIRST = 128;
+    profile_t  profile_a;
+    profile_t  profile_b;
+    real       worst;
+    real       rate;
+    focal_t    seen [NUM_LINES][$];
+    tsu_ref_run run;
+    int        latency;
+    bit [31:0] hold;
+
+    profile_a = tsu_tb_profiles::steered(-3.0, 8.0, 7.0, 1.2, 40);
+    profile_b = tsu_tb_profiles::steered(3.0, 8.0, 7.0, 1.2, -40);
+    load_profile(0, 1, profile_a);
+    load_profile(1, 2, profile_b);
+    configure_line(0, 1, COUNT);
+    configure_line(1, 2, COUNT);
+
+    start_lines(2'b11);
+    queue_marker_frames(480);
+    wait_line_done(0, 200000.0);
+    wait_line_done(1, 200000.0);
+
+    worst = 0.0;
+    for (int line = 0; line < NUM_LINES; line++) begin
+      run = model.newest(line);
+      seen[line] = focal_seen[line];
+      check_run(line, run, COUNT);
+      check_line_registers(line, run, COUNT);
+      check_line_timing(line, seen[line], latency);
+      reg_read(ADDR_HOLD + 8 * line, hold);
+      if (hold == 0)
+        fail($sformatf("line %0d: LINE_HOLD is 0, but focal point 0 waits for its frames", line));
+      if (seen[line].size() == COUNT) begin
+        rate = real'(seen[line][COUNT - 1].cycle1 - seen[line][FIRST].cycle1) / (COUNT - 1 - FIRST);
+        $display("line %0d: %0.3f cycles per focal point over focal points %0d to %0d",
+                 line, rate, FIRST, COUNT - 1);
+        if (rate > worst)
+          worst = rate;
+      end
+    end
+    check_status("workload");
+    $display("FIGURE focal_cycles %0.3f", worst);
+  endtask
+
+  task automatic check_conflict_free(int line, tsu_ref_run run, focal_t seen [$], output int latency);
+    bit [31:0] conflict;
+    bit [31:0] hold;
+    check_run(line, run, run.count);
+    check_line_registers(line, run, run.count);
+    check_line_timing(line, seen, latency);
+    scoreboard.check_spacing(line, seen);
+    drain_messages();
+    reg_read(ADDR_CONFLICT + 8 * line, conflict);
+    reg_read(ADDR_HOLD + 8 * line, hold);
+    if (conflict != 0)
+      fail($sformatf("line %0d: LINE_CONFLICT %0d on a conflict-free profile", line, conflict));
+    if (latency != 16)
+      fail($sformatf("line %0d: LATENCY %0d without conflicts, expected 16", line, latency));
+    $display("line %0d: LATENCY %0d, HOLD %0d, CONFLICT %0d", line, latency, hold, conflict);
+  endtask
+
+  // Conflict-free focal points on each line alone, then on both lines
+  // started by one write, where line 1 runs four cycles behind line 0
+  task automatic test_latency();
+    int        offset [NUM_CHANNELS];
+    int        latency;
+    int        worst;
+    focal_t    seen [NUM_LINES][$];
+
+    worst = 0;
+    for (int line = 0; line < NUM_LINES; line++) begin
+      if (!tsu_tb_profiles::spread(next_marker_number(), offset))
+        fail("no offsets put every group in four banks");
+      load_profile(line, 3, tsu_tb_profiles::frames(offset, 0.0));
+      configure_line(line, 3, 8);
+      start_lines(2'b01 << line);
+      queue_marker_frames(12);
+      wait_line_done(line, 50000.0);
+      wait_lanes_idle();
+      seen[line] = focal_seen[line];
+      check_conflict_free(line, model.newest(line), seen[line], latency);
+      if (latency > worst)
+        worst = latency;
+    end
+
+    if (!tsu_tb_profiles::paired(next_marker_number(), offset))
+      fail("no offsets put the paired groups of both lines in eight banks");
+    for (int line = 0; line < NUM_LINES; line++) begin
+      load_profile(line, 1, tsu_tb_profiles::frames(offset, 0.0));
+      configure_line(line, 1, 12);
+    end
+    start_lines(2'b11);
+    queue_marker_frames(16);
+    wait_line_done(0, 50000.0);
+    wait_line_done(1, 50000.0);
+    wait_lanes_idle();
+    for (int line = 0; line < NUM_LINES; line++) begin
+      seen[line] = focal_seen[line];
+      check_conflict_free(line, model.newest(line), seen[line], latency);
+      if (latency > worst)
+        worst = latency;
+    end
+    for (int k = 0; k < seen[0].size() && k < seen[1].size(); k++)
+      if (seen[1][k].cycle1 - seen[0][k].cycle1 != 4)
+        fail($sformatf("focal point %0d: line 1 %0d cycles after line 0, expected 4",
+                       k, seen[1][k].cycle1 - seen[0][k].cycle1));
+
+    check_status("latency");
+    $display("FIGURE latency_cycles %0d", worst);
+  endtask
+
+  // Lanes skewed by exactly eight words
+  task automatic test_lane_offset();
+    int skew [NUM_LANES];
+    tsu_ref_run run;
+
+    load_profile(0, 0, tsu_tb_profiles::steered(1.5, 4.0, 5.0, 1.6, 20));
+    load_profile(1, 1, tsu_tb_profiles::steered(-2.0, 4.0, 5.0, 2.0, -20));
+    configure_line(0, 0, 200);
+    configure_line(1, 1, 200);
+    start_lines(2'b11);
+
+    skew = '{0, 8, 3, 5};
+    queue_acquisition(260, skew);
+    wait_line_done(0, 100000.0);
+    wait_line_done(1, 100000.0);
+    wait_lanes_idle();
+    for (int line = 0; line < NUM_LINES; line++) begin
+      run = model.newest(line);
+      check_run(line, run, 200);
+      check_line_registers(line, run, 200);
+    end
+    check_aligned(1, "after the skewed acquisition");
+    check_marker("after the skewed acquisition");
+    check_status("lane offset");
+
+    // Second acquisition with the lag on another lane
+    skew = '{8, 0, 8, 1};
+    configure_line(0, 0, 60);
+    start_lines(2'b01);
+    queue_acquisition(100, skew);
+    wait_line_done(0, 100000.0);
+    wait_lanes_idle();
+    run = model.newest(0);
+    check_run(0, run, 60);
+    check_line_registers(0, run, 60);
+    check_status("lane offset, second acquisition");
+  endtask
+
+  // Both lines on one profile
+  task automatic test_same_profile();
+    profile_t words;
+    words = tsu_tb_profiles::steered(2.5, 6.0, 6.0, 1.8, 30);
+    load_profile(0, 2, words);
+    load_profile(1, 2, words);
+    configure_line(0, 2, 240);
+    configure_line(1, 2, 240);
+    run_lines(2'b11, 320, 100000.0);
+    check_status("same profile");
+  endtask
+
+  // Every read of both lines in one bank
+  task automatic test_crowd();
+    int        offset [NUM_CHANNELS];
+    bit [31:0] conflict;
+    longint    total;
+
+    tsu_tb_profiles::crowd(next_marker_number(), 7, offset);
+    load_profile(0, 0, tsu_tb_profiles::frames(offset, 2.0));
+    load_profile(1, 1, tsu_tb_profiles::frames(offset, 2.0));
+    configure_line(0, 0, 24);
+    configure_line(1, 1, 24);
+    run_lines(2'b11, 48, 200000.0);
+
+    total = 0;
+    for (int line = 0; line < NUM_LINES; line++) begin
+      reg_read(ADDR_CONFLICT + 8 * line, conflict);
+      total += conflict;
+    end
+    if (total == 0)
+      fail("LINE_CONFLICT is 0 on both lines with every read in one bank");
+    check_status("crowd");
+  endtask
+
+  // Random and long ready gaps, then a stall until the line expires across
+  // the wrap of the frame counter
+  task automatic test_backpressure();
+    tsu_ref_run run;
+    bit [31:0]  value;
+    int         state;
+
+    // Random gaps on both lines
+    load_profile(0, 0, tsu_tb_profiles::steered(-1.0, 6.0, 6.0, 1.2, 10));
+    load_profile(1, 0, tsu_tb_profiles::steered(2.0, 6.0, 6.0, 1.4, -10));
+    configure_line(0, 0, 300);
+    configure_line(1, 0, 300);
+    foreach (ready_mode[line]) begin
+      ready_mode[line]     = READY_RANDOM;
+      ready_percent[line]  = 55;
+      ready_long_low[line] = 300;
+    end
+    run_lines(2'b11, 300, 300000.0);
+    wait_lanes_idle();
+    check_status("random ready");
+
+    // Line 0 stalls for more than 8192 frames while line 1 reads on
+    reset_block();
+    write_frame(FRAME_COUNT - 2000);
+    void'(model.preset_frame(FRAME_COUNT - 2000));
+    load_profile(0, 1, tsu_tb_profiles::steered(1.0, 4.0, 4.0, 2.0, 0));
+    load_profile(1, 1, tsu_tb_profiles::steered(-1.0, 4.0, 4.0, 3.0, 0));
+    configure_line(0, 1, 40);
+    configure_line(1, 1, 1500);
+    ready_mode[0] = READY_HIGH;
+    ready_mode[1] = READY_HIGH;
+    start_lines(2'b11);
+    lane_rate = burst_rate();
+    queue_marker_frames(8600);
+
+    while (focal_seen[0].size() < 10)
+      @(posedge core_clk);
+    ready_mode[0] = READY_LOW;
+    wait_line_done(1, 1000000.0);
+    wait_lanes_idle();
+
+    lane_rate = RATE_FULL;
+    read_line_state(0, state, value);
+    if (!value[4])
+      fail("line 0: EXPIRED is clear after a stall of more than 8192 frames");
+    ready_mode[0] = READY_HIGH;
+    wait_line_done(0, 100000.0);
+
+    run = model.newest(0);
+    check_run(0, run, 40);
+    check_line_registers(0, run, 40);
+    run = model.newest(1);
+    check_run(1, run, 1500);
+    check_line_registers(1, run, 1500);
+    check_status("expiry");
+  endtask
+
+  // A line that lags behind crowded queues until its reads go late, while
+  // the other line reads across the wrap of the frame counter
+  task automatic test_late_wrap();
+    int        offset [NUM_CHANNELS];
+    bit [31:0] status;
+
+    write_frame(FRAME_COUNT - 120);
+    if (!model.preset_frame(FRAME_COUNT - 120))
+      fail("the model refused the FRAME preset");
+    expect_reg(ADDR_FRAME, 32'h1_FFFF, FRAME_COUNT - 120, "FRAME after the preset");
+
+    tsu_tb_profiles::crowd(next_marker_number(), 3, offset);
+    load_profile(0, 2, tsu_tb_profiles::frames(offset, 2.0));
+    load_profile(1, 2, tsu_tb_profiles::steered(-1.5, 4.0, 6.0, 2.0, 20));
+    configure_line(0, 2, 150);
+    configure_line(1, 2, 280);
+    ready_mode[0]     = READY_RANDOM;
+    ready_percent[0]  = 80;
+    ready_long_low[0] = 400;
+    lane_rate = burst_rate();
+    run_lines(2'b11, 600, 400000.0);
+    lane_rate = RATE_FULL;
+    wait_lanes_idle();
+
+    if (!scoreboard.flags_must[STATUS_LATE])
+      fail("line 0 returned no certain late zero; the run does not reach the age limit");
+    reg_read(ADDR_STATUS, status);
+    if (!status[STATUS_LATE])
+      fail("LATE of line 0 is clear after late reads");
+    check_status("late and wrap");
+  endtask
+
+  // Each reset alone in traffic, with an access in the first cycle after it
+  task automatic test_resets();
+    tsu_ref_run run;
+    bit [31:0]  table_before [NUM_LINES][TABLE_WORDS];
+    bit [31:0]  value;
+    int         word;
+
+    load_profile(0, 0, tsu_tb_profiles::steered(1.0, 4.0, 4.0, 2.0, 0));
+    load_profile(1, 1, tsu_tb_profiles::steered(-2.0, 4.0, 4.0, 2.0, 0));
+
+    // Lane resets
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      configure_line(0, 0, 120);
+      configure_line(1, 1, 120);
+      start_lines(2'b11);
+      queue_marker_frames(200);
+      while (focal_seen[0].size() < 30)
+        @(posedge core_clk);
+
+      @(posedge rx_clk[lane]);
+      #3.1;
+      rx_rst_n[lane] = 0;
+      model.lane_reset(lane, $realtime);
+      repeat (5) @(posedge rx_clk[lane]);
+      #1;
+      lane_probes[lane] = 2;
+      rx_rst_n[lane] = 1;
+
+      wait_line_done(0, 100000.0);
+      wait_line_done(1, 100000.0);
+      wait_lanes_idle();
+      settle_frame($sformatf("after the reset of lane %0d", lane));
+      check_aligned(0, $sformatf("after the reset of lane %0d", lane));
+      for (int line = 0; line < NUM_LINES; line++) begin
+        run = model.newest(line);
+        check_run(line, run, 120);
+        check_line_registers(line, run, 120);
+      end
+      if (!scoreboard.flags_must[STATUS_ALIGN_LOST] && !scoreboard.flags_must[STATUS_ALIGN_LOST + 1])
+        fail($sformatf("no line read a zero after the reset of lane %0d", lane));
+      check_status($sformatf("reset of lane %0d", lane));
+      check_marker($sformatf("after the reset of lane %0d", lane));
+    end
+
+    // Core reset while both lines run and a table write is under way
+    foreach (table_before[line])
+      foreach (table_before[line][i])
+        table_before[line][i] = model.table_words[line][i];
+    configure_line(0, 0, 400);
+    configure_line(1, 1, 400);
+    start_lines(2'b11);
+    queue_marker_frames(300);
+    while (focal_seen[1].size() < 20)
+      @(posedge core_clk);
+
+    word = 3 * PROFILE_WORDS + 13;
+    cfg_write = 1;
+    cfg_addr  = table_address(1, word);
+    cfg_wdata = 32'h5A5A_00CD;
+    #0.7;
+    cfg_busy = 1;
+    cfg_req = 1;
+    repeat (2) @(posedge core_clk);
+    #2.3;
+    core_rst_n = 0;
+    for (int line = 0; line < NUM_LINES; line++) begin
+      run = model.newest(line);
+      check_run(line, run, -1);
+    end
+    model.reset_core($realtime);
+
+    // A marker on every lane during the reset must be dropped
+    foreach (lane_queue[l])
+      lane_queue[l].delete();
+    queue_marker_frames(4);
+    repeat (30) @(posedge core_clk);
+    if (cfg_ack !== 0)
+      fail("cfg_ack is high during core reset");
+
+    // Release with the request still high, and probes on every lane
+    foreach (lane_probes[l])
+      lane_probes[l] = 2;
+    @(posedge core_clk);
+    #1;
+    core_rst_n = 1;
+    wait_ack(1, 20 * core_period_ns, "request held across the core reset");
+    cfg_req = 0;
+    wait_ack(0, 20 * core_period_ns, "request held across the core reset");
+    cfg_busy = 0;
+    void'(model.table_write(1, word, 32'h5A5A_00CD));
+    table_before[1][word] = 32'h5A5A_00CD;
+    wait_lanes_idle();
+
+    // Registers are back at their reset values, tables kept
+    expect_reg(ADDR_STATUS, 32'h1_FFFF, 0, "STATUS after core reset");
+    expect_reg(ADDR_FRAME, 32'h1_FFFF, 0, "FRAME after core reset");
+    expect_reg(ADDR_MARKER, 32'h1_FFFF, 0, "MARKER after core reset");
+    for (int line = 0; line < NUM_LINES; line++) begin
+      expect_reg(ADDR_CONFIG + 8 * line, 32'hFFFF_0003, 0, "LINE_CONFIG after core reset");
+      expect_reg(ADDR_LSTATUS + 8 * line, 32'hFFFF_0007, 0, "LINE_STATUS after core reset");
+      expect_reg(ADDR_DONE + 8 * line, 32'hFFFF, 0, "LINE_DONE after core reset");
+      for (int i = 0; i < TABLE_WORDS; i++)
+        expect_reg(table_address(line, i), 32'hFFFF_FFFF, table_before[line][i],
+                   $sformatf("table %0d word %0d after core reset", line, i));
+    end
+
+    // A request in the first cycle after another core reset
+    @(posedge core_clk);
+    #2;
+    core_rst_n = 0;
+    model.reset_core($realtime);
+    repeat (6) @(posedge core_clk);
+    #1;
+    core_rst_n = 1;
+    expect_reg(ADDR_ID, 32'hFFFF_FFFF, 32'h5453_5512, "ID in the first cycle after core reset");
+
+    // Traffic after the resets
+    configure_line(0, 0, 80);
+    configure_line(1, 1, 80);
+    run_lines(2'b11, 200, 100000.0);
+    check_marker("after the core reset");
+    check_status("after the core reset");
+  endtask
+
+  // Every register, the tables and the refused and ignored writes
+  task automatic test_registers();
+    int        unmapped [8] = '{'h005, 'h00F, 'h017, 'h01F, 'h020, 'h0FF, 'h300, 'h3FF};
+    bit [31:0] config_patterns [4] = '{32'hFFFF_0003, 32'h5555_0001, 32'hAAAA_0002, 32'h0001_0000};
+    bit [31:0] value;
+    bit [31:0] pattern;
+    profile_t  words;
+    int        state;
+    tsu_ref_run run;
+
+    expect_reg(ADDR_ID, 32'hFFFF_FFFF, 32'h5453_5512, "ID");
+    expect_reg(ADDR_CONTROL, 32'hFFFF_FFFF, 0, "CONTROL");
+    expect_reg(ADDR_STATUS, 32'h1_FFFF, 0, "STATUS after reset");
+    expect_reg(ADDR_FRAME, 32'h1_FFFF, 0, "FRAME after reset");
+    expect_reg(ADDR_MARKER, 32'h1_FFFF, 0, "MARKER after reset");
+    for (int line = 0; line < NUM_LINES; line++) begin
+      expect_reg(ADDR_CONFIG + 8 * line, 32'hFFFF_FFFF, 0, "LINE_CONFIG after reset");
+      expect_reg(ADDR_LSTATUS + 8 * line, 32'hFFFF_FFFF, 0, "LINE_STATUS after reset");
+      for (int r = ADDR_DONE; r <= ADDR_ELAPSED; r++)
+        expect_reg(r + 8 * line, 32'hFFFF_FFFF, 0, "line counter after reset");
+    end
+
+    // Unmapped addresses read 0 and ignore writes
+    foreach (unmapped[i]) begin
+      reg_write(unmapped[i], 32'hFFFF_FFFF);
+      expect_reg(unmapped[i], 32'hFFFF_FFFF, 0, $sformatf("unmapped 0x%03x", unmapped[i]));
+    end
+
+    // Read-only registers ignore writes
+    reg_write(ADDR_ID, 0);
+    expect_reg(ADDR_ID, 32'hFFFF_FFFF, 32'h5453_5512, "ID after a write");
+    reg_write(ADDR_MARKER, 32'h1_2345);
+    expect_reg(ADDR_MARKER, 32'h1_FFFF, 0, "MARKER after a write");
+    reg_write(ADDR_DONE, 32'h1234);
+    expect_reg(ADDR_DONE, 32'hFFFF_FFFF, 0, "LINE_DONE after a write");
+
+    // LINE_CONFIG fields
+    for (int line = 0; line < NUM_LINES; line++)
+      foreach (config_patterns[i]) begin
+        reg_write(ADDR_CONFIG + 8 * line, config_patterns[i]);
+        expect_reg(ADDR_CONFIG + 8 * line, 32'hFFFF_0003, config_patterns[i], "LINE_CONFIG");
+      end
+
+    // Tables: every word, back to back
+    for (int line = 0; line < NUM_LINES; line++)
+      for (int i = 0; i < TABLE_WORDS; i++)
+        table_write(line, i, random_word());
+    for (int line = 0; line < NUM_LINES; line++)
+      for (int i = 0; i < TABLE_WORDS; i++)
+        expect_reg(table_address(line, i), 32'hFFFF_FFFF, model.table_words[line][i],
+                   $sformatf("table %0d word %0d", line, i));
+
+    // FRAME preset: taken while unaligned below 49152, else ignored
+    write_frame(49151);
+    expect_reg(ADDR_FRAME, 32'h1_FFFF, 49151, "FRAME preset 49151");
+    write_frame(49152);
+    expect_reg(ADDR_FRAME, 32'h1_FFFF, 49151, "FRAME preset 49152");
+    write_frame(32'hFFFF_0BCD);
+    expect_reg(ADDR_FRAME, 32'h1_FFFF, 'h0BCD, "FRAME preset with high bits");
+    write_frame(1000);
+    void'(model.preset_frame(1000));
+
+    // START with COUNT 0 is ignored
+    configure_line(0, 0, 0);
+    start_lines(2'b01);
+    read_line_state(0, state, value);
+    if (state != STATE_IDLE)
+      fail($sformatf("line 0: state %0d after START with COUNT 0", state));
+
+    // A running line: ARMED, refused and accepted table writes, ignored START
+    words = tsu_tb_profiles::steered(0.5, 4.0, 3.0, 2.0, 0);
+    load_profile(0, 2, words);
+    load_profile(1, 1, words);
+    configure_line(0, 2, 100);
+    configure_line(1, 1, 100);
+    start_lines(2'b11);
+    for (int line = 0; line < NUM_LINES; line++) begin
+      read_line_state(line, state, value);
+      if (state != STATE_ARMED)
+        fail($sformatf("line %0d: state %0d after START, expected ARMED", line, state));
+    end
+    expect_reg(ADDR_DONE, 32'hFFFF_FFFF, 0, "LINE_DONE cleared by START");
+
+    // Refused while ARMED
+    pattern = model.table_words[0][PROFILE_WORDS * 2 + 5];
+    table_write(0, PROFILE_WORDS * 2 + 5, ~pattern);
+    expect_reg(table_address(0, PROFILE_WORDS * 2 + 5), 32'hFFFF_FFFF, pattern, "refused table word");
+    expect_reg(ADDR_STATUS, 32'h0000_C000, 32'h0000_4000, "TABLE_REFUSED of line 0");
+
+    // Other profiles stay writable
+    table_write(0, PROFILE_WORDS * 3 + 9, 32'h1234_5678);
+    expect_reg(table_address(0, PROFILE_WORDS * 3 + 9), 32'hFFFF_FFFF, 32'h1234_5678, "table word of another profile");
+
+    // A FRAME preset while aligned is ignored
+    queue_marker_frames(40);
+    wait_lanes_idle();
+    check_aligned(1, "after the marker");
+    write_frame(5);
+    settle_frame("preset while aligned");
+    expect_reg(ADDR_MARKER, 32'h1_FFFF, {15'h1, 16'(1000)}, "MARKER after the preset acquisition");
+
+    // START while running and a new LINE_CONFIG do not change the run
+    configure_line(0, 0, 7);
+    start_lines(2'b01);
+    table_write(1, PROFILE_WORDS * 1 + 2, 32'hDEAD_BEEF);
+    queue_frames(260);
+    wait_line_done(0, 200000.0);
+    wait_line_done(1, 200000.0);
+    wait_lanes_idle();
+    for (int line = 0; line < NUM_LINES; line++) begin
+      run = model.newest(line);
+      check_run(line, run, 100);
+      check_line_registers(line, run, 100);
+    end
+    expect_reg(ADDR_CONFIG, 32'hFFFF_0003, {16'd7, 16'd0}, "LINE_CONFIG written while running");
+
+    // Table writes are taken again in IDLE
+    table_write(0, PROFILE_WORDS * 2 + 5, ~pattern);
+    expect_reg(table_address(0, PROFILE_WORDS * 2 + 5), 32'hFFFF_FFFF, ~pattern, "table word in IDLE");
+
+    // STATUS: write 0 clears nothing, write 1 clears
+    reg_write(ADDR_STATUS, 0);
+    check_status("registers");
+    expect_reg(ADDR_STATUS, STICKY_BITS, 0, "STATUS after clearing");
+  endtask
+
+  // Marker on some lanes only, skew beyond eight words, buffer overflow
+  task automatic test_align_errors();
+    int skew [NUM_LANES];
+    int marker_number;
+    tsu_ref_run run;
+
+    load_profile(0, 0, tsu_tb_profiles::steered(1.0, 4.0, 4.0, 2.0, 0));
+    load_profile(1, 0, tsu_tb_profiles::steered(-1.0, 4.0, 4.0, 2.0, 0));
+
+    // A marker on lanes 0 and 1 only, with the lines running
+    configure_line(0, 0, 150);
+    configure_line(1, 0, 150);
+    start_lines(2'b11);
+    queue_marker_frames(100);
+    for (int l = 0; l < NUM_LANES; l++) begin
+      queue_random(l, 3 * WORDS_PER_LANE);
+      if (l < 2)
+        queue_word(l, sample_word(), 1);
+      else
+        queue_random(l, 1);
+      queue_random(l, 4 * WORDS_PER_LANE - 1);
+    end
+    wait_line_done(0, 200000.0);
+    wait_line_done(1, 200000.0);
+    wait_lanes_idle();
+    check_aligned(0, "after the marker on two lanes");
+    for (int line = 0; line < NUM_LINES; line++) begin
+      run = model.newest(line);
+      check_run(line, run, 150);
+      check_line_registers(line, run, 150);
+    end
+    if (!scoreboard.flags_must[STATUS_ALIGN_LOST] || !scoreboard.flags_must[STATUS_ALIGN_LOST + 1])
+      fail("a line read no zero after the marker error");
+    check_status("marker on two lanes");
+
+    // Skew of twelve words, never aligned, then a good acquisition
+    configure_line(0, 0, 40);
+    start_lines(2'b01);
+    skew = '{0, 12, 0, 0};
+    queue_acquisition(6, skew);
+    wait_lanes_idle();
+    check_aligned(0, "after the skew of twelve words");
+    expect_reg(ADDR_LSTATUS, 32'h7, STATE_ARMED, "line 0 after the skew of twelve words");
+    check_status("skew of twelve words");
+
+    // Lane 1 discards twelve words while the other lanes hold nothing but
+    // their markers, so that only the discard count can find the skew
+    for (int l = 0; l < NUM_LANES; l++)
+      if (l != 1)
+        queue_word(l, sample_word(), 1);
+    queue_random(1, 12);
+    queue_word(1, sample_word(), 1);
+    wait_lanes_idle();
+    queue_frames(6);
+    wait_lanes_idle();
+    check_aligned(0, "after twelve discards behind waiting markers");
+    expect_reg(ADDR_LSTATUS, 32'h7, STATE_ARMED, "line 0 after twelve discards");
+    check_status("twelve discards behind waiting markers");
+
+    queue_marker_frames(100);
+    wait_line_done(0, 100000.0);
+    wait_lanes_idle();
+    run = model.newest(0);
+    check_run(0, run, 40);
+    check_marker("after the good acquisition");
+
+    // Overflow of each lane: it sends a marker and 30 words while the others
+    // are quiet, so its buffer holds exactly 16 words. When the others
+    // follow, two frames are written before its marked word drops the
+    // alignment.
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      marker_number = next_marker_number();
+      model.begin_uncertain($realtime);
+      queue_word(lane, sample_word(), 1);
+      queue_random(lane, 30);
+      repeat (60) @(posedge core_clk);
+      for (int l = 0; l < NUM_LANES; l++) begin
+        if (l != lane)
+          queue_word(l, sample_word(), 1);
+        queue_random(l, 40);
+      end
+      wait_lanes_idle();
+      expect_reg(ADDR_FRAME, 32'h1_FFFF, (marker_number + 2) % FRAME_COUNT,
+                 $sformatf("FRAME after the overflow of lane %0d", lane));
+      expect_reg(ADDR_MARKER, 32'h1_FFFF, 32'h1_0000 | marker_number,
+                 $sformatf("MARKER after the overflow of lane %0d", lane));
+      settle_frame($sformatf("after the overflow of lane %0d", lane));
+      model.status_must[lane] = 1;
+      check_status($sformatf("overflow of lane %0d", lane));
+      queue_marker_frames(3);
+      wait_lanes_idle();
+    end
+
+    // The lanes recover on the next marker
+    configure_line(1, 0, 40);
+    run_lines(2'b10, 100, 100000.0);
+    check_marker("after the recovery");
+    check_status("recovery");
+  endtask
+
+  // Abort with quiet lanes, a marker that ends a line, joint start, binding
+  task automatic test_abort();
+    tsu_ref_run run;
+    bit [31:0]  value;
+    bit [31:0]  other;
+    int         state;
+    int         expected;
+
+    load_profile(0, 0, tsu_tb_profiles::steered(0.5, 4.0, 4.0, 2.0, 0));
+    load_profile(1, 0, tsu_tb_profiles::steered(-0.5, 4.0, 4.0, 2.0, 0));
+
+    // Quiet lanes hold a group, then ABORT completes the line with zeros
+    configure_line(0, 0, 500);
+    start_lines(2'b01);
+    queue_marker_frames(60);
+    wait_lanes_idle();
+    repeat (200) @(posedge core_clk);
+    read_line_state(0, state, value);
+    if (state != 3)
+      fail($sformatf("line 0: state %0d while held, expected RUNNING", state));
+    reg_read(ADDR_HOLD, value);
+    if (value < 200)
+      fail($sformatf("line 0: LINE_HOLD %0d after more than 200 cycles held", value));
+    abort_lines(2'b01);
+    wait_line_done(0, 50000.0);
+    run = model.newest(0);
+    expected = run.first_needing(model.frame_next) + 1;
+    check_run(0, run, expected);
+    check_line_registers(0, run, expected);
+    check_status("abort with quiet lanes");
+
+    // ABORT while ARMED returns to IDLE and the next marker binds nothing
+    configure_line(1, 0, 30);
+    start_lines(2'b10);
+    expect_reg(ADDR_LSTATUS + 8, 32'h7, STATE_ARMED, "line 1 after START");
+    abort_lines(2'b10);
+    expect_reg(ADDR_LSTATUS + 8, 32'h7, STATE_IDLE, "line 1 after ABORT in ARMED");
+    queue_marker_frames(20);
+    wait_lanes_idle();
+    repeat (100) @(posedge core_clk);
+    if (focal_seen[1].size() != 0)
+      fail("line 1 sent focal points after ABORT in ARMED");
+    model.finish(1);
+
+    // A new marker ends a running line with ENDED, and one CONTROL write
+    // binds both lines to one marker
+    configure_line(0, 0, 150);
+    configure_line(1, 0, 150);
+    start_lines(2'b11);
+    queue_marker_frames(80);
+    wait_lanes_idle();
+    reg_read(ADDR_LSTATUS, value);
+    reg_read(ADDR_LSTATUS + 8, other);
+    if (value[31:16] != other[31:16])
+      fail($sformatf("lines bound to frames %0d and %0d after one START write", value[31:16], other[31:16]));
+    queue_marker_frames(300);
+    wait_line_done(0, 200000.0);
+    wait_line_done(1, 200000.0);
+    wait_lanes_idle();
+    for (int line = 0; line < NUM_LINES; line++) begin
+      run = model.newest(line);
+      check_run(line, run, 150);
+      check_line_registers(line, run, 150);
+    end
+    if (!scoreboard.flags_must[STATUS_ENDED] || !scoreboard.flags_must[STATUS_ENDED + 1])
+      fail("a line read no zero after the new marker");
+    check_status("new marker");
+
+    // START binds to the first marker after the write, never an earlier one
+    configure_line(0, 0, 40);
+    queue_marker_frames(30);
+    wait_lanes_idle();
+    start_lines(2'b01);
+    expect_reg(ADDR_LSTATUS, 32'h7, STATE_ARMED, "line 0 after a marker before its START");
+    queue_marker_frames(100);
+    wait_line_done(0, 100000.0);
+    wait_lanes_idle();
+    run = model.newest(0);
+    check_run(0, run, 40);
+    check_line_registers(0, run, 40);
+    check_status("start binding");
+  endtask
+
+  // Seeding from start frames across the whole counter range, with random
+  // delays, slopes and second differences on both lines
+  task automatic test_seeding();
+    int        preset [8] = '{FRAME_COUNT - 1, 12, FRAME_COUNT / 2, FRAME_COUNT - 40, 0, 0, 0, 0};
+    profile_t  words;
+    tsu_ref_run run;
+
+    for (int line = 0; line < NUM_LINES; line++)
+      for (int profile = 0; profile < 4; profile++) begin
+        for (int c = 0; c < NUM_CHANNELS; c++) begin
+          words[2 * c]     = tsu_tb_profiles::delay_word(3.0 + random_range(0, 156000) / 1000.0);
+          words[2 * c + 1] = tsu_tb_profiles::step_word(random_range(-1000, 3000) / 1000.0,
+                                                        random_range(-300, 300));
+        end
+        load_profile(line, profile, words);
+      end
+
+    for (int round = 0; round < 8; round++) begin
+      if (round >= 4)
+        preset[round] = random_range(0, FRAME_COUNT - 1);
+      write_frame(preset[round]);
+      if (!model.preset_frame(preset[round]))
+        fail("the model refused a FRAME preset while unaligned");
+
+      configure_line(0, round % 4, 3);
+      configure_line(1, (round + 1) % 4, 3);
+      run_lines(2'b11, 90, 50000.0);
+      wait_lanes_idle();
+      check_marker($sformatf("seeding round %0d", round));
+
+      // A marker on lane 0 alone drops the alignment for the next preset
+      queue_word(0, sample_word(), 1);
+      for (int l = 1; l < NUM_LANES; l++)
+        queue_random(l, 1);
+      queue_frames(2);
+      wait_lanes_idle();
+      check_aligned(0, $sformatf("seeding round %0d", round));
+      check_status($sformatf("seeding round %0d", round));
+    end
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    int seed;
+    if ($value$plusargs("seed=%d", seed))
+      random_state ^= 64'(seed) * 64'h2545_F491_4F6C_DD1D;
+    #0.1;
+    model.start_margin_ns = 16 * core_period_ns;
+    reset_block();
+
+    case (test_name)
+      "workload":     test_workload();
+      "latency":      test_latency();
+      "lane_offset":  test_lane_offset();
+      "same_profile": test_same_profile();
+      "crowd":        test_crowd();
+      "backpressure": test_backpressure();
+      "late_wrap":    test_late_wrap();
+      "resets":       test_resets();
+      "registers":    test_registers();
+      "align_errors": test_align_errors();
+      "abort":        test_abort();
+      "seeding":      test_seeding();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    repeat (20) @(posedge core_clk);
+    for (int line = 0; line < NUM_LINES; line++)
+      if (focal_seen[line].size() != 0)
+        fail($sformatf("line %0d: %0d focal points left unchecked", line, focal_seen[line].size()));
+    $display("%0d half-words checked, %0d of them zero", scoreboard.checked_halves, scoreboard.checked_zeros);
+    finish_run();
+  end
+
+endmodule

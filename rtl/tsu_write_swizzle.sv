@@ -41,15 +41,12 @@ module tsu_write_swizzle
   frame_t      frame_count_next;
   frame_t      frame_previous;
 
-  logic        preset_busy;
-  logic [3:0]  preset_step;
-  logic [15:0] preset_dividend;
-  logic [10:0] preset_quotient;
-  logic [3:0]  preset_remainder;
-  logic [4:0]  preset_partial;
-  logic        preset_subtract;
-  logic [11:0] preset_quotient_next;
-  logic [3:0]  preset_remainder_next;
+  logic        preset_pending;
+  logic [15:0] preset_value;
+  logic [34:0] preset_product;
+  logic [11:0] preset_block;
+  logic [15:0] preset_base;
+  logic [3:0]  preset_pos;
 
   // --------------------------------------------------------------------------
   // Frame counter
@@ -88,8 +85,8 @@ module tsu_write_swizzle
       if (release_valid && release_word == 3'd7) begin
         frame_count <= frame_count_next;
       end
-      else if (preset_busy && preset_step == 4'd15 && !lane_aligned) begin
-        frame_count <= '{block: preset_quotient_next, pos: preset_remainder_next};
+      else if (preset_pending && !lane_aligned) begin
+        frame_count <= '{block: preset_block, pos: preset_pos};
       end
 
       frame_x <= frame_count;
@@ -101,42 +98,30 @@ module tsu_write_swizzle
   // Frame preset
   // --------------------------------------------------------------------------
 
-  // Restoring division by 12, one quotient bit a cycle. A preset of 49,152 or
-  // more is ignored, and one that completes after the lanes aligned is dropped.
-  assign preset_partial        = {preset_remainder, preset_dividend[15]};
-  assign preset_subtract       = preset_partial >= 5'd12;
-  assign preset_quotient_next  = {preset_quotient, preset_subtract};
-  assign preset_remainder_next = preset_subtract ? 4'(preset_partial - 5'd12) : preset_partial[3:0];
-
+  // Division by 12 as a product with the rounded reciprocal 43691 / 2^19,
+  // exact for every 16-bit value, registered once so that the new frame is
+  // in place two cycles after the register write, before the register port
+  // can take its next access. A preset of 49,152 or more is ignored, and one
+  // that arrives after the lanes aligned is dropped.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      preset_busy <= 1'b0;
-      preset_step <= 4'd0;
+      preset_pending <= 1'b0;
     end
     else begin
-      if (frame_preset_valid && frame_preset < 16'(FRAME_COUNT)) begin
-        preset_busy <= 1'b1;
-        preset_step <= 4'd0;
-      end
-      else if (preset_busy) begin
-        preset_busy <= preset_step != 4'd15;
-        preset_step <= preset_step + 4'd1;
-      end
+      preset_pending <= frame_preset_valid && frame_preset < 16'(FRAME_COUNT);
     end
   end
 
   always_ff @(posedge clk) begin
     if (frame_preset_valid) begin
-      preset_dividend  <= frame_preset;
-      preset_quotient  <= '0;
-      preset_remainder <= '0;
-    end
-    else if (preset_busy) begin
-      preset_dividend  <= {preset_dividend[14:0], 1'b0};
-      preset_quotient  <= preset_quotient_next[10:0];
-      preset_remainder <= preset_remainder_next;
+      preset_value   <= frame_preset;
+      preset_product <= 35'(frame_preset) * 35'd43691;
     end
   end
+
+  assign preset_block = preset_product[30:19];
+  assign preset_base  = {preset_block, 3'b000} + {1'b0, preset_block, 2'b00};
+  assign preset_pos   = 4'(preset_value - preset_base);
 
   // --------------------------------------------------------------------------
   // Write broadcast

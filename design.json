@@ -105,7 +105,8 @@
       "+test=resets",
       "+test=registers",
       "+test=align_errors",
-      "+test=abort"
+      "+test=abort",
+      "+test=seeding"
     ]
   },
   "spec": "doc/plan.rst",

@@ -26,8 +26,7 @@ SYNTH_DONT_USE := sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* \
                   sky130_fd_sc_hd__dl* sky130_fd_sc_hd__einv* \
                   sky130_fd_sc_hd__ebuf*
 
-RTL_FILES = $(addprefix $(dir $(DESIGN_JSON)),$(shell sed -n '/"files"/,/\]/p' $(DESIGN_JSON) \
-              | grep -o '"[^"]*\.s\?v"' | tr -d '"'))
+RTL_FILES = $(addprefix $(dir $(DESIGN_JSON)),$(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' $(DESIGN_JSON)))
 
 .PHONY: synth
 synth: $(SRAM_LIBS)
@@ -77,7 +76,8 @@ floorplan: layout-synth
 place: floorplan
 	$(call staged,place,$(STAMPS)/floorplan $(FLOW_CONFIG) \
 	  $(addprefix $(HOOKS)/,regions.tcl pins.tcl scan_stitch.tcl padding.tcl place_repair.tcl),\
-	  $(TSU_HUB_DENSITY) $(TSU_ASSEMBLY_DENSITY),$(ORFS_RESULT)/3_place.odb,\
+	  $(TSU_HUB_DENSITY) $(TSU_ASSEMBLY_DENSITY) $(TSU_LANE_DENSITY),\
+	  $(ORFS_RESULT)/3_place.odb,\
 	  $(ORFS) do-place)
 
 cts: place
@@ -93,14 +93,23 @@ global-route: cts
 # Detailed route and filler cells, then metal fill, the final reports and
 # the GDS merge. Sign-off reads the final layout as DEF, because OpenROAD
 # cannot read the router's database.
+#
+# The router stops after ROUTE_TIME_LIMIT seconds with its violations left,
+# so that a congested layout still reaches GDS. It cures antennas itself,
+# and the stock rounds of diodes after it are skipped, because each would
+# route again for up to the same time.
+ROUTE_TIME_LIMIT ?= 2700
+ROUTE_ARGS = -droute_time_limit $(ROUTE_TIME_LIMIT) -drc_report_iter_step 5 -verbose 1
+
 .PHONY: route gds
 route: global-route
-	$(call staged,route,$(STAMPS)/global-route $(FLOW_CONFIG),,$(ORFS_RESULT)/5_route.odb,\
-	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call staged,route,$(STAMPS)/global-route $(FLOW_CONFIG),$(ROUTE_ARGS),$(ORFS_RESULT)/5_route.odb,\
+	  $(ORFS) DETAILED_ROUTE_ARGS="$(ROUTE_ARGS)" SKIP_ANTENNA_REPAIR_POST_DRT=1 \
+	    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 gds: route
-	$(call staged,gds,$(STAMPS)/route $(FLOW_CONFIG),,$(FINAL_GDS),\
-	  $(ORFS) do-finish do-gds \
+	$(call staged,gds,$(STAMPS)/route $(FLOW_CONFIG) $(TSU_ROOT)/tools/final_extract.tcl,,$(FINAL_GDS),\
+	  $(ORFS) PRE_FINAL_REPORT_TCL=$(TSU_ROOT)/tools/final_extract.tcl do-finish do-gds \
 	  && cp $(ORFS_RESULT)/6_final.def $(FINAL_DEF) \
 	  && cp $(ORFS_RESULT)/6_final.gds $(FINAL_GDS))
 

@@ -58,14 +58,12 @@ verdict [expr {$die_width * $die_height <= [dict get $settings TSU_MAX_AREA_UM2]
   [format "outline %.3f mm2, at most %.1f mm2" [expr {$die_width * $die_height / 1e6}] \
     [expr {[dict get $settings TSU_MAX_AREA_UM2] / 1e6}]]
 
-# The floorplan's utilization counts the synthesized cells with their scan
-# flops, not the taps or the cells that placement added: the core holds the
-# macros and those cells at the target, grown by TSU_GROWTH. Placement
-# removes buffers of synthesis and resizes cells, which moves the figure by
-# up to two points.
+# The plan counts the synthesized cells with their scan flops against the
+# core outside the macros, grown by TSU_GROWTH. The cell area is read from
+# the synthesized netlist, because the placement repair removes, adds and
+# resizes cells, and the placed figure moves off the plan by many points.
 set macros {}
 set macro_area 0.0
-set netlist_area 0.0
 set placed_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -77,19 +75,46 @@ foreach inst [$block getInsts] {
   }
   if {[$inst getSourceType] eq "DIST" || [$master getType] ne "CORE"} continue
   set placed_area [expr {$placed_area + $area}]
-  if {[$inst getSourceType] ne "TIMING"} {
-    set netlist_area [expr {$netlist_area + $area}]
-  }
 }
+
+# Every flop of the netlist counts at the size of its scan twin.
+set db [ord::get_db]
+set netlist_area 0.0
+set unknown {}
+set netlist ""
+if {[info exists ::env(NETLIST_FILE)] && [file readable $::env(NETLIST_FILE)]} {
+  set netlist $::env(NETLIST_FILE)
+  set channel [open $netlist]
+  while {[gets $channel line] >= 0} {
+    if {![regexp {^\s*(sky130_fd_sc_hd__\w+)\s+\S} $line -> cell]} continue
+    if {![info exists cell_area($cell)]} {
+      set master [$db findMaster $cell]
+      if {$master eq "NULL"} {
+        lappend unknown $cell
+        set cell_area($cell) 0.0
+        continue
+      }
+      if {[regexp {^sky130_fd_sc_hd__df([rxs])tp_(\d+)$} $cell -> kind size]} {
+        set master [$db findMaster sky130_fd_sc_hd__sdf${kind}tp_$size]
+      }
+      set cell_area($cell) [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    set netlist_area [expr {$netlist_area + $cell_area($cell)}]
+  }
+  close $channel
+}
+verdict [expr {$netlist ne "" && $netlist_area > 0 && [llength $unknown] == 0}] \
+  [format "synthesized netlist read, %.0f um2 of cells with scan flops %s" $netlist_area \
+    [lsort -unique $unknown]]
+
 set target  [dict get $settings TSU_UTILIZATION]
 set growth  [dict get $settings TSU_GROWTH]
 set free_area [expr {[microns [$core dx]] * [microns [$core dy]] - $macro_area}]
 set planned [expr {$netlist_area / (($macro_area + $netlist_area / $target) * $growth - $macro_area)}]
 set utilization [expr {$netlist_area / $free_area}]
-verdict [expr {abs($utilization - $planned) <= 0.02}] \
+verdict [expr {$netlist_area > 0 && abs($utilization - $planned) <= 0.01}] \
   [format "utilization %.3f of the synthesized cells against %.3f for %s grown by %s\
-    (%.3f with the cells of placement)" $utilization $planned $target $growth \
-    [expr {$placed_area / $free_area}]]
+    (%.3f placed)" $utilization $planned $target $growth [expr {$placed_area / $free_area}]]
 
 # ----------------------------------------------------------------------------
 # Macros

@@ -79,6 +79,9 @@ export PLACE_DENSITY                 =  0.68
 export TSU_HUB_DENSITY               ?= 0.62
 export TSU_ASSEMBLY_DENSITY          ?= 0.55
 
+# Density of each lane's band in the west strip.
+export TSU_LANE_DENSITY              ?= 0.60
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -95,15 +98,21 @@ export MIN_CLK_ROUTING_LAYER         =  met3
 export PRE_GLOBAL_ROUTE_TCL          =  $(TSU_ROOT)/flow/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL         =  $(TSU_ROOT)/flow/antennas.tcl
 
+# The hub edge and channel B still overflow, so the global route is kept
+# with its congestion and detailed routing runs on it. The router's DRC
+# count is then the measure of what is left.
+export GLOBAL_ROUTE_ARGS             =  -congestion_iterations 30 -congestion_report_iter_step 5 \
+                                        -verbose -allow_congestion
+
 # Hold is repaired at both corners to this margin, which covers the step
 # from estimated to extracted wires at ff.
 export HOLD_SLACK_MARGIN             =  0.15
-
-# Antennas left by the detailed routes get up to three more rounds of
-# diodes and rerouting.
-export MAX_REPAIR_ANTENNAS_ITER_DRT  =  3
 
 # ----------------------------------------------------------------------------
 # Finish
 # ----------------------------------------------------------------------------
 export USE_FILL                      =  1
+
+# The final report's static IR analysis runs on the grid's own nets.
+export PWR_NETS_VOLTAGES             =  VPWR 1.8
+export GND_NETS_VOLTAGES             =  VGND 0.0

@@ -71,7 +71,8 @@ endef
 PLACED_DEF := $(FLOW_BUILD)/tsu_placed.def
 FINAL_DEF  := $(FLOW_BUILD)/tsu_final.def
 FINAL_GDS  := $(FLOW_BUILD)/tsu_final.gds
-CHECK_ENV   = FLOW_CONFIG=$(FLOW_CONFIG) FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT)
+CHECK_ENV   = FLOW_CONFIG=$(FLOW_CONFIG) FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) \
+              NETLIST_FILE=$(FLOW_BUILD)/synth/tsu.v
 
 .PHONY: floorplan-check floorplan-case layout-picture
 floorplan-check: placed-def

@@ -16,23 +16,27 @@ clock tree with its repair, and hold is the worst after the tree. Overflow
 is the global router's demand over capacity and its total of overflowing
 tracks. Area is that of the outline.
 
-======================= ============= ============= ======= ======== ================ ===== =========
-Run                     Stage reached WNS placed /  TNS     Hold     Overflow         DRC   Area
-                                      after tree    (ns)    (ns)                            (mm2)
+======================= ============= ============= ======= ======== ================ ========= =========
+Run                     Stage reached WNS placed /  TNS     Hold     Overflow         DRC       Area
+                                      after tree    (ns)    (ns)                                (mm2)
                                       (ns)
-======================= ============= ============= ======= ======== ================ ===== =========
-001 outline first cut   floorplan     not timed     --      --       --               --    5.79
-002 clock tree trial    clock tree    -- / +0.32    0       +0.060   not routed       --    6.08
-003 global routes, 1.00 global route  not read      --      --       127.2%           --    5.79
-003 global routes, 1.05 global route  -2.26 / +0.32 -581 /  +0.060   108.3%           --    6.08
+======================= ============= ============= ======= ======== ================ ========= =========
+001 outline first cut   floorplan     not timed     --      --       --               --        5.79
+002 clock tree trial    clock tree    -- / +0.32    0       +0.060   not routed       --        6.08
+003 global routes, 1.00 global route  not read      --      --       127.2%           --        5.79
+003 global routes, 1.05 global route  -2.26 / +0.32 -581 /  +0.060   108.3%           --        6.08
                                                     0
-003 global routes, 1.10 global route  -3.37 / +0.12 -814 /  +0.055   89.5%, 341,157   --    6.37
+003 global routes, 1.10 global route  -3.37 / +0.12 -814 /  +0.055   89.5%, 341,157   --        6.37
                                                     0
-004 hub region          global route  +0.74 / +0.34 0 / 0   +0.060   92.9%, 472,715   --    6.37
-005 hub column          global route  +1.06 / +0.75 0 / 0   +0.052   89.5%, 367,498   --    6.37
-005 with route settings global route  +1.06 / +0.75 0 / 0   +0.150   89.6%, 375,997   --    6.37
-======================= ============= ============= ======= ======== ================ ===== =========
+004 hub region          global route  +0.74 / +0.34 0 / 0   +0.060   92.9%, 472,715   --        6.37
+005 hub column          global route  +1.06 / +0.75 0 / 0   +0.052   89.5%, 367,498   --        6.37
+005 with route settings global route  +1.06 / +0.75 0 / 0   +0.150   89.6%, 375,997   --        6.37
+006 line fences, lane   global route  +0.75 / +0.46 0 / 0   +0.150   104.2%, 611,935  --        6.37
+bands
+006 lane bands alone    global route  +0.86 / +0.51 0 / 0   +0.150   85.4%, 340,157   --        6.37
+007 first route         GDS           +0.58 / +0.50 0 / 0   +0.150   91.2%, 410,146   1,177,310 6.35
+======================= ============= ============= ======= ======== ================ ========= =========
 
 Runs 001 to 003 had no timing repair on the placement, so their placed WNS
-is that before any repair. No run has reached detailed routing, so no DRC
-count exists yet.
+is that before any repair. DRC is the detailed router's count of
+violations. The routed timing of run 007 is in its record.

@@ -6,10 +6,15 @@ include = "signoff/tsu.limits.toml"
 design  = "design.json"
 patience = 3
 
+# The layout folder is the flow's own; a frozen copy can be named with
+# -D layout=FOLDER.
+[vars]
+layout = "build/flow"
+
 [files]
-synth = "build/flow/synth/tsu.v"
-def   = "build/flow/tsu_final.def"
-gds   = "build/flow/tsu_final.gds"
+synth = "$layout/synth/tsu.v"
+def   = "$layout/tsu_final.def"
+gds   = "$layout/tsu_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -27,11 +32,16 @@ sdc  = ["constraints/tsu_shift.sdc"]
 # Macros
 # ----------------------------------------------------------------------------
 
+# The layout reads run-time copies of the SRAM LEFs with a gate area on
+# every input pin, because the kit's LEFs give none and antenna repair
+# would otherwise leave the macro inputs unprotected.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef  = "$layout/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef  = "$layout/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 # ----------------------------------------------------------------------------
 # Crossings

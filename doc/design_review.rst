@@ -16,8 +16,8 @@ Cases R10 to R13 come from a second review of the plan, made by reading
 only, with nothing run. Every fault was fixed in the specification.
 
 The faults are listed in the following table, with the test or run that
-covers each. Bench runs are named by their ``+test`` plusarg. Every entry is
-planned and its status changes as the runs land.
+covers each. Bench runs are named by their ``+test`` plusarg. The status gives the
+last result of each test or run.
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +40,7 @@ planned and its status changes as the runs land.
        from 20 to 150 mm, with h(w), h(w+8), h(w+16) and h(w+24) distinct.
      - workload (steered lines at the ends of the range), bank offset script
        report and check
-     - planned
+     - passed: workload run (focal_cycles 8.205); offset script check
    * - R2
      - Bank 7 holds 4 entries and each line offers 4 requests to it. Each
        line's own check passes, the queue reaches 11 of 8, three reads are
@@ -50,7 +50,7 @@ planned and its status changes as the runs land.
        counts fit, else the line that has the turn if it fits. Counts are computed one
        stage early.
      - model (both models), crowd
-     - planned
+     - passed: both models, crowd run
    * - R3
      - A read of the oldest allowed frame waits in a queue until the lanes
        write the same row, and returns the newer sample without LATE. A
@@ -60,7 +60,7 @@ planned and its status changes as the runs land.
      - Age re-checked at grant against the frame being written, late reads
        return zero with LATE. The frame counter counts modulo 49,152.
      - late_wrap
-     - planned
+     - passed: late_wrap run
    * - R4
      - The regions needed 2,849 x 2,166 um in an outline of 2,800 x
        2,150 um that started at 45%, and 55% was not defined.
@@ -70,7 +70,7 @@ planned and its status changes as the runs land.
        The line units move into the channels. Growth in recorded steps up
        to 6.5 mm2.
      - floorplan check, first global route overflow
-     - planned
+     - open: outline and floorplan check pass; global routes overflow (runs 003 to 007)
    * - R5
      - Line 1 starting at group 4 has a latency of 17 cycles with no spare,
        and two slots limit a line to 8.5 cycles a focal point.
@@ -78,7 +78,7 @@ planned and its status changes as the runs land.
      - Line 1 runs four cycles behind line 0 with group 0 first. Three slots
        a line.
      - latency, workload
-     - planned
+     - passed: latency run (16 cycles), workload run
    * - R6
      - From the Liberty the clock insertion reaches 3.8 to 4.0 ns instead of
        3.6 ns, and a centred trunk would cross banks that block met1 to
@@ -88,7 +88,7 @@ planned and its status changes as the runs land.
        between columns 2 and 3, branches along channel B and the gaps,
        tree trial before routing.
      - clock tree trial
-     - planned
+     - open: met on the placed tree (3.32 to 3.71 ns, skew 0.40 ns); missed after routing (5.34 ns, skew 1.72 ns), run 007
    * - R7
      - Six complex gates take 7.6 to 8.3 ns against 7.7 ns, and stage M had
        about ten levels with a modulo 12.
@@ -96,7 +96,7 @@ planned and its status changes as the runs land.
      - Five complex gates a stage. The accumulators keep the index so that
        stage M has no modulo.
      - placed timing
-     - planned
+     - passed at placement (WNS +1.06 ns, run 005); routed setup open
    * - R8
      - A lane reset during a line leaves the line waiting for good, or lets
        it finish on the next acquisition without a flag.
@@ -104,7 +104,7 @@ planned and its status changes as the runs land.
      - The write side records the last aligned frame. Later frames return
        zero with ALIGN_LOST and the line completes. Abort per line.
      - resets
-     - planned
+     - passed: resets run
    * - R9
      - In mode shift the reset synchronizers sit in the chains and reset
        every core flop in the middle of a shift.
@@ -112,7 +112,7 @@ planned and its status changes as the runs land.
      - With test_mode high the reset synchronizer passes the raw pin, which
        the tester holds inactive.
      - scan shift simulation
-     - planned
+     - passed on the clock-tree netlist (scan shift script); final netlist open
    * - R10
      - All lanes go quiet while a group waits for a frame. An abort waits
        for started focal points that cannot leave, so the line hangs, and
@@ -122,7 +122,7 @@ planned and its status changes as the runs land.
        a new marker sets it for lines bound to an older marker. Requests
        at or after it return zero, with ENDED for a new marker.
      - abort
-     - planned
+     - passed: abort run
    * - R11
      - An asynchronous core reset during a table or bank write changes the
        SRAM address while chip select is still active and overwrites
@@ -132,7 +132,7 @@ planned and its status changes as the runs land.
        Chip select is cut by an enable flop with asynchronous reset.
      - resets (table contents after a core reset during a write), netlist
        check of the port registers
-     - planned
+     - passed: resets run (table survives a core reset during a write)
    * - R12
      - After a stall of 2.5 to 4.9 ms the modular frame compare wraps and
        returns samples one counter wrap later without LATE.
@@ -140,7 +140,7 @@ planned and its status changes as the runs land.
      - A line that falls 8,192 frames behind is EXPIRED, and returns zeros
        with LATE until its count ends.
      - backpressure
-     - planned
+     - passed: backpressure run
    * - R13
      - The marker that a START binds to was not defined, and two lines
        started by two writes could bind to different transmit events.
@@ -149,4 +149,4 @@ planned and its status changes as the runs land.
        CONTROL write starts both lines. State and bound frame are shown in
        LINE_STATUS.
      - abort
-     - planned
+     - passed: abort run

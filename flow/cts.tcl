@@ -80,7 +80,7 @@ foreach iterm [$root_net getITerms] {
       foreach pin {CLK GATE SCE} {
         [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
       }
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_net]
       $net setSigType CLOCK
       [$copy findITerm GCLK] connect $net
       lassign [[lindex $group 0] getAvgXY] - x y
@@ -121,7 +121,7 @@ proc clock_buffer {name master x y input} {
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$inst findITerm X] connect $output
   return $output

@@ -71,7 +71,7 @@ proc balance_taps {taps target cells} {
         lassign [$inst getLocation] x y
         insert_buffer -buffer_cell $cell -load_pins [get_pins [$inst getName]/A] \
           -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-          -buffer_name clock_delay -net_name clock_delay
+          -buffer_name clock_delay -net_name clock_delay_net
         incr placed
         break
       }

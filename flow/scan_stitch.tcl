@@ -170,7 +170,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       $latch setPlacementStatus PLACED
       [$latch findITerm D] connect $source
       [$latch findITerm GATE_N] connect $previous_clock
-      set source [odb::dbNet_create $block "scan_lockup_$chain\_$latch_count"]
+      set source [odb::dbNet_create $block "scan_lockup_$chain\_$latch_count\_net"]
       [$latch findITerm Q] connect $source
       incr latch_count
     }

@@ -134,3 +134,24 @@ placed-def: place
 	  env DATABASE=$(ORFS_RESULT)/3_place.odb DEF_FILE=$(PLACED_DEF) \
 	  $(LAYPNR) -exit -no_splash -threads $(THREADS) $(HOOKS)/write_def.tcl \
 	    > $(FLOW_BUILD)/placed_def.log 2>&1)
+
+# ----------------------------------------------------------------------------
+# Flow gate
+# ----------------------------------------------------------------------------
+
+# Figures of the final layout for the flow gate. laypnr times them, because
+# it reads its own parasitics as the final report did. OpenROAD warns on
+# over a thousand coupling entries of laypnr's SPEF, where a net shares its
+# name with an instance, and its slacks differ from the report's by up to
+# 0.36 ns.
+# $(1) DEF, $(2) output folder
+define gate_layout
+	@mkdir -p $(2)
+	@rm -f $(2)/layout.txt $(2)/check_setup.log
+	-env DEF_FILE=$(1) LEF_FILES="$(TECH_LEF) $(CELL_LEF) $(SRAM_LAYOUT_LEFS)" \
+	  SDC_FILE=$(GATE_FLOW)/results/sky130hd/tsu/base/6_final.sdc \
+	  SPEF_FILE=$(GATE_FLOW)/results/sky130hd/tsu/base/6_final.spef \
+	  SLOW_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" FAST_LIBS="$(FAST_LIB) $(SRAM_LIBS)" GATE_DIR=$(2) \
+	  $(LAYPNR) -exit -no_splash -threads $(THREADS) $(TSU_ROOT)/scripts/flow_gate.tcl \
+	  > $(2)/layout.log 2>&1
+endef

@@ -21,12 +21,12 @@ include tools/eqcheck.mk
 # ----------------------------------------------------------------------------
 
 .PHONY: ci
-ci: offsets-check function placed-def early floorplan-check
+ci: offsets-check function placed-def early floorplan-check flow-gate
 
-# Lock, design rules, bench and mutants, from the sources alone
+# Lock, design rules, bench, coverage and mutants, from the sources alone
 .PHONY: function
 function:
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 # Constraints and taps on the placed design
 .PHONY: early

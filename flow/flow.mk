@@ -102,3 +102,38 @@ routed-picture: gds
 	  IMAGE_RESOLUTION=2.5 IMAGE_WIRES=1 $(CHECK_ENV) \
 	  $(OPENROAD) -exit -no_splash $(TSU_ROOT)/flow/picture.tcl > $(FLOW_BUILD)/routed_picture.log 2>&1
 	magick $(FLOW_BUILD)/tsu_routed_full.png -resize 640x -colors 32 $(ROUTED_PICTURE)
+
+# ----------------------------------------------------------------------------
+# Flow gate
+# ----------------------------------------------------------------------------
+GATE_BUILD     := $(TSU_ROOT)/build/gate
+GATE_FLOW      ?= $(FLOW_BUILD)/orfs
+GATE_DEF       ?= $(FINAL_DEF)
+GATE_SYNTH_LOG ?= $(FLOW_BUILD)/synth.log
+GATE_PENDING   ?= $(TSU_ROOT)/signoff/pending
+FAST_LIB       := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+
+# $(1) folder of the layout figures, $(2) result file
+gate_judge = python3 $(TSU_ROOT)/scripts/flow_gate.py --flow $(GATE_FLOW) \
+               --synthesis-log $(GATE_SYNTH_LOG) --layout $(1) \
+               --patterns $(TSU_ROOT)/tools/flow_gate_patterns.txt \
+               --pending $(GATE_PENDING) --result $(2)
+
+.PHONY: flow-gate flow-gate-case
+flow-gate: gds
+	$(call gate_layout,$(GATE_DEF),$(GATE_BUILD)/layout)
+	$(call gate_judge,$(GATE_BUILD)/layout,$(GATE_BUILD)/flow_gate.txt)
+
+# The gate must refuse a copy of the final layout with bank 0 off the die.
+GATE_CASE := $(GATE_BUILD)/macro_off_die
+flow-gate-case: gds
+	@mkdir -p $(GATE_CASE)
+	python3 $(TSU_ROOT)/tests/cases/macro_off_die.py $(GATE_DEF) $(GATE_CASE)/macro_off_die.def
+	$(call gate_layout,$(GATE_CASE)/macro_off_die.def,$(GATE_CASE))
+	@if $(call gate_judge,$(GATE_CASE),$(GATE_CASE)/flow_gate.txt) > /dev/null; then \
+	  echo "flow-gate-case: the gate passed a macro off the die"; exit 1; fi
+	@grep -q '^flow-macros  *FAIL  *[0-9]* macros, 1 outside' $(GATE_CASE)/flow_gate.txt || { \
+	  echo "flow-gate-case: the gate failed, but not on the macro"; \
+	  cat $(GATE_CASE)/flow_gate.txt; exit 1; }
+	@grep -q '^FLOW GATE FAIL$$' $(GATE_CASE)/flow_gate.txt
+	@echo "flow-gate-case: refused as it should be"

@@ -33,13 +33,14 @@ endef
 
 .PHONY: own-checks own-checks-faults
 .PHONY: check-scan-shift check-reset-state check-clock-tree check-gray-buses check-utilization
+.PHONY: check-sram-ports
 
 # ----------------------------------------------------------------------------
 # All checks
 # ----------------------------------------------------------------------------
 
 # Every check runs, and each one's line is printed, before the verdict
-OWN_CHECKS := scan-shift reset-state clock-tree gray-buses utilization
+OWN_CHECKS := scan-shift reset-state clock-tree gray-buses utilization sram-ports
 
 own-checks:
 	@mkdir -p $(CHECK_BUILD); \
@@ -100,6 +101,15 @@ check-utilization:
 	$(call no_result,$(CHECK_BUILD)/utilization.txt,utilization)
 	$(call passed,$(CHECK_BUILD)/utilization.txt)
 
+# No register with reset or set in the cones of the SRAM address, data,
+# write-enable and mask pins of the layout netlist
+check-sram-ports: $(CHECK_NETLIST)
+	@mkdir -p $(CHECK_BUILD)
+	@rm -f $(CHECK_BUILD)/sram_ports.txt
+	-python3 $(CHECK_SCRIPTS)/sram_ports.py $(CHECK_NETLIST) $(CHECK_BUILD)/sram_ports.txt
+	$(call no_result,$(CHECK_BUILD)/sram_ports.txt,sram-ports)
+	$(call passed,$(CHECK_BUILD)/sram_ports.txt)
+
 # ----------------------------------------------------------------------------
 # Fault runs, each of which must fail
 # ----------------------------------------------------------------------------
@@ -116,7 +126,15 @@ endef
 
 .PHONY: fault-clock-tree fault-gray-buses fault-utilization
 own-checks-faults: fault-scan-shift fault-reset-state fault-clock-tree fault-gray-buses \
-                   fault-utilization
+                   fault-utilization fault-sram-ports
+
+# A reset on the register behind bit 0 of bank 0's write address
+.PHONY: fault-sram-ports
+fault-sram-ports: $(CHECK_NETLIST)
+	@mkdir -p $(FAULTS)
+	python3 $(CHECK_CASES)/sram_port_reset.py $(CHECK_NETLIST) $(FAULTS)/sram_port_reset.v
+	-python3 $(CHECK_SCRIPTS)/sram_ports.py $(FAULTS)/sram_port_reset.v $(FAULTS)/sram_ports.txt
+	$(call expect_failure,$(FAULTS)/sram_ports.txt,FAIL)
 
 # A leaf buffer of the clock tree moved to the far corner of the die
 fault-clock-tree: $(CHECK_DEF) $(SRAM_LIBS)

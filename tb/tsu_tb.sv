@@ -50,6 +50,7 @@ module tsu_tb;
 
   string  test_name = "workload";
   real    core_period_ns = 9.523;
+  real    root_period_ns = 9.523;
   real    watchdog_ns = 3.0e6;
   longint cycle = 0;
 
@@ -61,11 +62,24 @@ module tsu_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", core_period_ns));
+    root_period_ns = core_period_ns;
     forever #(core_period_ns / 2.0) core_clk = ~core_clk;
   end
 
   always @(posedge core_clk)
     cycle <= cycle + 1;
+
+  // Scan clock, only while a test drives the block in test mode
+  localparam real SCAN_PERIOD_NS = 40.0;
+  logic scan_clk = 0;
+  logic test_mode = 0;
+  bit   scan_running = 0;
+
+  always begin
+    wait (scan_running);
+    #(SCAN_PERIOD_NS / 2.0) scan_clk = 1;
+    #(SCAN_PERIOD_NS / 2.0) scan_clk = 0;
+  end
 
   for (genvar l = 0; l < NUM_LANES; l++) begin : gen_rx_clock
     initial begin
@@ -131,9 +145,9 @@ module tsu_tb;
     .cfg_wdata    (cfg_wdata),
     .cfg_ack      (cfg_ack),
     .cfg_rdata    (cfg_rdata),
-    .scan_clk     (1'b0),
+    .scan_clk     (scan_clk),
     .scan_en      (1'b0),
-    .test_mode    (1'b0),
+    .test_mode    (test_mode),
     .scan_in      (16'h0),
     .scan_out     (scan_out)
   );
@@ -210,6 +224,7 @@ module tsu_tb;
   longint      lane_tick [NUM_LANES];
   int          lane_edges [NUM_LANES];
   int          lane_probes [NUM_LANES];
+  bit          lanes_by_hand = 0;
 
   function automatic bit lane_in_reset(int l);
     return !(rx_rst_n[l] && core_rst_n);
@@ -294,7 +309,8 @@ module tsu_tb;
         else if (lane_edges[l] < 1000)
           lane_edges[l]++;
         @(negedge rx_clk[l]);
-        lane_drive(l);
+        if (!lanes_by_hand)
+          lane_drive(l);
       end
     end
   end
@@ -505,11 +521,11 @@ module tsu_tb;
     rise_ns = $realtime;
     last_request_ns = rise_ns;
 
-    wait_ack(1, 20 * core_period_ns, what);
+    wait_ack(1, 20 * root_period_ns, what);
     last_ack_ns = $realtime;
-    if (core_rst_n && $realtime - rise_ns < 1.0 * core_period_ns)
+    if (core_rst_n && $realtime - rise_ns < 1.0 * root_period_ns)
       fail($sformatf("cfg_ack rose %0.1f ns after cfg_req (%s)", $realtime - rise_ns, what));
-    if (core_rst_n && $realtime - rise_ns > 11.0 * core_period_ns)
+    if (core_rst_n && $realtime - rise_ns > 11.0 * root_period_ns)
       fail($sformatf("cfg_ack rose %0.1f ns after cfg_req (%s)", $realtime - rise_ns, what));
     #(0.1 * random_range(1, 30));
     rdata = cfg_rdata;
@@ -518,11 +534,11 @@ module tsu_tb;
 
     cfg_req = 0;
     fall_ns = $realtime;
-    wait_ack(0, 20 * core_period_ns, what);
+    wait_ack(0, 20 * root_period_ns, what);
     cfg_busy = 0;
-    if ($realtime - fall_ns < 1.0 * core_period_ns)
+    if ($realtime - fall_ns < 1.0 * root_period_ns)
       fail($sformatf("cfg_ack fell %0.1f ns after cfg_req (%s)", $realtime - fall_ns, what));
-    if ($realtime - fall_ns > 5.0 * core_period_ns)
+    if ($realtime - fall_ns > 5.0 * root_period_ns)
       fail($sformatf("cfg_ack fell %0.1f ns after cfg_req (%s)", $realtime - fall_ns, what));
     cfg_write = random_word();
     cfg_addr  = random_word();
@@ -592,10 +608,14 @@ module tsu_tb;
     return ADDR_TABLE * (line + 1) + word;
   endfunction
 
+  // Table words are undefined after power-up, so only written ones are known
+  bit table_known [NUM_LINES][TABLE_WORDS];
+
   // The model sets TABLE_REFUSED where the block must refuse the write
   task automatic table_write(int line, int word, bit [31:0] data);
     reg_write(table_address(line, word), data);
-    void'(model.table_write(line, word, data));
+    if (!model.table_write(line, word, data))
+      table_known[line][word] = 1;
   endtask
 
   // Frame number that the next marker will start
@@ -1116,6 +1136,56 @@ module tsu_tb;
     check_status("late and wrap");
   endtask
 
+  // With test_mode high and scan_en low every root runs on scan_clk. Each
+  // lane word is strobed 10 ns either side of a rising edge of scan_clk, so
+  // a root that took the falling edge would see no word and never align.
+  task automatic test_mode_capture();
+    core_rst_n = 0;
+    foreach (rx_rst_n[l])
+      rx_rst_n[l] = 0;
+    lanes_by_hand = 1;
+    foreach (lane_valid[l])
+      lane_idle(l);
+    test_mode      = 1;
+    root_period_ns = SCAN_PERIOD_NS;
+    scan_running   = 1;
+    repeat (4) @(negedge scan_clk);
+    foreach (rx_rst_n[l])
+      rx_rst_n[l] = 1;
+    core_rst_n = 1;
+    repeat (8) @(negedge scan_clk);
+
+    // Two frames on every lane, marker first
+    for (int word = 0; word < 2 * WORDS_PER_LANE; word++) begin
+      @(negedge scan_clk);
+      #(SCAN_PERIOD_NS / 4.0);
+      foreach (lane_valid[l]) begin
+        lane_valid[l]  = 1;
+        lane_marker[l] = word == 0;
+        lane_data[l]   = sample_word();
+      end
+      @(posedge scan_clk);
+      #(SCAN_PERIOD_NS / 4.0);
+      foreach (lane_valid[l])
+        lane_idle(l);
+    end
+    repeat (20) @(negedge scan_clk);
+
+    expect_reg(ADDR_STATUS, 32'h1_FFFF, 32'h1_0000, "STATUS after two frames in test mode");
+    expect_reg(ADDR_MARKER, 32'h1_0000, 32'h1_0000, "MARKER after two frames in test mode");
+
+    // Back to mode func
+    @(negedge scan_clk);
+    core_rst_n = 0;
+    foreach (rx_rst_n[l])
+      rx_rst_n[l] = 0;
+    scan_running   = 0;
+    test_mode      = 0;
+    root_period_ns = core_period_ns;
+    lanes_by_hand  = 0;
+    reset_block();
+  endtask
+
   // Each reset alone in traffic, with an access in the first cycle after it
   task automatic test_resets();
     tsu_ref_run run;
@@ -1207,6 +1277,7 @@ module tsu_tb;
     cfg_busy = 0;
     void'(model.table_write(1, word, 32'h5A5A_00CD));
     table_before[1][word] = 32'h5A5A_00CD;
+    table_known[1][word]  = 1;
     wait_lanes_idle();
 
     // Registers are back at their reset values, tables kept
@@ -1218,8 +1289,9 @@ module tsu_tb;
       expect_reg(ADDR_LSTATUS + 8 * line, 32'hFFFF_0007, 0, "LINE_STATUS after core reset");
       expect_reg(ADDR_DONE + 8 * line, 32'hFFFF, 0, "LINE_DONE after core reset");
       for (int i = 0; i < TABLE_WORDS; i++)
-        expect_reg(table_address(line, i), 32'hFFFF_FFFF, table_before[line][i],
-                   $sformatf("table %0d word %0d after core reset", line, i));
+        if (table_known[line][i])
+          expect_reg(table_address(line, i), 32'hFFFF_FFFF, table_before[line][i],
+                     $sformatf("table %0d word %0d after core reset", line, i));
     end
 
     // A request in the first cycle after another core reset
@@ -1238,6 +1310,8 @@ module tsu_tb;
     run_lines(2'b11, 200, 100000.0);
     check_marker("after the core reset");
     check_status("after the core reset");
+
+    test_mode_capture();
   endtask
 
   // Every register, the tables and the refused and ignored writes
@@ -1372,6 +1446,25 @@ module tsu_tb;
     int marker_number;
     tsu_ref_run run;
 
+    // Lane 1 holds its marker while the other lanes are quiet, then gets 17
+    // more words, more than its buffer holds. One word goes ahead of the
+    // marker so that the read pointer is not at its reset value. After the
+    // lane drains, its next word must carry the loss to LANE_OVERFLOW[1].
+    model.begin_uncertain($realtime);
+    queue_random(1, 1);
+    queue_word(1, sample_word(), 1);
+    wait_lanes_idle();
+    queue_random(1, 17);
+    wait_lanes_idle();
+
+    // Lane 0 discards past the skew limit, which drops the waiting marker
+    queue_random(0, 12);
+    wait_lanes_idle();
+    queue_random(1, 1);
+    wait_lanes_idle();
+    expect_reg(ADDR_STATUS, 32'h2, 32'h2, "LANE_OVERFLOW[1] after 18 words into a held lane");
+    reset_block();
+
     load_profile(0, 0, tsu_tb_profiles::steered(1.0, 4.0, 4.0, 2.0, 0));
     load_profile(1, 0, tsu_tb_profiles::steered(-1.0, 4.0, 4.0, 2.0, 0));
 
@@ -1401,15 +1494,19 @@ module tsu_tb;
       fail("a line read no zero after the marker error");
     check_status("marker on two lanes");
 
-    // Skew of twelve words, never aligned, then a good acquisition
+    // Each lane in turn twelve words late, never aligned
     configure_line(0, 0, 40);
     start_lines(2'b01);
-    skew = '{0, 12, 0, 0};
-    queue_acquisition(6, skew);
-    wait_lanes_idle();
-    check_aligned(0, "after the skew of twelve words");
-    expect_reg(ADDR_LSTATUS, 32'h7, STATE_ARMED, "line 0 after the skew of twelve words");
-    check_status("skew of twelve words");
+    for (int late = 0; late < NUM_LANES; late++) begin
+      skew = '{default: 0};
+      skew[late] = 12;
+      queue_acquisition(6, skew);
+      wait_lanes_idle();
+      check_aligned(0, $sformatf("after lane %0d lagged by twelve words", late));
+      expect_reg(ADDR_LSTATUS, 32'h7, STATE_ARMED,
+                 $sformatf("line 0 after lane %0d lagged by twelve words", late));
+      check_status($sformatf("lane %0d twelve words late", late));
+    end
 
     // Lane 1 discards twelve words while the other lanes hold nothing but
     // their markers, so that only the discard count can find the skew
@@ -1477,24 +1574,31 @@ module tsu_tb;
     load_profile(0, 0, tsu_tb_profiles::steered(0.5, 4.0, 4.0, 2.0, 0));
     load_profile(1, 0, tsu_tb_profiles::steered(-0.5, 4.0, 4.0, 2.0, 0));
 
-    // Quiet lanes hold a group, then ABORT completes the line with zeros
+    // Quiet lanes hold a group on both lines, then ABORT completes them
+    // with zeros that carry no flag
     configure_line(0, 0, 500);
-    start_lines(2'b01);
+    configure_line(1, 0, 500);
+    start_lines(2'b11);
     queue_marker_frames(60);
     wait_lanes_idle();
     repeat (200) @(posedge core_clk);
-    read_line_state(0, state, value);
-    if (state != 3)
-      fail($sformatf("line 0: state %0d while held, expected RUNNING", state));
-    reg_read(ADDR_HOLD, value);
-    if (value < 200)
-      fail($sformatf("line 0: LINE_HOLD %0d after more than 200 cycles held", value));
-    abort_lines(2'b01);
-    wait_line_done(0, 50000.0);
-    run = model.newest(0);
-    expected = run.first_needing(model.frame_next) + 1;
-    check_run(0, run, expected);
-    check_line_registers(0, run, expected);
+    for (int line = 0; line < NUM_LINES; line++) begin
+      read_line_state(line, state, value);
+      if (state != 3)
+        fail($sformatf("line %0d: state %0d while held, expected RUNNING", line, state));
+      reg_read(ADDR_HOLD + 8 * line, value);
+      if (value < 200)
+        fail($sformatf("line %0d: LINE_HOLD %0d after more than 200 cycles held", line, value));
+    end
+    abort_lines(2'b11);
+    for (int line = 0; line < NUM_LINES; line++)
+      wait_line_done(line, 50000.0);
+    for (int line = 0; line < NUM_LINES; line++) begin
+      run = model.newest(line);
+      expected = run.first_needing(model.frame_next) + 1;
+      check_run(line, run, expected);
+      check_line_registers(line, run, expected);
+    end
     check_status("abort with quiet lanes");
 
     // ABORT while ARMED returns to IDLE and the next marker binds nothing
@@ -1550,7 +1654,8 @@ module tsu_tb;
   endtask
 
   // Seeding from start frames across the whole counter range, with random
-  // delays, slopes and second differences on both lines
+  // delays, slopes and second differences on both lines. Delays reach 260
+  // samples, so that the division by 24 gives block numbers up to 10.
   task automatic test_seeding();
     int        preset [8] = '{FRAME_COUNT - 1, 12, FRAME_COUNT / 2, FRAME_COUNT - 40, 0, 0, 0, 0};
     profile_t  words;
@@ -1559,7 +1664,7 @@ module tsu_tb;
     for (int line = 0; line < NUM_LINES; line++)
       for (int profile = 0; profile < 4; profile++) begin
         for (int c = 0; c < NUM_CHANNELS; c++) begin
-          words[2 * c]     = tsu_tb_profiles::delay_word(3.0 + random_range(0, 156000) / 1000.0);
+          words[2 * c]     = tsu_tb_profiles::delay_word(3.0 + random_range(0, 257000) / 1000.0);
           words[2 * c + 1] = tsu_tb_profiles::step_word(random_range(-1000, 3000) / 1000.0,
                                                         random_range(-300, 300));
         end
@@ -1575,7 +1680,7 @@ module tsu_tb;
 
       configure_line(0, round % 4, 3);
       configure_line(1, (round + 1) % 4, 3);
-      run_lines(2'b11, 90, 50000.0);
+      run_lines(2'b11, 150, 50000.0);
       wait_lanes_idle();
       check_marker($sformatf("seeding round %0d", round));
 

@@ -130,16 +130,69 @@ set ordered [lmap flop $ordered {
 }]
 
 # ----------------------------------------------------------------------------
+# Synchronizer pairs
+# ----------------------------------------------------------------------------
+
+# A synchronizer's first stage may feed nothing but its second stage, so in
+# the chain each first stage is followed by its own second stage, whose scan
+# input then takes the same output as its data input.
+set first_of {}
+foreach flop $ordered {
+  set name [[lindex $flop 3] getName]
+  if {[regexp {^(.*(?:sync|stage))_meta(.*)$} $name -> head tail]} {
+    dict set first_of "${head}_q$tail" $name
+  }
+}
+set second_of {}
+foreach flop $ordered {
+  set name [[lindex $flop 3] getName]
+  if {[dict exists $first_of $name]} {
+    dict set second_of [dict get $first_of $name] $flop
+  }
+}
+set units {}
+foreach flop $ordered {
+  set name [[lindex $flop 3] getName]
+  if {[dict exists $first_of $name] && [dict exists $second_of [dict get $first_of $name]]} continue
+  if {[dict exists $second_of $name]} {
+    lappend units [list $flop [dict get $second_of $name]]
+  } else {
+    lappend units [list $flop]
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Cut into balanced chains
 # ----------------------------------------------------------------------------
+
+# A pair never straddles a cut: where one would, the next single flop in
+# the order fills the chain and the pair opens the next one.
 set base  [expr {[llength $ordered] / $chain_count}]
 set extra [expr {[llength $ordered] % $chain_count}]
 set chains {}
-set start 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set length [expr {$base + ($chain < $extra ? 1 : 0)}]
-  set members [lrange $ordered $start [expr {$start + $length - 1}]]
-  incr start $length
+  set members {}
+  while {[llength $members] < $length && [llength $units] > 0} {
+    set unit [lindex $units 0]
+    if {[llength $members] + [llength $unit] <= $length} {
+      lappend members {*}$unit
+      set units [lrange $units 1 end]
+      continue
+    }
+    set single -1
+    for {set index 1} {$index < [llength $units]} {incr index} {
+      if {[llength [lindex $units $index]] == 1} {
+        set single $index
+        break
+      }
+    }
+    if {$single < 0} {
+      utl::error FLW 31 "no single flop is left to fill scan chain $chain"
+    }
+    lappend members {*}[lindex $units $single]
+    set units [lreplace $units $single $single]
+  }
   lappend members [lindex $ends $chain]
   lappend chains $members
 }

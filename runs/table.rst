@@ -35,8 +35,11 @@ Run                     Stage reached WNS placed /  TNS     Hold     Overflow   
 bands
 006 lane bands alone    global route  +0.86 / +0.51 0 / 0   +0.150   85.4%, 340,157   --        6.37
 007 first route         GDS           +0.58 / +0.50 0 / 0   +0.150   91.2%, 410,146   1,177,310 6.35
+008 first sign-off      sign-off      -0.743 routed -26.79  -0.003   91.2%, 410,146   1,177,310 6.35
 ======================= ============= ============= ======= ======== ================ ========= =========
 
 Runs 001 to 003 had no timing repair on the placement, so their placed WNS
 is that before any repair. DRC is the detailed router's count of
-violations. The routed timing of run 007 is in its record.
+violations. The routed timing of run 007 is in its record. Run 008 is the
+whole sign-off run on the layout of run 007, whose WNS, TNS and hold are
+the sign-off figures at ss and ff.

@@ -80,6 +80,21 @@ scheme = "qualified"
 from   = ["cfg_write", "cfg_addr", "cfg_wdata"]
 reason = "the host holds the register port fields stable while cfg_req is high, and they are taken only after its synchronized level rises"
 
+# Scan outputs in the functional mode
+[[crossing]]
+scheme = "other"
+from   = ["gen_lane[*].u_lane_rx.*"]
+to     = ["scan_out*"]
+reason = "a chain that ends in a lane's domain drives scan_out, which the tester reads only in mode shift, where every root runs on scan_clk"
+
+# ----------------------------------------------------------------------------
+# Allowed structures
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches hold the scan bit for half a cycle where a chain passes from one clock root to another"
+
 # ----------------------------------------------------------------------------
 # Macro pins
 # ----------------------------------------------------------------------------

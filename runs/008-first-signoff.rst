@@ -65,6 +65,9 @@ The bench failures were answered by better tests: 28 of 30 mutants are
 now caught, and the resets run compares only table words that it wrote,
 since words never written are undefined after power-up.
 
+On the layout of run 009, with these fixes, structure and crossings pass
+as well (runs of those checks alone).
+
 4 Not checked
 =============
 

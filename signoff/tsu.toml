@@ -58,6 +58,13 @@ from   = ["core_rst_n", "rx_rst*_n"]
 modes  = ["func"]
 reason = "reset pins are asserted asynchronously and released through a two-flop tsu_reset_sync in each domain"
 
+# Scan outputs in the functional mode
+[[crossing]]
+scheme = "other"
+from   = ["gen_lane[*].u_lane_rx.*"]
+to     = ["scan_out*"]
+reason = "a chain that ends in a lane's domain drives scan_out, which the tester reads only in mode shift, where every root runs on scan_clk"
+
 [[crossing]]
 scheme = "synchroniser"
 from   = ["gen_lane[*].u_lane_rx.*"]
@@ -79,13 +86,6 @@ reason = "core_clk reads a buffer word only once the synchronized write pointer 
 scheme = "qualified"
 from   = ["cfg_write", "cfg_addr", "cfg_wdata"]
 reason = "the host holds the register port fields stable while cfg_req is high, and they are taken only after its synchronized level rises"
-
-# Scan outputs in the functional mode
-[[crossing]]
-scheme = "other"
-from   = ["gen_lane[*].u_lane_rx.*"]
-to     = ["scan_out*"]
-reason = "a chain that ends in a lane's domain drives scan_out, which the tester reads only in mode shift, where every root runs on scan_clk"
 
 # ----------------------------------------------------------------------------
 # Allowed structures

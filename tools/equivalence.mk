@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eqcheck.mk               Equivalence of the layout netlist with the RTL
+# equivalence.mk           Equivalence of the layout netlist with the RTL
 # ----------------------------------------------------------------------------
 
 EQCHECK     ?= eqcheck

@@ -14,7 +14,7 @@ JOBS     ?= 8
 include tools/tools.mk
 include mk/model.mk
 include mk/checks.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration

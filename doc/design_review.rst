@@ -88,7 +88,7 @@ last result of each test or run.
        between columns 2 and 3, branches along channel B and the gaps,
        tree trial before routing.
      - clock tree trial
-     - open: met on the placed tree (3.32 to 3.71 ns, skew 0.40 ns); missed after routing (5.34 ns, skew 1.72 ns), run 007
+     - open: met on the placed tree (3.32 to 3.71 ns, skew 0.40 ns, run 005); missed after the unclosed route (up to 6.11 ns, skew 2.56 ns, run 009)
    * - R7
      - Six complex gates take 7.6 to 8.3 ns against 7.7 ns, and stage M had
        about ten levels with a modulo 12.
@@ -112,7 +112,7 @@ last result of each test or run.
      - With test_mode high the reset synchronizer passes the raw pin, which
        the tester holds inactive.
      - scan shift simulation
-     - passed on the clock-tree netlist (scan shift script); final netlist open
+     - passed: scan shift script on the routed netlist of run 009, 16 chains
    * - R10
      - All lanes go quiet while a group waits for a frame. An abort waits
        for started focal points that cannot leave, so the line hangs, and
@@ -132,7 +132,7 @@ last result of each test or run.
        Chip select is cut by an enable flop with asynchronous reset.
      - resets (table contents after a core reset during a write), netlist
        check of the port registers
-     - passed: resets run (table survives a core reset during a write)
+     - passed: resets run (table survives a core reset during a write) and the SRAM port-cone script
    * - R12
      - After a stall of 2.5 to 4.9 ms the modular frame compare wraps and
        returns samples one counter wrap later without LATE.

@@ -36,6 +36,9 @@ bands
 006 lane bands alone    global route  +0.86 / +0.51 0 / 0   +0.150   85.4%, 340,157   --        6.37
 007 first route         GDS           +0.58 / +0.50 0 / 0   +0.150   91.2%, 410,146   1,177,310 6.35
 008 first sign-off      sign-off      -0.743 routed -26.79  -0.003   91.2%, 410,146   1,177,310 6.35
+009 renamed nets,       GDS           +0.56 / --    -2.31   +0.073   --               1,303,601 6.35
+paired stages                         (-0.210
+                                      routed)
 ======================= ============= ============= ======= ======== ================ ========= =========
 
 Runs 001 to 003 had no timing repair on the placement, so their placed WNS

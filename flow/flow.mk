@@ -43,6 +43,17 @@ $(FLOW_BUILD)/lef/%.lef: $(SRAM_DIR)/lef/%.lef
 	@mkdir -p $(dir $@)
 	awk '{ print } /DIRECTION INPUT *;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
 
+# The kit's stream-out technology names no layer for the fill that the flow
+# adds, so its shapes land on datatype 28 of unrelated layer numbers, which
+# neither DRC nor LVS reads. The GDS merge takes a copy that maps the fill
+# of met1 to met5 onto each metal's own fill datatype.
+STREAM_TECH := $(FLOW_BUILD)/platform/sky130hd.lyt
+
+$(STREAM_TECH): $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+	@mkdir -p $(dir $@)
+	sed -E "s/'met([1-5])\.drawing : ([0-9]+)\/20';/&'met\1.FILL : \2\/28';/g" $< > $@
+	test $$(grep -o "'met[1-5]\.FILL : 6[89]/28'\|'met[1-5]\.FILL : 7[012]/28'" $@ | wc -l) -eq 5
+
 # ----------------------------------------------------------------------------
 # Content stamps
 # ----------------------------------------------------------------------------

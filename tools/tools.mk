@@ -107,9 +107,10 @@ route: global-route
 	  $(ORFS) DETAILED_ROUTE_ARGS="$(ROUTE_ARGS)" SKIP_ANTENNA_REPAIR_POST_DRT=1 \
 	    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-gds: route
-	$(call staged,gds,$(STAMPS)/route $(FLOW_CONFIG) $(TSU_ROOT)/tools/final_extract.tcl,,$(FINAL_GDS),\
-	  $(ORFS) PRE_FINAL_REPORT_TCL=$(TSU_ROOT)/tools/final_extract.tcl do-finish do-gds \
+gds: route $(STREAM_TECH)
+	$(call staged,gds,$(STAMPS)/route $(FLOW_CONFIG) $(TSU_ROOT)/tools/final_extract.tcl $(STREAM_TECH),,$(FINAL_GDS),\
+	  $(ORFS) PRE_FINAL_REPORT_TCL=$(TSU_ROOT)/tools/final_extract.tcl KLAYOUT_TECH_FILE=$(STREAM_TECH) \
+	    do-finish do-gds \
 	  && cp $(ORFS_RESULT)/6_final.def $(FINAL_DEF) \
 	  && cp $(ORFS_RESULT)/6_final.gds $(FINAL_GDS))
 

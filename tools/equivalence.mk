@@ -39,8 +39,14 @@ define netlist_copy
 	@grep -q '^ *wire \[15:0\] scan_out;' $(2) || { echo "equiv: scan_out stays a port of $(2)"; exit 1; }
 endef
 
-$(EQ_RUN)/in/tsu_layout.v: $(EQ_NETLIST)
-	$(call netlist_copy,$<,$@)
+# The clock tree copies clock gates, which the search cannot pair. Each copy
+# is checked to be a true copy of its gate and folded back into it.
+MERGE_COPIES = python3 $(TSU_ROOT)/scripts/merge_gate_copies.py
+
+$(EQ_RUN)/in/tsu_layout.v: $(EQ_NETLIST) $(TSU_ROOT)/scripts/merge_gate_copies.py
+	$(call netlist_copy,$<,$@.copies)
+	$(MERGE_COPIES) $@.copies $@
+	rm -f $@.copies
 
 # Synthesis stages, as hints for the search
 $(EQ_RUN)/in/stages/hints.lec: $(EQ_STAGES)/hints.lec
@@ -87,7 +93,8 @@ equiv-fault: $(EQ_INPUTS) $(EQ_NETLIST)
 	@mkdir -p $(EQ_FAULT)/in
 	python3 $(TSU_ROOT)/tests/cases/inverted_gate.py --lib $(SLOW_LIB) $(EQ_NETLIST) \
 	  $(EQ_FAULT)/inverted_gate.v
-	$(call netlist_copy,$(EQ_FAULT)/inverted_gate.v,$(EQ_FAULT)/in/tsu_layout.v)
+	$(call netlist_copy,$(EQ_FAULT)/inverted_gate.v,$(EQ_FAULT)/inverted_gate.copies.v)
+	$(MERGE_COPIES) $(EQ_FAULT)/inverted_gate.copies.v $(EQ_FAULT)/in/tsu_layout.v
 	rm -rf $(EQ_FAULT)/in/stages
 	cp -rl $(EQ_RUN)/in/stages $(EQ_FAULT)/in/stages 2>/dev/null || cp -r $(EQ_RUN)/in/stages $(EQ_FAULT)/in/stages
 	cp -l $(EQ_RUN)/in/ref.v $(EQ_RUN)/in/ref.v.boxes $(EQ_FAULT)/in/ 2>/dev/null || \
@@ -99,3 +106,12 @@ equiv-fault: $(EQ_INPUTS) $(EQ_NETLIST)
 	  1) echo "equiv-fault: refused as it should be";; \
 	  *) echo "equiv-fault: no difference shown"; exit 1;; \
 	esac
+
+# The merge must refuse a copy whose enable comes from another gate's
+.PHONY: merge-copies-fault
+merge-copies-fault: $(EQ_NETLIST)
+	@mkdir -p $(EQ_FAULT)
+	python3 $(TSU_ROOT)/tests/cases/gate_copy_rewired.py $(EQ_NETLIST) $(EQ_FAULT)/gate_copy_rewired.v
+	@if $(MERGE_COPIES) $(EQ_FAULT)/gate_copy_rewired.v $(EQ_FAULT)/gate_copy_rewired.merged.v; then \
+	  echo "merge-copies-fault: a rewired copy was folded"; exit 1; fi
+	@echo "merge-copies-fault: refused as it should be"

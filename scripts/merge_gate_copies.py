@@ -8,7 +8,10 @@ The clock tree copies each clock gate once for every group of its flops
 (instance <gate>_copy<N>, output net <gate>_copy<N>_net). Each copy is
 checked to be a true copy: a clock gate of the same function, whose clock,
 enable and scan enable each come from the same driver as the original's,
-through buffers and pairs of inverters only. Its loads then move to
+through buffers and pairs of inverters only. Where the repair has rebuilt
+an enable's logic, the two enables must instead be the same function of
+the nets at the edge of their cones (ten levels, sixteen nets at most),
+which is evaluated for every input pattern. Its loads then move to
 the original's output and the copy is removed. Anything else stops the
 script with an error, so a netlist that it passes holds no other change.
 """
@@ -27,6 +30,78 @@ PIN = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
 
 class Refused(Exception):
     pass
+
+
+def read_functions(liberty):
+    """Output functions of the combinational cells, by cell and pin."""
+    functions = {}
+    text = open(liberty).read()
+    cells = list(re.finditer(r'\bcell\s*\(\s*"?(\w+)"?\s*\)', text))
+    for index, cell in enumerate(cells):
+        end = cells[index + 1].start() if index + 1 < len(cells) else len(text)
+        body = text[cell.end():end]
+        if re.search(r"\b(ff|latch|statetable)\s*\(", body):
+            continue
+        for pin in re.finditer(r'\bpin\s*\(\s*"?(\w+)"?\s*\)\s*\{([^{}]*(?:\{[^{}]*\}[^{}]*)*?)'
+                               r'function\s*:\s*"([^"]+)"', body):
+            functions.setdefault(cell[1], {})[pin[1]] = pin[3]
+    return functions
+
+
+class Cones:
+    """Functions of nets over the nets at the edge of a bounded cone."""
+
+    def __init__(self, instances, functions, depth=10, leaves=16):
+        self.functions = functions
+        self.depth = depth
+        self.limit = leaves
+        self.driver = {}
+        for name, (cell, pins, _, _) in instances.items():
+            for pin, function in functions.get(cell, {}).items():
+                if pin in pins:
+                    self.driver[pins[pin]] = (cell, pin, pins)
+
+    def leaves(self, net, depth, found):
+        if depth == 0 or net not in self.driver:
+            found.add(net)
+            return
+        cell, pin, pins = self.driver[net]
+        for name in re.findall(r"[A-Za-z_]\w*", self.functions[cell][pin]):
+            self.leaves(pins[name], depth - 1, found)
+
+    def value(self, net, depth, patterns, memo):
+        if net in patterns:
+            return patterns[net]
+        key = (net, depth)
+        if key not in memo:
+            cell, pin, pins = self.driver[net]
+            expression = self.functions[cell][pin]
+            expression = re.sub(r"[A-Za-z_]\w*", lambda name: f"_v[{name[0]!r}]", expression)
+            expression = expression.replace("!", "~").replace("+", "|")
+            inputs = {name: self.value(pins[name], depth - 1, patterns, memo)
+                      for name in re.findall(r"[A-Za-z_]\w*", self.functions[cell][pin])}
+            memo[key] = eval(expression, {}, {"_v": inputs})
+        return memo[key]
+
+    def equal(self, first, second):
+        """True only when both nets are the same function of shared edge nets."""
+        edge = set()
+        self.leaves(first, self.depth, edge)
+        self.leaves(second, self.depth, edge)
+        if len(edge) > self.limit:
+            return False
+        edge = sorted(edge)
+        mask = (1 << (1 << len(edge))) - 1
+        patterns = {}
+        for index, net in enumerate(edge):
+            bits = 0
+            for pattern in range(1 << len(edge)):
+                if pattern >> index & 1:
+                    bits |= 1 << pattern
+            patterns[net] = bits
+        memo = {}
+        return (self.value(first, self.depth, patterns, memo) & mask) == \
+               (self.value(second, self.depth, patterns, memo) & mask)
 
 
 def statements(text):
@@ -72,12 +147,15 @@ def source(net, drivers):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--liberty", required=True, help="Liberty of the standard cells")
     parser.add_argument("netlist")
     parser.add_argument("output")
     arguments = parser.parse_args()
 
     text = open(arguments.netlist).read()
     instances, drivers = read_instances(text)
+    cones = Cones(instances, read_functions(arguments.liberty))
+    rebuilt = 0
 
     merged = {}
     removed = []
@@ -94,9 +172,13 @@ def main():
         for pin in ("CLK", "GATE", "SCE"):
             root, inversions = source(pins[pin], drivers)
             original_root, original_inversions = source(original_pins[pin], drivers)
-            if root != original_root or inversions % 2 != original_inversions % 2:
-                raise Refused(f"{name}: {pin} from {root} ({inversions} inversions), "
-                              f"its gate's from {original_root} ({original_inversions})")
+            if root == original_root and inversions % 2 == original_inversions % 2:
+                continue
+            if pin != "CLK" and cones.equal(pins[pin], original_pins[pin]):
+                rebuilt += 1
+                continue
+            raise Refused(f"{name}: {pin} from {root} ({inversions} inversions), "
+                          f"its gate's from {original_root} ({original_inversions})")
         merged[pins["GCLK"]] = original_pins["GCLK"]
         removed.append((begin, end))
 
@@ -125,7 +207,8 @@ def main():
 
     open(arguments.output, "w").write(text)
     print(f"merge_gate_copies: {len(removed)} copies folded into "
-          f"{len(set(merged.values()))} gates")
+          f"{len(set(merged.values()))} gates, {rebuilt} enables proved equal "
+          f"over their cones")
 
 
 if __name__ == "__main__":

@@ -41,7 +41,7 @@ endef
 
 # The clock tree copies clock gates, which the search cannot pair. Each copy
 # is checked to be a true copy of its gate and folded back into it.
-MERGE_COPIES = python3 $(TSU_ROOT)/scripts/merge_gate_copies.py
+MERGE_COPIES = python3 $(TSU_ROOT)/scripts/merge_gate_copies.py --liberty $(SLOW_LIB)
 
 $(EQ_RUN)/in/tsu_layout.v: $(EQ_NETLIST) $(TSU_ROOT)/scripts/merge_gate_copies.py
 	$(call netlist_copy,$<,$@.copies)

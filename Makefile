@@ -22,6 +22,7 @@ include tools/equivalence.mk
 
 .PHONY: ci
 ci: offsets-check function placed-def early floorplan-check flow-gate
+	$(MAKE) --no-print-directory equiv merge-copies-fault equiv-fault
 
 # Lock, design rules, bench, coverage and mutants, from the sources alone
 .PHONY: function
@@ -50,10 +51,11 @@ offsets-check:
 
 # The layout is rebuilt up to the GDS first. The sign-off command and the
 # own checks both run, and the target fails if either of them failed.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 .PHONY: signoff
 signoff: gds
 	@failed=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out $(BUILD)/signoff/tsu || failed=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tsu || failed=1; \
 	$(MAKE) --no-print-directory own-checks || failed=1; \
 	exit $$failed
 

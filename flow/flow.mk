@@ -15,6 +15,10 @@ OPENROAD    ?= openroad
 # ----------------------------------------------------------------------------
 PDK_ROOT  ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
+PDK       ?= sky130A
+# The flow's platform files read these from the environment, so a build
+# started with an empty environment needs them exported.
+export PDK_ROOT FLOW_HOME PDK
 KIT       := $(PDK_ROOT)/sky130A/libs.ref
 SRAM_DIR  := $(KIT)/sky130_sram_macros
 SRAMS     := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8

@@ -2,6 +2,11 @@
 # ----------------------------------------------------------------------------
 # inverted_gate.py         Netlist copy with one gate inverted
 # ----------------------------------------------------------------------------
+# The driver of one register's data input is turned into its complement
+# cell. Where the library has no complement of that cell (repair may have
+# rebuilt the driver as, say, an o32a), an inverter is put between the
+# driver and the data pin instead. Either way that register's next state is
+# inverted, which an equivalence run must report.
 
 import argparse
 import re
@@ -57,6 +62,35 @@ def complement_cell(cell, available):
     return f"{PREFIX}{other}_{chosen}", pin, other_pin
 
 
+def insert_inverter(text, register, data_net, driver, available, copy_path):
+    """Put an inverter between the register's data pin and its driver."""
+    inverter = f"{PREFIX}inv_1"
+    if inverter not in available:
+        print(f"inverted_gate: no complement of {driver.group(1)} for {data_net}, "
+              f"and no {inverter} in the library")
+        return 1
+    new_net = "inverted_gate_net"
+    if re.search(r"\b" + new_net + r"\b", text):
+        print(f"inverted_gate: the netlist already has a net {new_net}")
+        return 1
+    connections = register.group(3)
+    pattern = re.compile(r"(\.D\(\s*)" + re.escape(data_net) + r"(\s*\))")
+    rewired, count = pattern.subn(lambda m: m.group(1) + new_net + " " + m.group(2), connections, count=1)
+    if count != 1:
+        print(f"inverted_gate: could not rewire the D pin of {register.group(2).strip()}")
+        return 1
+    inserted = (f" wire {new_net};\n {inverter} inverted_gate_inv (.A({data_net} ), "
+                f".Y({new_net} ));\n")
+    changed = (text[register.start():register.start(3)] + rewired
+               + text[register.end(3):register.end()])
+    text = text[:register.start()] + "\n" + inserted + changed + text[register.end():]
+    with open(copy_path, "w") as copy:
+        copy.write(text)
+    print(f"inverted_gate: {driver.group(1)} driving {data_net} has no complement; "
+          f"{inverter} put between it and {register.group(2).strip()}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--register", default="u_cfg_port.cfg_ack",
@@ -88,10 +122,10 @@ def main():
         print(f"inverted_gate: {len(drivers)} drivers of {data_net}")
         return 1
     driver = drivers[0]
-    replacement = complement_cell(driver.group(1), cells_of(args.lib))
+    available = cells_of(args.lib)
+    replacement = complement_cell(driver.group(1), available)
     if replacement is None:
-        print(f"inverted_gate: no complement of {driver.group(1)} for {data_net}")
-        return 1
+        return insert_inverter(text, register[0], data_net, driver, available, args.copy)
     cell, pin, other_pin = replacement
     connections = re.sub(r"\." + pin + r"\(", "." + other_pin + "(", driver.group(3))
     changed = (text[driver.start():driver.start(1)] + cell

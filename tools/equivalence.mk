@@ -88,7 +88,9 @@ equiv: $(EQ_INPUTS) $(EQ_RUN)/in/tsu_layout.v
 	@[ "$$(cat $(EQ_RUN)/status)" = 0 ]
 
 # One gate before the acknowledge flop of the register port turned into its
-# complement. Only exit 1, a difference found, is the expected failure.
+# complement, or an inverter put before the flop where the library has no
+# complement of that gate. Only exit 1, a difference found, is the expected
+# failure.
 equiv-fault: $(EQ_INPUTS) $(EQ_NETLIST)
 	@mkdir -p $(EQ_FAULT)/in
 	python3 $(TSU_ROOT)/tests/cases/inverted_gate.py --lib $(SLOW_LIB) $(EQ_NETLIST) \

@@ -118,6 +118,16 @@ routed-picture: gds
 	  $(OPENROAD) -exit -no_splash $(TSU_ROOT)/flow/picture.tcl > $(FLOW_BUILD)/routed_picture.log 2>&1
 	magick $(FLOW_BUILD)/tsu_routed_full.png -resize 640x -colors 32 $(ROUTED_PICTURE)
 
+# The global router's congestion report drawn over the macros (at most the
+# 20,000 worst gcells that the report lists).
+CONGESTION_PICTURE ?= $(TSU_ROOT)/doc/images/tsu_congestion.png
+.PHONY: congestion-picture
+congestion-picture: gds
+	@mkdir -p $(dir $(CONGESTION_PICTURE))
+	python3 $(TSU_ROOT)/scripts/analysis/congestion_map.py --lef $(SRAM_LAYOUT_LEFS) --scale 4.5 \
+	  $(ORFS_WORK)/reports/sky130hd/tsu/base/congestion.rpt $(FINAL_DEF) $(FLOW_BUILD)/tsu_congestion_full.png
+	magick $(FLOW_BUILD)/tsu_congestion_full.png -colors 32 $(CONGESTION_PICTURE)
+
 # ----------------------------------------------------------------------------
 # Flow gate
 # ----------------------------------------------------------------------------

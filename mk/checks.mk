@@ -91,9 +91,10 @@ check-gray-buses: $(CHECK_DEF) $(SRAM_LIBS)
 	$(call passed,$(CHECK_BUILD)/gray_buses.txt)
 
 # ----------------------------------------------------------------------------
-# Utilization of the placed design
+# Utilization of the placed design. The placed DEF is written only on
+# demand, so a build that went straight to the GDS has none until then.
 # ----------------------------------------------------------------------------
-check-utilization:
+check-utilization: placed-def
 	@mkdir -p $(CHECK_BUILD)
 	@rm -f $(CHECK_BUILD)/utilization.txt
 	-python3 $(CHECK_SCRIPTS)/utilization.py --def $(PLACED_DEF) --lef $(TECH_LEF) \

@@ -39,10 +39,27 @@ bands
 009 renamed nets,       GDS           +0.56 / --    -2.31   +0.073   --               1,303,601 6.35
 paired stages                         (-0.210
                                       routed)
+010 placement not       global route  +0.51 / --    --      --       78.14%, 313,272  --        6.35
+timing-driven
+010 no hub fences,      global route  +0.43 / --    --      --       85.64%, 419,241  --        6.35
+density 0.56
+011 repair in both      GDS           -- (-1.023    --      -0.249   --               1,224,896 6.35
+modes                                 routed)
+012 whole sign-off      sign-off      -0.229 routed --      met;     90.93%, 398,036  1,303,601 6.35
+from a clean checkout                                       shift
+                                                            -1.403
 ======================= ============= ============= ======= ======== ================ ========= =========
 
 Runs 001 to 003 had no timing repair on the placement, so their placed WNS
 is that before any repair. DRC is the detailed router's count of
 violations. The routed timing of run 007 is in its record. Run 008 is the
 whole sign-off run on the layout of run 007, whose WNS, TNS and hold are
-the sign-off figures at ss and ff.
+the sign-off figures at ss and ff. The overflow of runs 010 and 012 is the
+global router's first pass before its repair (run 010 measured it on the
+layout of run 009, which run 012 signs off). Run 011's figures are
+sign-off's slack check on its layout. Run 012 is the whole sign-off run on
+the layout of run 009, built again from a clean checkout; its hold figure
+is met in mode func and -1.403 ns in mode shift at ss.
+
+runs/signoff.csv holds the figures that run 012 recorded; the sign-off
+command writes it under ``make signoff SIGNOFF_FLAGS=--record``.

@@ -2,9 +2,9 @@
 .. 012-whole-signoff.rst    Whole sign-off run from a clean checkout
 .. ---------------------------------------------------------------------------
 
-================================================
+=================================================
 Run 012: whole sign-off run from a clean checkout
-================================================
+=================================================
 
 1 Run
 =====

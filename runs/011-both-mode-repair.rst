@@ -2,9 +2,9 @@
 .. 011-both-mode-repair.rst   Trial of one layout constraint for both modes
 .. ---------------------------------------------------------------------------
 
-==================================
+====================================
 Run 011: repair in both modes, tried
-==================================
+====================================
 
 1 Run
 =====

@@ -60,7 +60,7 @@ last result of each test or run.
      - Age re-checked at grant against the frame being written, late reads
        return zero with LATE. The frame counter counts modulo 49,152.
      - late_wrap
-     - passed: late_wrap run
+     - passed: late_wrap run (also in the whole sign-off run 012)
    * - R4
      - The regions needed 2,849 x 2,166 um in an outline of 2,800 x
        2,150 um that started at 45%, and 55% was not defined.
@@ -88,7 +88,7 @@ last result of each test or run.
        between columns 2 and 3, branches along channel B and the gaps,
        tree trial before routing.
      - clock tree trial
-     - open: met on the placed tree (3.32 to 3.71 ns, skew 0.40 ns, run 005); missed after the unclosed route (up to 6.11 ns, skew 2.56 ns, run 009)
+     - open: met on the placed tree (3.32 to 3.71 ns, skew 0.40 ns, run 005); missed after the unclosed route (up to 6.11 ns, skew 2.56 ns, runs 009 and 012)
    * - R7
      - Six complex gates take 7.6 to 8.3 ns against 7.7 ns, and stage M had
        about ten levels with a modulo 12.
@@ -104,7 +104,7 @@ last result of each test or run.
      - The write side records the last aligned frame. Later frames return
        zero with ALIGN_LOST and the line completes. Abort per line.
      - resets
-     - passed: resets run
+     - passed: resets run (also in the whole sign-off run 012)
    * - R9
      - In mode shift the reset synchronizers sit in the chains and reset
        every core flop in the middle of a shift.
@@ -112,7 +112,7 @@ last result of each test or run.
      - With test_mode high the reset synchronizer passes the raw pin, which
        the tester holds inactive.
      - scan shift simulation
-     - passed: scan shift script on the routed netlist of run 009, 16 chains
+     - passed: scan shift script on the routed netlist of run 009, 16 chains, and again in the whole sign-off run 012
    * - R10
      - All lanes go quiet while a group waits for a frame. An abort waits
        for started focal points that cannot leave, so the line hangs, and

@@ -48,6 +48,8 @@ modes                                 routed)
 012 whole sign-off      sign-off      -0.229 routed --      met;     90.93%, 398,036  1,303,601 6.35
 from a clean checkout                                       shift
                                                             -1.403
+013 hub edge crossings  analysis of   --            --      --       1,742 nets for   --        6.35
+                        009                                          1,924 tracks
 ======================= ============= ============= ======= ======== ================ ========= =========
 
 Runs 001 to 003 had no timing repair on the placement, so their placed WNS
@@ -60,6 +62,9 @@ layout of run 009, which run 012 signs off). Run 011's figures are
 sign-off's slack check on its layout. Run 012 is the whole sign-off run on
 the layout of run 009, built again from a clean checkout; its hold figure
 is met in mode func and -1.403 ns in mode shift at ss.
+
+Run 013 counts the nets across the channel mouths west of the hub on the
+layout of run 009, against the horizontal tracks there.
 
 runs/signoff.csv holds the figures that run 012 recorded; the sign-off
 command writes it under ``make signoff SIGNOFF_FLAGS=--record``.

@@ -137,15 +137,24 @@ fault-sram-ports: $(CHECK_NETLIST)
 	-python3 $(CHECK_SCRIPTS)/sram_ports.py $(FAULTS)/sram_port_reset.v $(FAULTS)/sram_ports.txt
 	$(call expect_failure,$(FAULTS)/sram_ports.txt,FAIL)
 
-# A leaf buffer of the clock tree moved to the far corner of the die
+# One flop of lane 0 moved to the far corner of the die, which must show as
+# rx_clk0 skew. The core_clk tree of the routed layout misses its limits
+# already, so the case asks for rx_clk0 in the verdict, and it estimates
+# the wires from the moved placement, since the extracted parasitics would
+# keep the wire as it was routed.
+fault-clock-tree: CHECK_SPEF =
 fault-clock-tree: $(CHECK_DEF) $(SRAM_LIBS)
 	@mkdir -p $(FAULTS)
-	python3 $(CHECK_CASES)/move_component.py --pattern 'clkbuf_leaf_' --to 2700 50 \
-	  $(CHECK_DEF) $(FAULTS)/displaced_leaf.def
-	$(call timing_run,clock_tree,$(FAULTS)/displaced_leaf.def,$(FAULTS)/clock_tree.txt)
-	$(call expect_failure,$(FAULTS)/clock_tree.txt,FAIL over the limits)
+	python3 $(CHECK_CASES)/move_component.py \
+	  --pattern 'gen_lane\\\[0\\\]\.u_lane_rx\.buffer\\\[9\\\]\\\[9\\\]' \
+	  --to 2700 50 $(CHECK_DEF) $(FAULTS)/displaced_flop.def
+	$(call timing_run,clock_tree,$(FAULTS)/displaced_flop.def,$(FAULTS)/clock_tree.txt)
+	$(call expect_failure,$(FAULTS)/clock_tree.txt,rx_clk0 at)
 
-# One bit of lane 0's write pointer synchronizer moved to the east edge
+# One bit of lane 0's write pointer synchronizer moved to the east edge. The
+# extracted parasitics of a routed layout would keep the wire as it was
+# routed, so this run estimates the wires from the moved placement.
+fault-gray-buses: CHECK_SPEF =
 fault-gray-buses: $(CHECK_DEF) $(SRAM_LIBS)
 	@mkdir -p $(FAULTS)
 	python3 $(CHECK_CASES)/move_component.py \

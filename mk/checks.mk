@@ -54,6 +54,30 @@ own-checks:
 	done; \
 	exit $$failed
 
+# Every check runs; then each one that fails must stand in signoff/pending
+# under its name, and each one that passes must not.
+.PHONY: own-checks-gate own-checks-gate-case
+own-checks-gate:
+	-@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-checks
+	python3 $(TSU_ROOT)/scripts/own_checks_gate.py --results $(CHECK_BUILD) \
+	  --pending $(TSU_ROOT)/signoff/pending $(OWN_CHECKS)
+
+# The gate must refuse a pending list whose own-check rows are turned round:
+# each listed check left out and each unlisted one given a row.
+own-checks-gate-case:
+	@mkdir -p $(CHECK_BUILD)/faults
+	python3 -c 'import sys; checks = sys.argv[2:]; \
+	  rows = open(sys.argv[1]).read().splitlines(); \
+	  keys = {row.split()[0] for row in rows if row.strip()}; \
+	  kept = [row for row in rows if not row.strip() or row.split()[0] not in checks]; \
+	  added = [f"{check} turned round" for check in checks if check not in keys]; \
+	  print("\n".join(kept + added))' $(TSU_ROOT)/signoff/pending $(OWN_CHECKS) \
+	  > $(CHECK_BUILD)/faults/pending_turned
+	@if python3 $(TSU_ROOT)/scripts/own_checks_gate.py --results $(CHECK_BUILD) \
+	    --pending $(CHECK_BUILD)/faults/pending_turned $(OWN_CHECKS); then \
+	  echo "own-checks-gate: passed a bad input"; exit 1; \
+	else echo "own-checks-gate: refused as it should be"; fi
+
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------

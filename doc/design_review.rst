@@ -88,7 +88,7 @@ last result of each test or run.
        between columns 2 and 3, branches along channel B and the gaps,
        tree trial before routing.
      - clock tree trial
-     - open: met on the placed tree (3.32 to 3.71 ns, skew 0.40 ns, run 005); missed after the unclosed route (up to 6.11 ns, skew 2.56 ns, runs 009 and 012)
+     - open: met on the placed tree (3.32 to 3.71 ns, skew 0.40 ns, run 005); missed after the unclosed route (up to 6.11 ns, skew 2.56 ns, runs 009 and 012); met after the tree (skew 0.49 ns at ss on estimated wires) and lost in the repair after the global route, which moves sinks out of the crowded gaps (run 014)
    * - R7
      - Six complex gates take 7.6 to 8.3 ns against 7.7 ns, and stage M had
        about ten levels with a modulo 12.

@@ -50,6 +50,10 @@ from a clean checkout                                       shift
                                                             -1.403
 013 hub edge crossings  analysis of   --            --      --       1,742 nets for   --        6.35
                         009                                          1,924 tracks
+014 tree after global   global route  -- / --       --      --       --               --        6.35
+route                                 (-5.085 with
+                                      the tree
+                                      locked)
 ======================= ============= ============= ======= ======== ================ ========= =========
 
 Runs 001 to 003 had no timing repair on the placement, so their placed WNS
@@ -64,7 +68,10 @@ the layout of run 009, built again from a clean checkout; its hold figure
 is met in mode func and -1.403 ns in mode shift at ss.
 
 Run 013 counts the nets across the channel mouths west of the hub on the
-layout of run 009, against the horizontal tracks there.
+layout of run 009, against the horizontal tracks there. Run 014 finds the
+step of the global route that spoils the core_clk tree, and its WNS is
+the setup repair's on the global routes in the trial that locked the
+tree.
 
 runs/signoff.csv holds the figures that run 012 recorded; the sign-off
 command writes it under ``make signoff SIGNOFF_FLAGS=--record``.

@@ -15,7 +15,7 @@ missed them on the routed layout of run 009 (skew 2.56 ns at ss in run
 as DEF after the tree (4_cts) and after the global route with its repairs
 (5_1_grt), and the clock-tree check (``scripts/checks/clock_tree.tcl``)
 was run on both with wires estimated from the placement, so that the
-shorted route plays no part. Three trials of the global-route stage
+shorted route plays no part. Four trials of the global-route stage
 followed in a build folder of their own, each judged at the global route.
 
 2 Results
@@ -39,11 +39,10 @@ the clkbuf kind (of the tree and of earlier repairs) moved by more than
 latest sink's path the gated clock net grew from 0.013 to 0.118 pF, and
 the clock gate's output from 0.104 to 0.549 ns of slew. Positions printed
 around each step of the stage showed the moves inside the repair of slew
-and load (repair_design) that follows the first global route: it
-legalizes its 4,511 new buffers around the cells that stand, and in the
-crowded column gaps and channels that pushed the delay accumulators'
-flops and their clock gates out. Detailed placement after it moved
-nothing.
+and load (repair_design) that follows the first global route, which adds
+4,511 buffers and legalizes; in the crowded column gaps and channels the
+delay accumulators' flops and their clock gates were pushed out.
+Detailed placement after it moved nothing.
 
 The trials are listed in the following table.
 
@@ -60,6 +59,11 @@ locked during the repairs         -0.024 ns and 2: the new buffers landed far
 The tree evened out after the     the command read a core_clk skew of
 repairs (repair_clock_tree        3,067 ps before and after two rounds and
 -max_skew 0.5)                    kept no change to core_clk
+Both repairs of the stage skipped the stage stopped at the placement check
+(SKIP_INCREMENTAL_REPAIR = 1)     after the antenna repair (DPL-0033), on
+                                  flops, clock gates, tie cells and earlier
+                                  repair cells, so the stage's legalization
+                                  has more to settle than the new buffers
 ================================= ============================================
 
 3 Decision

@@ -79,6 +79,12 @@ set async_inputs [get_ports {cfg_req cfg_write cfg_addr* cfg_wdata* core_rst_n r
 set_max_delay 4.5 -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs
 
+# An input without an arrival leaves a register that only it reaches (the
+# request synchronizer) out of the setup check, although the bound above
+# applies. An arrival of 0 ns on the register port gives it one and leaves
+# the bound as it is. The resets reach only reset pins and need none.
+set_input_delay 0.0 -clock core_clk [get_ports {cfg_req cfg_write cfg_addr* cfg_wdata*}]
+
 # cfg_ack and cfg_rdata are sampled by the host on its own clock, so they are
 # bounded to 4.5 ns from their registers and have no hold check.
 set async_outputs [get_ports {cfg_ack cfg_rdata*}]

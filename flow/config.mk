@@ -50,9 +50,10 @@ export TSU_UTILIZATION               =  0.55
 export TSU_ASPECT                    =  1.3
 export TSU_MAX_AREA_UM2              =  6500000
 
-# Growth of the core area over the outline at 55%, in steps of 5% with a
-# run record each. Two steps, because the first global routes overflowed.
-export TSU_GROWTH                    ?= 1.10
+# Growth of the core area over the outline at 55%, in steps with a run
+# record each: 1.05 and 1.10 because the first global routes overflowed,
+# then 1.125, which the floorplan holds at the area limit (run 015).
+export TSU_GROWTH                    ?= 1.125
 
 export PRE_FLOORPLAN_TCL             =  $(TSU_ROOT)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL            =  $(TSU_ROOT)/flow/scan_swap.tcl
@@ -72,6 +73,12 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL =  $(TSU_ROOT)/flow/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL          =  $(TSU_ROOT)/flow/padding.tcl
 export POST_DETAIL_PLACE_TCL         =  $(TSU_ROOT)/flow/place_repair.tcl
 export GPL_TIMING_DRIVEN             =  1
+
+# Timing-driven placement weights nets by slack but keeps none of the
+# buffers of its trial repairs. Those were inserted while the cells were
+# still bunched, and their trees more than doubled the wire length of the
+# placement (run 015). The repair after placement buffers the final places.
+export GPL_KEEP_OVERFLOW             =  0
 export GPL_ROUTABILITY_DRIVEN        =  1
 export PLACE_DENSITY                 =  0.68
 

@@ -51,15 +51,22 @@ foreach lib [$db getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_width  [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil(sqrt($core_area / $aspect) / $row_height) * $row_height}]
 
-# The core sits two rows and ten sites inside the die, clear of the pins.
+# The core sits two rows and ten sites inside the die, clear of the pins. A
+# growth that would take the die past the area limit is held at the limit,
+# since the outline must never exceed it.
 set margin_x [expr {10 * $site_width}]
 set margin_y [expr {2 * $row_height}]
-set die_width  [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-set die_area   [expr {$die_width * $die_height}]
+while 1 {
+  set core_width  [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_width}]
+  set core_height [expr {ceil(sqrt($core_area / $aspect) / $row_height) * $row_height}]
+  set die_width   [expr {$core_width + 2 * $margin_x}]
+  set die_height  [expr {$core_height + 2 * $margin_y}]
+  set die_area    [expr {$die_width * $die_height}]
+  if {$die_area <= $::env(TSU_MAX_AREA_UM2) || $growth <= 1.0} break
+  set growth    [expr {$growth - 0.001}]
+  set core_area [expr {($macro_area + $scan_area / $utilization) * $growth}]
+}
 
 if {$die_area > $::env(TSU_MAX_AREA_UM2)} {
   utl::error FLW 1 [format "outline %.0f x %.0f um is %.2f mm2, over the %.2f mm2 limit" \
@@ -68,7 +75,7 @@ if {$die_area > $::env(TSU_MAX_AREA_UM2)} {
 
 utl::report [format "Cells %.0f um2 with %d flops as scan flops (+%.0f um2), macros %.0f um2" \
   $scan_area $flop_count $scan_extra $macro_area]
-utl::report [format "Core %.2f x %.2f um at utilization %.3f, growth %.2f; die %.2f mm2" \
+utl::report [format "Core %.2f x %.2f um at utilization %.3f, growth %.3f; die %.3f mm2" \
   $core_width $core_height [expr {$scan_area / ($core_width * $core_height - $macro_area)}] \
   $growth [expr {$die_area / 1e6}]]
 

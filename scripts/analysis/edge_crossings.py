@@ -2,7 +2,7 @@
 # ----------------------------------------------------------------------------
 # edge_crossings.py        Nets across a vertical line of a DEF, by unit
 # ----------------------------------------------------------------------------
-"""Count the nets of a DEF that cross a vertical line, by the units they join.
+"""Count the nets of a DEF that cross a vertical or horizontal line, by unit.
 
 A net crosses when it has pins on both sides of the line and its pins' box
 overlaps the given span of the line in y. Pins are placed at their cell's
@@ -103,8 +103,10 @@ def read_def(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("def_file")
-    parser.add_argument("--x", type=float, required=True, help="the line, in um")
-    parser.add_argument("--span", nargs=2, type=float, required=True, metavar=("Y0", "Y1"),
+    line = parser.add_mutually_exclusive_group(required=True)
+    line.add_argument("--x", type=float, help="a vertical line, in um")
+    line.add_argument("--y", type=float, help="a horizontal line, in um")
+    parser.add_argument("--span", nargs=2, type=float, required=True, metavar=("LOW", "HIGH"),
                         help="the part of the line looked at, in um")
     parser.add_argument("--top", type=int, default=20, help="pairs of units listed")
     parser.add_argument("--lef", nargs="*", default=[], help="LEFs of the macros")
@@ -113,6 +115,14 @@ def main():
     components, pins, nets = read_def(arguments.def_file)
     if not components or not nets:
         raise SystemExit("edge_crossings: no components or nets read")
+
+    # A horizontal line is handled as a vertical one with x and y exchanged
+    across = arguments.y is not None
+    if across:
+        components = {name: (master, y, x) for name, (master, x, y) in components.items()}
+        for pin in pins.values():
+            if pin.get("xy"):
+                pin["xy"] = pin["xy"][::-1]
 
     # Drivers and sinks of each net, and the nets around each pass cell
     driver_of = {}
@@ -160,7 +170,7 @@ def main():
                 found.add((inst, pin))
         return found
 
-    x_line = arguments.x
+    x_line = arguments.y if across else arguments.x
     y0, y1 = arguments.span
     crossing = collections.Counter()
     total = 0
@@ -194,7 +204,8 @@ def main():
         for block in open(lef).read().split("\nMACRO ")[1:]:
             size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", block)
             if size:
-                sizes[block.split()[0]] = (float(size[1]), float(size[2]))
+                sizes[block.split()[0]] = (float(size[2]), float(size[1])) if across \
+                    else (float(size[1]), float(size[2]))
     blocked = []
     for master, x, y in components.values():
         if master in sizes:
@@ -210,11 +221,18 @@ def main():
             reach = high
     open_length = (y1 - y0) - covered
 
-    # Horizontal tracks across it: met1 at 0.34 um and met3 at 0.68 um
-    tracks = open_length * (1 / 0.34 + 1 / 0.68)
-    print(f"edge_crossings: {total} nets cross x = {x_line:g} um between y = {y0:g} and {y1:g} um")
+    # Tracks across it: met1 at 0.34 um and met3 at 0.68 um for a vertical
+    # line, met2 at 0.46 um and met4 at 0.92 um for a horizontal one
+    if across:
+        tracks = open_length * (1 / 0.46 + 1 / 0.92)
+        names = ("y", "x", "vertical", "met2 and met4")
+    else:
+        tracks = open_length * (1 / 0.34 + 1 / 0.68)
+        names = ("x", "y", "horizontal", "met1 and met3")
+    print(f"edge_crossings: {total} nets cross {names[0]} = {x_line:g} um between "
+          f"{names[1]} = {y0:g} and {y1:g} um")
     print(f"edge_crossings: {open_length:.1f} um of that span lie outside the macros given, "
-          f"with {tracks:.0f} horizontal tracks on met1 and met3 "
+          f"with {tracks:.0f} {names[2]} tracks on {names[3]} "
           f"({0.8 * tracks:.0f} after a 20% reduction)")
     print(f"edge_crossings: {scan} of the crossing nets reach only scan inputs (SCD)")
     print()

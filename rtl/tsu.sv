@@ -215,10 +215,10 @@ module tsu
   // Banks
   // ==========================================================================
 
-  logic [11:0]  grant_valid;
-  read_req_t    grant_req    [NUM_BANKS];
-  logic [11:0]  result_valid;
-  read_result_t result       [NUM_BANKS];
+  logic [11:0]  grant_select;
+  logic [8:0]   grant_row    [NUM_BANKS];
+  logic [11:0]  grant_half;
+  logic [15:0]  result       [NUM_BANKS];
 
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : gen_bank
     tsu_bank #(
@@ -231,10 +231,9 @@ module tsu
       .broadcast_word  (broadcast_word),
       .broadcast_frame (broadcast_frame),
       .broadcast_data  (broadcast_data),
-      .frame_x         (frame_x),
-      .grant_valid     (grant_valid[bank]),
-      .grant_req       (grant_req[bank]),
-      .result_valid    (result_valid[bank]),
+      .grant_select    (grant_select[bank]),
+      .grant_row       (grant_row[bank]),
+      .grant_half      (grant_half[bank]),
       .result          (result[bank])
     );
   end
@@ -542,25 +541,33 @@ module tsu
   // Hub: arbiter and read crossbar
   // ==========================================================================
 
+  logic [11:0]  grant_valid;
+  read_tag_t    grant_tag    [NUM_BANKS];
+
   tsu_arbiter u_arbiter (
-    .clk         (core_clk_root),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .offer_valid (offer_valid),
-    .offer_req   (offer_req),
-    .offer_bank  (offer_bank),
-    .offer_count (offer_count),
-    .next_ready  (next_ready),
-    .next_count  (next_count),
-    .accept      (accept),
-    .grant_valid (grant_valid),
-    .grant_req   (grant_req)
+    .clk          (core_clk_root),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .offer_valid  (offer_valid),
+    .offer_req    (offer_req),
+    .offer_bank   (offer_bank),
+    .offer_count  (offer_count),
+    .next_ready   (next_ready),
+    .next_count   (next_count),
+    .accept       (accept),
+    .frame_x      (frame_x),
+    .grant_select (grant_select),
+    .grant_row    (grant_row),
+    .grant_half   (grant_half),
+    .grant_valid  (grant_valid),
+    .grant_tag    (grant_tag)
   );
 
   tsu_read_xbar u_read_xbar (
     .clk          (core_clk_root),
     .rst_n        (rst_n),
-    .result_valid (result_valid),
+    .grant_valid  (grant_valid),
+    .grant_tag    (grant_tag),
     .result       (result),
     .write_enable (write_enable),
     .write_data   (write_data),

@@ -18,9 +18,17 @@ module tsu_arbiter
   input  logic [2:0]  next_count [2][NUM_BANKS],
   output logic [1:0]  accept,
 
-  // Grants to the bank read ports
+  // Frame being written
+  input  frame_t      frame_x,
+
+  // Bank read ports
+  output logic [11:0] grant_select,
+  output logic [8:0]  grant_row [NUM_BANKS],
+  output logic [11:0] grant_half,
+
+  // Tags to the crossbar
   output logic [11:0] grant_valid,
-  output read_req_t   grant_req [NUM_BANKS]
+  output read_tag_t   grant_tag [NUM_BANKS]
 );
 
   localparam logic [3:0] DEPTH = 4'(QUEUE_DEPTH);
@@ -29,6 +37,7 @@ module tsu_arbiter
   logic [3:0]  room_both [NUM_BANKS];
   logic [3:0]  room_line [2][NUM_BANKS];
   logic        turn;
+  read_req_t   grant_req [NUM_BANKS];
 
   logic [11:0] fit_both;
   logic [11:0] fit_line [2];
@@ -241,6 +250,51 @@ module tsu_arbiter
         grant_req[bank] <= first_req[1];
       end
     end
+  end
+
+  // --------------------------------------------------------------------------
+  // Age re-check and bank read ports, stage P
+  // --------------------------------------------------------------------------
+
+  for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : gen_grant
+    logic [11:0]       block_age;
+    logic signed [4:0] pos_age;
+    logic              block_old;
+    logic              late_now;
+
+    // With age = 12 x block difference + pos difference, an age above 188
+    // frames needs the pos difference only at block differences 15 and 16.
+    // Negative block differences are newer frames and never late.
+    assign block_age = frame_x.block - grant_req[bank].frame.block;
+    assign pos_age   = 5'(frame_x.pos) - 5'(grant_req[bank].frame.pos);
+    assign block_old = !block_age[11] && block_age >= 12'd17;
+
+    always_comb begin
+      if (block_old) begin
+        late_now = 1'b1;
+      end
+      else if (block_age == 12'd16) begin
+        late_now = pos_age >= -5'sd3;
+      end
+      else if (block_age == 12'd15) begin
+        late_now = pos_age >= 5'sd9;
+      end
+      else begin
+        late_now = 1'b0;
+      end
+    end
+
+    // Read port
+    assign grant_select[bank] = grant_valid[bank] & ~grant_req[bank].zero & ~late_now;
+    assign grant_row[bank]    = {grant_req[bank].channel, grant_req[bank].frame.block[3:0]};
+    assign grant_half[bank]   = grant_req[bank].half;
+
+    // Tag
+    assign grant_tag[bank].zero    = grant_req[bank].zero;
+    assign grant_tag[bank].late    = grant_req[bank].zero ? grant_req[bank].late : late_now;
+    assign grant_tag[bank].line    = grant_req[bank].line;
+    assign grant_tag[bank].slot    = grant_req[bank].slot;
+    assign grant_tag[bank].channel = grant_req[bank].channel;
   end
 
 endmodule

@@ -18,16 +18,13 @@ module tsu_bank
   input  frame_t       broadcast_frame,
   input  logic [127:0] broadcast_data,
 
-  // Frame being written, for the late re-check
-  input  frame_t       frame_x,
-
-  // Arbiter grant, stage P
-  input  logic         grant_valid,
-  input  read_req_t    grant_req,
+  // Read port from the hub, stage P
+  input  logic         grant_select,
+  input  logic [8:0]   grant_row,
+  input  logic         grant_half,
 
   // Capture register, end of stage R
-  output logic         result_valid,
-  output read_result_t result
+  output logic [15:0]  result
 );
 
   logic        port_enable;
@@ -39,27 +36,12 @@ module tsu_bank
   logic [8:0]  write_row;
   logic [31:0] write_data;
 
-  logic        block_old;
-  logic [11:0] block_age;
-  logic signed [4:0] pos_age;
-  logic        late_now;
   logic        read_select;
   logic [8:0]  read_row;
+  logic        read_half;
 
   logic        access_valid;
-  logic        access_zero;
-  logic        access_late;
-  logic        access_line;
-  logic [1:0]  access_slot;
-  logic [4:0]  access_channel;
-  logic        access_half;
-
   logic        data_valid;
-  logic        data_zero;
-  logic        data_late;
-  logic        data_line;
-  logic [1:0]  data_slot;
-  logic [4:0]  data_channel;
   logic        data_half;
 
   logic [31:0] read_data;
@@ -122,39 +104,14 @@ module tsu_bank
   // Read port, stage P
   // --------------------------------------------------------------------------
 
-  // Late re-check. With age = 12 x block difference + pos difference, an age
-  // above 188 frames needs the pos difference only at block differences 15
-  // and 16. Negative block differences are newer frames and never late.
-  assign block_age = frame_x.block - grant_req.frame.block;
-  assign pos_age   = 5'(frame_x.pos) - 5'(grant_req.frame.pos);
-  assign block_old = !block_age[11] && block_age >= 12'd17;
-
-  always_comb begin
-    if (block_old) begin
-      late_now = 1'b1;
-    end
-    else if (block_age == 12'd16) begin
-      late_now = pos_age >= -5'sd3;
-    end
-    else if (block_age == 12'd15) begin
-      late_now = pos_age >= 5'sd9;
-    end
-    else begin
-      late_now = 1'b0;
-    end
-  end
-
+  // Zero and late reads arrive with chip select off. The hub keeps their
+  // tags and zeroes their results.
   always_ff @(posedge clk) begin
-    read_select <= grant_valid & ~grant_req.zero & ~late_now;
+    read_select <= grant_select;
 
-    if (grant_valid) begin
-      read_row       <= {grant_req.channel, grant_req.frame.block[3:0]};
-      access_zero    <= grant_req.zero;
-      access_late    <= grant_req.zero ? grant_req.late : late_now;
-      access_line    <= grant_req.line;
-      access_slot    <= grant_req.slot;
-      access_channel <= grant_req.channel;
-      access_half    <= grant_req.half;
+    if (grant_select) begin
+      read_row  <= grant_row;
+      read_half <= grant_half;
     end
   end
 
@@ -181,12 +138,7 @@ module tsu_bank
 
   always_ff @(posedge clk) begin
     if (access_valid) begin
-      data_zero    <= access_zero;
-      data_late    <= access_late;
-      data_line    <= access_line;
-      data_slot    <= access_slot;
-      data_channel <= access_channel;
-      data_half    <= access_half;
+      data_half <= read_half;
     end
   end
 
@@ -194,11 +146,7 @@ module tsu_bank
   // period and sits beside the macro.
   always_ff @(posedge clk) begin
     if (data_valid) begin
-      result.late    <= data_late;
-      result.line    <= data_line;
-      result.slot    <= data_slot;
-      result.channel <= data_channel;
-      result.data    <= (data_zero || data_late) ? 16'h0000 : (data_half ? read_data[31:16] : read_data[15:0]);
+      result <= data_half ? read_data[31:16] : read_data[15:0];
     end
   end
 
@@ -206,12 +154,10 @@ module tsu_bank
     if (!rst_n) begin
       access_valid <= 1'b0;
       data_valid   <= 1'b0;
-      result_valid <= 1'b0;
     end
     else begin
-      access_valid <= grant_valid;
+      access_valid <= grant_select;
       data_valid   <= access_valid;
-      result_valid <= data_valid;
     end
   end
 

@@ -22,7 +22,7 @@ package tsu_pkg;
     logic [3:0]  pos;
   } frame_t;
 
-  // Read request, from stage M to the bank read port
+  // Read request, from stage M to the grant register
   typedef struct packed {
     logic       zero;
     logic       late;
@@ -33,13 +33,13 @@ package tsu_pkg;
     frame_t     frame;
   } read_req_t;
 
-  // Read result, from the bank capture register to the crossbar
+  // Read tag, held in the hub while the bank reads
   typedef struct packed {
+    logic       zero;
     logic       late;
     logic       line;
     logic [1:0] slot;
     logic [4:0] channel;
-    logic [15:0] data;
-  } read_result_t;
+  } read_tag_t;
 
 endpackage

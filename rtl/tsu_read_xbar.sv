@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// tsu_read_xbar.sv         Bank results to assembly half-word ports
+// tsu_read_xbar.sv         Bank results and tags to assembly half-word ports
 // ----------------------------------------------------------------------------
 
 module tsu_read_xbar
@@ -8,9 +8,12 @@ module tsu_read_xbar
   input  logic         clk,
   input  logic         rst_n,
 
+  // Grant tags, stage P
+  input  logic [11:0]  grant_valid,
+  input  read_tag_t    grant_tag [NUM_BANKS],
+
   // Bank capture registers
-  input  logic [11:0]  result_valid,
-  input  read_result_t result [NUM_BANKS],
+  input  logic [15:0]  result [NUM_BANKS],
 
   // Assembly write ports, per line
   output logic [31:0]  write_enable [2][NUM_SLOTS],
@@ -18,37 +21,85 @@ module tsu_read_xbar
   output logic [1:0]   write_late
 );
 
+  logic [11:0] access_valid;
+  logic [11:0] data_valid;
+  logic [11:0] result_valid;
+  read_tag_t   access_tag [NUM_BANKS];
+  read_tag_t   data_tag [NUM_BANKS];
+  read_tag_t   result_tag [NUM_BANKS];
+
   logic [11:0] line_valid [2];
+  logic [11:0] line_read [2];
   logic [1:0]  result_slot [NUM_BANKS];
   logic [4:0]  result_channel [NUM_BANKS];
   logic [15:0] result_data [NUM_BANKS];
   logic [11:0] result_late;
 
   // --------------------------------------------------------------------------
+  // Tag registers
+  // --------------------------------------------------------------------------
+
+  // Three stages, as in the bank, so that each tag reaches the X register
+  // together with its data.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_valid <= '0;
+      data_valid   <= '0;
+      result_valid <= '0;
+    end
+    else begin
+      access_valid <= grant_valid;
+      data_valid   <= access_valid;
+      result_valid <= data_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      if (grant_valid[bank]) begin
+        access_tag[bank] <= grant_tag[bank];
+      end
+
+      if (access_valid[bank]) begin
+        data_tag[bank] <= access_tag[bank];
+      end
+
+      if (data_valid[bank]) begin
+        result_tag[bank] <= data_tag[bank];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // X register
   // --------------------------------------------------------------------------
 
-  // The bank results cross the die into this register, so no logic is placed
-  // in front of it.
+  // The bank data cross the die into this register, so no logic is placed in
+  // front of it. A zero or late read leaves the bank's capture register as it
+  // was, and line_read keeps that stale word out of the data selects.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       line_valid[0] <= '0;
       line_valid[1] <= '0;
+      line_read[0]  <= '0;
+      line_read[1]  <= '0;
     end
     else begin
       for (int bank = 0; bank < NUM_BANKS; bank++) begin
-        line_valid[0][bank] <= result_valid[bank] & ~result[bank].line;
-        line_valid[1][bank] <= result_valid[bank] & result[bank].line;
+        line_valid[0][bank] <= result_valid[bank] & ~result_tag[bank].line;
+        line_valid[1][bank] <= result_valid[bank] & result_tag[bank].line;
+        line_read[0][bank]  <= result_valid[bank] & ~result_tag[bank].line & ~(result_tag[bank].zero | result_tag[bank].late);
+        line_read[1][bank]  <= result_valid[bank] & result_tag[bank].line & ~(result_tag[bank].zero | result_tag[bank].late);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      result_slot[bank]    <= result[bank].slot;
-      result_channel[bank] <= result[bank].channel;
-      result_data[bank]    <= result[bank].data;
-      result_late[bank]    <= result[bank].late;
+      result_slot[bank]    <= result_tag[bank].slot;
+      result_channel[bank] <= result_tag[bank].channel;
+      result_data[bank]    <= result[bank];
+      result_late[bank]    <= result_tag[bank].late;
     end
   end
 
@@ -67,7 +118,7 @@ module tsu_read_xbar
         write_data[line][channel] = '0;
 
         for (int bank = 0; bank < NUM_BANKS; bank++) begin
-          if (line_valid[line][bank] && result_channel[bank] == 5'(channel)) begin
+          if (line_read[line][bank] && result_channel[bank] == 5'(channel)) begin
             write_data[line][channel] = write_data[line][channel] | result_data[bank];
           end
         end

@@ -13,7 +13,9 @@ The plan was reviewed before any design work, against the requirements
 alone, by reviewers who had no part in it. They worked concrete cases
 through it and recomputed its budgets. Cases R1 to R9 come from that review.
 Cases R10 to R13 come from a second review of the plan, made by reading
-only, with nothing run. Every fault was fixed in the specification.
+only, with nothing run. Cases R14 to R17 come from a review, by reading
+only, of the change that keeps the request tags in the hub (section 8.4),
+made before its RTL. Every fault was fixed in the specification.
 
 The faults are listed in the following table, with the test or run that
 covers each. Bench runs are named by their ``+test`` plusarg. The status gives the
@@ -150,3 +152,46 @@ last result of each test or run.
        LINE_STATUS.
      - abort
      - passed: abort run
+   * - R14
+     - The age re-check now sits in the hub, ahead of the hop across the
+       die to the bank's read-port register. If X came from the write
+       broadcast register in the west strip, the path would hold two hops
+       and the compare in one cycle (about 12 ns against 6.9 ns).
+     - high
+     - The compare and the hop are the same as before, in the other
+       order. frame_x is a register loaded only from the frame counter,
+       so it is placed at its loads in the hub and the counter's hop to it
+       is a stage of its own. Setup at ss on the read-port registers
+       decides.
+     - placed and routed setup at ss to gen_bank[*].u_bank.read_select
+     - open: routed timing of run 017
+   * - R15
+     - A zero or late read leaves the bank's capture register unchanged,
+       so without the zero and LATE bits at the bank its stale word would
+       reach a slot.
+     - medium
+     - The crossbar keeps the data of zero and late reads out of its
+       selects, from the tags that reach the X register with the data.
+     - late_wrap, abort and expiry runs (zero reads with LATE), compared
+       cycle by cycle with the RTL before the change
+     - passed: all twelve bench runs, outputs identical to the RTL of
+       commit 729abcc
+   * - R16
+     - The three tag stages add about 360 flops and twelve compares to the
+       hub, which is already the most crowded region (0.016 mm2 more).
+     - low
+     - Accepted. The banks lose their tag registers (15,644 um2 less in
+       synthesis) and the hub gains the crossbar's (12,481 um2 more).
+     - synthesis areas by unit
+     - passed: synthesis of commit 321a64f, 101,344 cells
+   * - R17
+     - The read channels' use of 37% counts only the grant and result
+       buses, while the nets of the address maps and the register file now
+       also run there, and the plan still described the narrow buses as a
+       future step.
+     - low
+     - The channel table says what it counts, and section 8.7 describes
+       the change as made.
+     - crossings at the channel mouths
+     - open: run 017
+

@@ -341,7 +341,9 @@ module tsu
   // ==========================================================================
 
   logic [1:0]   offer_valid;
-  read_req_t    offer_req    [2][GROUP_SIZE];
+  logic [1:0]   offer_slot   [2];
+  logic [2:0]   offer_group  [2];
+  member_req_t  offer_member [2][GROUP_SIZE];
   logic [3:0]   offer_bank   [2][GROUP_SIZE];
   logic [2:0]   offer_count  [2][NUM_BANKS];
   logic [1:0]   next_ready;
@@ -437,7 +439,7 @@ module tsu
       .group_slot       (group_slot),
       .group_taken      (group_taken),
       .group_leave      (group_leave),
-      .last_frame       (offer_req[line][GROUP_SIZE-1].frame),
+      .last_frame       (offer_member[line][GROUP_SIZE-1].frame),
       .window_hold      (window_hold),
       .offer_stalled    (offer_stalled),
       .limit_hit        (limit_hit),
@@ -491,7 +493,9 @@ module tsu
       .offer_stalled (offer_stalled),
       .limit_hit     (limit_hit),
       .offer_valid   (offer_valid[line]),
-      .offer_req     (offer_req[line]),
+      .offer_slot    (offer_slot[line]),
+      .offer_group   (offer_group[line]),
+      .offer_member  (offer_member[line]),
       .offer_bank    (offer_bank[line]),
       .offer_count   (offer_count[line]),
       .next_ready    (next_ready[line]),
@@ -521,14 +525,16 @@ module tsu
   // Line 1 stands idle with one line
   for (genvar line = LINES; line < 2; line++) begin : gen_no_line
     assign offer_valid[line] = 1'b0;
+    assign offer_slot[line]  = '0;
+    assign offer_group[line] = '0;
     assign next_ready[line]  = 1'b0;
     assign fp_valid[line]    = 1'b0;
     assign fp_last[line]     = 1'b0;
     assign fp_data[256*line +: 256] = '0;
 
     for (genvar index = 0; index < GROUP_SIZE; index++) begin : gen_request
-      assign offer_req[line][index]  = '0;
-      assign offer_bank[line][index] = '0;
+      assign offer_member[line][index] = '0;
+      assign offer_bank[line][index]   = '0;
     end
 
     for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : gen_count
@@ -549,7 +555,9 @@ module tsu
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .offer_valid  (offer_valid),
-    .offer_req    (offer_req),
+    .offer_slot   (offer_slot),
+    .offer_group  (offer_group),
+    .offer_member (offer_member),
     .offer_bank   (offer_bank),
     .offer_count  (offer_count),
     .next_ready   (next_ready),

@@ -31,11 +31,13 @@ module tsu_addr_map
 
   // Offer to the arbiter
   output logic        offer_valid,
-  output read_req_t   offer_req   [GROUP_SIZE],
-  output logic [3:0]  offer_bank  [GROUP_SIZE],
-  output logic [2:0]  offer_count [NUM_BANKS],
+  output logic [1:0]  offer_slot,
+  output logic [2:0]  offer_group,
+  output member_req_t offer_member [GROUP_SIZE],
+  output logic [3:0]  offer_bank   [GROUP_SIZE],
+  output logic [2:0]  offer_count  [NUM_BANKS],
   output logic        next_ready,
-  output logic [2:0]  next_count  [NUM_BANKS],
+  output logic [2:0]  next_count   [NUM_BANKS],
   input  logic        accept
 );
 
@@ -138,33 +140,38 @@ module tsu_addr_map
   // M register
   // ==========================================================================
 
-  read_req_t next_req [GROUP_SIZE];
+  // Slot and group number are registered once for the four members, and
+  // the arbiter adds the line and member index as constants. Every offer
+  // bit fans out to all twelve replay queues across the hub, so each flop
+  // left out here is a net tree less there.
+  member_req_t next_member [GROUP_SIZE];
 
   always_comb begin
     for (int member = 0; member < GROUP_SIZE; member++) begin
-      next_req[member].zero    = member_zero[member];
-      next_req[member].late    = member_late[member];
-      next_req[member].line    = 1'(LINE);
-      next_req[member].slot    = u_slot;
-      next_req[member].channel = {u_group, 2'(member)};
-      next_req[member].half    = u_half[member];
-      next_req[member].frame   = u_frame[member];
+      next_member[member].zero  = member_zero[member];
+      next_member[member].late  = member_late[member];
+      next_member[member].half  = u_half[member];
+      next_member[member].frame = u_frame[member];
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      offer_valid <= 1'b0;
-      offer_req   <= '{default: '0};
-      offer_bank  <= '{default: '0};
-      offer_count <= '{default: '0};
+      offer_valid  <= 1'b0;
+      offer_slot   <= '0;
+      offer_group  <= '0;
+      offer_member <= '{default: '0};
+      offer_bank   <= '{default: '0};
+      offer_count  <= '{default: '0};
     end else if (group_leave) begin
-      offer_valid <= 1'b1;
-      offer_req   <= next_req;
-      offer_bank  <= u_bank;
-      offer_count <= next_count;
+      offer_valid  <= 1'b1;
+      offer_slot   <= u_slot;
+      offer_group  <= u_group;
+      offer_member <= next_member;
+      offer_bank   <= u_bank;
+      offer_count  <= next_count;
     end else if (accept) begin
-      offer_valid <= 1'b0;
+      offer_valid  <= 1'b0;
     end
   end
 

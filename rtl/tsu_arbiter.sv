@@ -11,7 +11,9 @@ module tsu_arbiter
 
   // Offers from the address maps
   input  logic [1:0]  offer_valid,
-  input  read_req_t   offer_req [2][GROUP_SIZE],
+  input  logic [1:0]  offer_slot [2],
+  input  logic [2:0]  offer_group [2],
+  input  member_req_t offer_member [2][GROUP_SIZE],
   input  logic [3:0]  offer_bank [2][GROUP_SIZE],
   input  logic [2:0]  offer_count [2][NUM_BANKS],
   input  logic [1:0]  next_ready,
@@ -37,6 +39,7 @@ module tsu_arbiter
   logic [3:0]  room_both [NUM_BANKS];
   logic [3:0]  room_line [2][NUM_BANKS];
   logic        turn;
+  read_req_t   offer_req [2][GROUP_SIZE];
   read_req_t   grant_req [NUM_BANKS];
 
   logic [11:0] fit_both;
@@ -125,6 +128,21 @@ module tsu_arbiter
   // --------------------------------------------------------------------------
   // Bank grants and queues
   // --------------------------------------------------------------------------
+
+  // Requests rebuilt from the offers
+  always_comb begin
+    for (int line = 0; line < 2; line++) begin
+      for (int member = 0; member < GROUP_SIZE; member++) begin
+        offer_req[line][member].zero    = offer_member[line][member].zero;
+        offer_req[line][member].late    = offer_member[line][member].late;
+        offer_req[line][member].line    = 1'(line);
+        offer_req[line][member].slot    = offer_slot[line];
+        offer_req[line][member].channel = {offer_group[line], 2'(member)};
+        offer_req[line][member].half    = offer_member[line][member].half;
+        offer_req[line][member].frame   = offer_member[line][member].frame;
+      end
+    end
+  end
 
   // Order of each request among those of its offer to the same bank, as a
   // one-hot count of the requests ahead. It needs no bank decode, so it is

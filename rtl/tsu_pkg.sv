@@ -22,7 +22,7 @@ package tsu_pkg;
     logic [3:0]  pos;
   } frame_t;
 
-  // Read request, from stage M to the grant register
+  // Read request, rebuilt in the arbiter and held to the grant register
   typedef struct packed {
     logic       zero;
     logic       late;
@@ -32,6 +32,14 @@ package tsu_pkg;
     logic       half;
     frame_t     frame;
   } read_req_t;
+
+  // Fields of one offered request that differ within its group
+  typedef struct packed {
+    logic       zero;
+    logic       late;
+    logic       half;
+    frame_t     frame;
+  } member_req_t;
 
   // Read tag, held in the hub while the bank reads
   typedef struct packed {

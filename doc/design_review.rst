@@ -164,7 +164,8 @@ last result of each test or run.
        is a stage of its own. Setup at ss on the read-port registers
        decides.
      - placed and routed setup at ss to gen_bank[*].u_bank.read_select
-     - open: routed timing of run 017
+     - passed with +0.531 ns at ss in run 017 (frame_x to bank 4), on
+       parasitics of an unclosed route
    * - R15
      - A zero or late read leaves the bank's capture register unchanged,
        so without the zero and LATE bits at the bank its stale word would
@@ -193,5 +194,5 @@ last result of each test or run.
      - The channel table says what it counts, and section 8.7 describes
        the change as made.
      - crossings at the channel mouths
-     - open: run 017
+     - fixed in the specification (sections 8.4 and 8.7)
 

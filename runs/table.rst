@@ -54,6 +54,16 @@ from a clean checkout                                       shift
 route                                 (-5.085 with
                                       the tree
                                       locked)
+015 no kept placement   global route  +0.50 / --    --      --       78.30%, 303,573  --        6.35
+buffers
+015 and growth 1.125    global route  +0.85 / --    --      --       69.36%, 249,761  --        6.49
+016 hub west,           global route  +0.51 / --    --      --       79.22%, 358,195  --        6.49
+assemblies east
+016 a region for each   global route  +0.67 / --    --      --       81.96%, 421,885  --        6.49
+queue
+017 tags in the hub,    sign-off      +0.72 / --    --      -0.221   68.93%, 224,555  805,712   6.48
+whole sign-off                        (-0.639                 (shift)
+                                      routed)
 ======================= ============= ============= ======= ======== ================ ========= =========
 
 Runs 001 to 003 had no timing repair on the placement, so their placed WNS
@@ -73,5 +83,10 @@ step of the global route that spoils the core_clk tree, and its WNS is
 the setup repair's on the global routes in the trial that locked the
 tree.
 
-runs/signoff.csv holds the figures that run 012 recorded; the sign-off
+Runs 015 and 016 were judged at the global route, and their placed WNS
+is that after the placement repair. Run 017's placed WNS is from its
+build, and its routed setup and its hold (in mode shift at tt) are the
+sign-off figures.
+
+runs/signoff.csv holds the figures that run 017 recorded; the sign-off
 command writes it under ``make signoff SIGNOFF_FLAGS=--record``.

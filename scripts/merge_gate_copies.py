@@ -11,7 +11,8 @@ enable and scan enable each come from the same driver as the original's,
 through buffers and pairs of inverters only. Where the repair has rebuilt
 an enable's logic, the two enables must instead be the same function of
 the nets at the edge of their cones (ten levels, sixteen nets at most),
-which is evaluated for every input pattern. Its loads then move to
+which is evaluated for every input pattern. The edge is taken first at
+the nets that both cones share. Its loads then move to
 the original's output and the copy is removed. Anything else stops the
 script with an error, so a netlist that it passes holds no other change.
 """
@@ -61,13 +62,21 @@ class Cones:
                 if pin in pins:
                     self.driver[pins[pin]] = (cell, pin, pins)
 
-    def leaves(self, net, depth, found):
-        if depth == 0 or net not in self.driver:
+    def leaves(self, net, depth, found, stop=frozenset()):
+        if depth == 0 or net not in self.driver or net in stop:
             found.add(net)
             return
         cell, pin, pins = self.driver[net]
         for name in re.findall(r"[A-Za-z_]\w*", self.functions[cell][pin]):
-            self.leaves(pins[name], depth - 1, found)
+            self.leaves(pins[name], depth - 1, found, stop)
+
+    def nodes(self, net, depth, found):
+        found.add(net)
+        if depth == 0 or net not in self.driver:
+            return
+        cell, pin, pins = self.driver[net]
+        for name in re.findall(r"[A-Za-z_]\w*", self.functions[cell][pin]):
+            self.nodes(pins[name], depth - 1, found)
 
     def value(self, net, depth, patterns, memo):
         if net in patterns:
@@ -84,10 +93,25 @@ class Cones:
         return memo[key]
 
     def equal(self, first, second):
-        """True only when both nets are the same function of shared edge nets."""
+        """True only when both nets are the same function of shared edge nets.
+
+        The cones are cut first at the nets that both of them hold, since a
+        repair that rebuilds or clones part of an enable leaves the rest
+        shared. Where that cut is too wide, the cones are cut at their full
+        depth instead.
+        """
+        first_nodes = set()
+        second_nodes = set()
+        self.nodes(first, self.depth, first_nodes)
+        self.nodes(second, self.depth, second_nodes)
+        shared = frozenset((first_nodes & second_nodes) - {first, second})
         edge = set()
-        self.leaves(first, self.depth, edge)
-        self.leaves(second, self.depth, edge)
+        self.leaves(first, self.depth, edge, shared)
+        self.leaves(second, self.depth, edge, shared)
+        if len(edge) > self.limit:
+            edge = set()
+            self.leaves(first, self.depth, edge)
+            self.leaves(second, self.depth, edge)
         if len(edge) > self.limit:
             return False
         edge = sorted(edge)

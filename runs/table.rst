@@ -64,6 +64,9 @@ queue
 017 tags in the hub,    sign-off      +0.72 / --    --      -0.221   68.93%, 224,555  805,712   6.48
 whole sign-off                        (-0.639                 (shift)
                                       routed)
+018 shared offer        sign-off      +0.74 / --    --      -0.100   64.17%, 172,592  582,530   6.50
+fields, whole sign-off                (-0.347                 (shift)
+                                      routed)
 ======================= ============= ============= ======= ======== ================ ========= =========
 
 Runs 001 to 003 had no timing repair on the placement, so their placed WNS
@@ -84,9 +87,9 @@ the setup repair's on the global routes in the trial that locked the
 tree.
 
 Runs 015 and 016 were judged at the global route, and their placed WNS
-is that after the placement repair. Run 017's placed WNS is from its
-build, and its routed setup and its hold (in mode shift at tt) are the
+is that after the placement repair. The placed WNS of runs 017 and 018 is from
+their builds, and their routed setup and hold (in mode shift) are the
 sign-off figures.
 
-runs/signoff.csv holds the figures that run 017 recorded; the sign-off
+runs/signoff.csv holds the figures that run 018 recorded; the sign-off
 command writes it under ``make signoff SIGNOFF_FLAGS=--record``.

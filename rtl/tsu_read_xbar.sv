@@ -30,10 +30,10 @@ module tsu_read_xbar
 
   logic [11:0] line_valid [2];
   logic [11:0] line_read [2];
-  logic [1:0]  result_slot [NUM_BANKS];
-  logic [4:0]  result_channel [NUM_BANKS];
-  logic [15:0] result_data [NUM_BANKS];
-  logic [11:0] result_late;
+  logic [1:0]  line_slot [2][NUM_BANKS];
+  logic [4:0]  line_channel [2][NUM_BANKS];
+  logic [15:0] line_data [2][NUM_BANKS];
+  logic [11:0] line_late [2];
 
   // --------------------------------------------------------------------------
   // Tag registers
@@ -77,6 +77,12 @@ module tsu_read_xbar
   // The bank data cross the die into this register, so no logic is placed in
   // front of it. A zero or late read leaves the bank's capture register as it
   // was, and line_read keeps that stale word out of the data selects.
+  //
+  // Each line has its own copy of the register, which the layout places
+  // beside that line's assembly. With one register for both lines, the
+  // selects and their 1,280 outputs to the two assemblies ran across the
+  // middle of the hub (layout run 018), while the copies take only the
+  // 12 results and their tags to each side.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       line_valid[0] <= '0;
@@ -95,11 +101,13 @@ module tsu_read_xbar
   end
 
   always_ff @(posedge clk) begin
-    for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      result_slot[bank]    <= result_tag[bank].slot;
-      result_channel[bank] <= result_tag[bank].channel;
-      result_data[bank]    <= result[bank];
-      result_late[bank]    <= result_tag[bank].late;
+    for (int line = 0; line < 2; line++) begin
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        line_slot[line][bank]    <= result_tag[bank].slot;
+        line_channel[line][bank] <= result_tag[bank].channel;
+        line_data[line][bank]    <= result[bank];
+        line_late[line][bank]    <= result_tag[bank].late;
+      end
     end
   end
 
@@ -118,8 +126,8 @@ module tsu_read_xbar
         write_data[line][channel] = '0;
 
         for (int bank = 0; bank < NUM_BANKS; bank++) begin
-          if (line_read[line][bank] && result_channel[bank] == 5'(channel)) begin
-            write_data[line][channel] = write_data[line][channel] | result_data[bank];
+          if (line_read[line][bank] && line_channel[line][bank] == 5'(channel)) begin
+            write_data[line][channel] = write_data[line][channel] | line_data[line][bank];
           end
         end
       end
@@ -134,8 +142,8 @@ module tsu_read_xbar
         write_enable[line][slot] = '0;
 
         for (int bank = 0; bank < NUM_BANKS; bank++) begin
-          if (line_valid[line][bank] && result_slot[bank] == 2'(slot)) begin
-            write_enable[line][slot][result_channel[bank]] = 1'b1;
+          if (line_valid[line][bank] && line_slot[line][bank] == 2'(slot)) begin
+            write_enable[line][slot][line_channel[line][bank]] = 1'b1;
           end
         end
       end
@@ -145,7 +153,7 @@ module tsu_read_xbar
   // Late results
   always_comb begin
     for (int line = 0; line < 2; line++) begin
-      write_late[line] = |(line_valid[line] & result_late);
+      write_late[line] = |(line_valid[line] & line_late[line]);
     end
   end
 

@@ -84,8 +84,8 @@ export GPL_ROUTABILITY_DRIVEN        =  1
 export PLACE_DENSITY                 =  0.68
 
 # Densities of the hub regions: arbiter and crossbar, and each assembly.
-export TSU_HUB_DENSITY               ?= 0.62
-export TSU_ASSEMBLY_DENSITY          ?= 0.55
+export TSU_HUB_DENSITY               ?= 0.66
+export TSU_ASSEMBLY_DENSITY          ?= 0.65
 
 # Density of each lane's band in the west strip.
 export TSU_LANE_DENSITY              ?= 0.60

@@ -42,26 +42,99 @@ set hub_east [expr {[microns [$core xMax]] - $port_strip}]
 # ----------------------------------------------------------------------------
 
 # The arbiter with its replay queues holds the state of the one-cycle
-# accept loop, and the crossbar takes the read data of every bank. Each
-# assembly takes the crossbar's output and drives its line's stream ports.
-set patterns {
-  hub       {u_arbiter.* u_read_xbar.*}
-  assembly0 {gen_line?0?.u_assembly.*}
-  assembly1 {gen_line?1?.u_assembly.*}
+# accept loop, and the crossbar's tag stages follow the grants. Each
+# assembly takes its line's copy of the crossbar's X register, whose selects
+# feed it, and drives its line's stream ports. An instance belongs to the
+# first region whose pattern it matches, so the assemblies come first.
+set line_registers {valid read slot channel data late}
+set patterns {}
+foreach line {0 1} {
+  set globs [list gen_line?${line}?.u_assembly.*]
+  foreach register $line_registers {
+    lappend globs "u_read_xbar.line_${register}?${line}?*"
+  }
+  lappend patterns assembly$line $globs
 }
+lappend patterns hub {u_arbiter.* u_read_xbar.*}
+
+# The flow sources this script inside a procedure, so the patterns that
+# region_of reads are kept in a global variable.
+set ::tsu_region_patterns $patterns
+proc region_of {inst_name} {
+  foreach {name globs} $::tsu_region_patterns {
+    foreach glob $globs {
+      if {[string match $glob $inst_name]} {
+        return $name
+      }
+    }
+  }
+  return ""
+}
+
+# Synthesis leaves at the top level the logic that it moved across module
+# borders (the stream multiplexers, the crossbar's selects and parts of the
+# arbiter's accept logic), about 6,400 cells with names of the form _N_.
+# Unfenced, they could sit only in the narrow strips beside the regions,
+# which were the tightest gcells of the global route (run 018). Each one
+# joins the region that holds most of the cells it shares nets with, when
+# these outnumber its neighbours outside every region; a second pass takes
+# in those whose neighbours joined in the first.
+array unset ::tsu_owner
+foreach inst [$block getInsts] {
+  set inst_name [string map {\\ {}} [$inst getName]]
+  set name [region_of $inst_name]
+  if {$name ne ""} {
+    set ::tsu_owner($inst_name) $name
+  }
+}
+set adopted 0
+for {set pass 0} {$pass < 2} {incr pass} {
+  foreach inst [$block getInsts] {
+    set inst_name [string map {\\ {}} [$inst getName]]
+    if {![regexp {^_\d+_$} $inst_name] || [info exists ::tsu_owner($inst_name)]} continue
+    array unset votes
+    set outside 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set terms [$net getITerms]
+      if {[llength $terms] > 32} continue
+      foreach other $terms {
+        set neighbour [$other getInst]
+        if {$neighbour eq $inst} continue
+        set other_name [string map {\\ {}} [$neighbour getName]]
+        if {[info exists ::tsu_owner($other_name)]} {
+          incr votes($::tsu_owner($other_name))
+        } elseif {![regexp {^_\d+_$} $other_name]} {
+          incr outside
+        }
+      }
+    }
+    set best ""
+    set most 0
+    foreach {name count} [array get votes] {
+      if {$count > $most} {
+        set best $name
+        set most $count
+      }
+    }
+    if {$best ne "" && $most > $outside} {
+      set ::tsu_owner($inst_name) $best
+      incr adopted
+    }
+  }
+}
+utl::report "$adopted top-level cells join a region of the hub column"
+
 foreach {name globs} $patterns {
   set area($name) 0.0
 }
 foreach inst [$block getInsts] {
   set inst_name [string map {\\ {}} [$inst getName]]
-  foreach {name globs} $patterns {
-    foreach glob $globs {
-      if {![string match $glob $inst_name]} continue
-      set master [$inst getMaster]
-      set area($name) [expr {$area($name) + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-      break
-    }
-  }
+  if {![info exists ::tsu_owner($inst_name)]} continue
+  set name $::tsu_owner($inst_name)
+  set master [$inst getMaster]
+  set area($name) [expr {$area($name) + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 
 # ----------------------------------------------------------------------------
@@ -88,8 +161,9 @@ set boxes(hub)       [list $hub_y0 $hub_y1]
 set boxes(assembly0) [list [expr {$hub_y0 - $assembly_height(0)}] $hub_y0]
 set boxes(assembly1) [list $hub_y1 [expr {$hub_y1 + $assembly_height(1)}]]
 
-# Each fence is one region with its group, whose members are the instances
-# that match one of the globs. The box is x0 y0 x1 y1 in um.
+# Each fence is one region with its group. The regions of the hub column
+# take the instances assigned to them above, and the others those that
+# match one of the globs. The box is x0 y0 x1 y1 in um.
 proc fence {name box globs} {
   set block [ord::get_db_block]
   set dbu   [$block getDefUnits]
@@ -102,7 +176,13 @@ proc fence {name box globs} {
   set cell_area 0.0
   foreach inst [$block getInsts] {
     set inst_name [string map {\\ {}} [$inst getName]]
-    foreach glob $globs {
+    if {[info exists ::tsu_owner($inst_name)]} {
+      if {$::tsu_owner($inst_name) ne $name} continue
+      set globs_here {*}
+    } else {
+      set globs_here $globs
+    }
+    foreach glob $globs_here {
       if {![string match $glob $inst_name]} continue
       set master [$inst getMaster]
       $group addInst $inst

@@ -83,7 +83,7 @@ place: floorplan
 # After the stock tree step, a session of its own repairs hold in mode
 # shift on the tree's database, which the next stage reads.
 SHIFT_SDC   ?= $(TSU_ROOT)/constraints/tsu_shift.sdc
-SHIFT_HOLD_MARGIN := $(shell sed -n 's/^export TSU_SHIFT_HOLD_MARGIN *= *//p' $(FLOW_CONFIG))
+HOLD_MARGIN := $(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' $(FLOW_CONFIG))
 
 cts: place
 	$(call staged,cts,$(STAMPS)/place $(FLOW_CONFIG) $(FUNC_SDC) $(SHIFT_SDC) \
@@ -91,7 +91,7 @@ cts: place
 	  $(ORFS) do-cts && \
 	  env DATABASE=$(ORFS_RESULT)/4_cts.odb SHIFT_SDC=$(SHIFT_SDC) \
 	    SLOW_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" FAST_LIBS="$(FAST_LIB) $(SRAM_LIBS)" \
-	    RC_FILE=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl HOLD_SLACK_MARGIN=$(SHIFT_HOLD_MARGIN) \
+	    RC_FILE=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl HOLD_SLACK_MARGIN=$(HOLD_MARGIN) \
 	  $(LAYPNR) -exit -no_splash -threads $(THREADS) $(HOOKS)/shift_hold.tcl \
 	    > $(FLOW_BUILD)/shift_hold.log 2>&1)
 

@@ -116,11 +116,6 @@ export GLOBAL_ROUTE_ARGS             =  -congestion_iterations 30 -congestion_re
 # from estimated to extracted wires at ff.
 export HOLD_SLACK_MARGIN             =  0.15
 
-# Hold margin of the repair in mode shift after the tree. With 0.15 ns on
-# the estimated wires, lane 3's buffer words into head_data missed hold by
-# up to 0.100 ns on the routed wires at ff and tt (sign-off run 018).
-export TSU_SHIFT_HOLD_MARGIN         =  0.30
-
 # ----------------------------------------------------------------------------
 # Finish
 # ----------------------------------------------------------------------------

@@ -67,6 +67,11 @@ whole sign-off                        (-0.639                 (shift)
 018 shared offer        sign-off      +0.74 / --    --      -0.100   64.17%, 172,592  582,530   6.50
 fields, whole sign-off                (-0.347                 (shift)
                                       routed)
+019 trials at the       global route  in the        --      --       61.21% to        --        6.50
+global route                          record                         64.45%
+019 X register a line,  sign-off      +0.63 / --    --      -0.129   61.21%, 150,648  526,135   6.50
+top-level cells fenced,               (-0.412                 (shift)
+whole sign-off                        routed)
 ======================= ============= ============= ======= ======== ================ ========= =========
 
 Runs 001 to 003 had no timing repair on the placement, so their placed WNS
@@ -89,7 +94,9 @@ tree.
 Runs 015 and 016 were judged at the global route, and their placed WNS
 is that after the placement repair. The placed WNS of runs 017 and 018 is from
 their builds, and their routed setup and hold (in mode shift) are the
-sign-off figures.
+sign-off figures. The trials of run 019 were judged at the global route;
+their figures are in its record. The routed setup and hold of run 019 are
+its sign-off figures (hold -0.073 ns in mode func at ff).
 
-runs/signoff.csv holds the figures that run 018 recorded; the sign-off
+runs/signoff.csv holds the figures that run 019 recorded; the sign-off
 command writes it under ``make signoff SIGNOFF_FLAGS=--record``.

@@ -27,11 +27,12 @@ read with two scripts added in this run:
   hub to the assemblies south and north of it. The address maps' offers
   (371) and the replay queues (346) come next.
 
-The tightest gcells (568%) lay in the 40 um strip between bank column 3
-and the hub regions. The cells that synthesis leaves at the top level
-(about 6,400, named _N_: logic that it moved across module borders) had
-no region, and with the line controllers, the register file and the
-placement buffers they were squeezed into that strip.
+The tightest gcell (568%, at (2180, 1532) um) lay in the 40 um strip
+between bank column 3 and the hub regions. The cells that synthesis
+leaves at the top level (about 6,400, named _N_: logic that it moved
+across module borders) had no region, and about 1,600 of them were placed
+in that strip, beside the placement buffers; in trial B below, the line
+controllers and the register file crowded it as well.
 
 2 Trials at the global route
 ============================
@@ -137,7 +138,7 @@ register copy (177).
 4 Sign-off
 ==========
 
-The sign-off command took 65 minutes with the build. Its verdict was
+``make signoff`` took 65 minutes, the build included. The verdict was
 SIGNOFF OPEN: 22 checks passed and 7 are open under their pending rows
 (routing, antenna, drc, lvs, slack, clocks, electrical). The open figures
 are listed in the following table against run 018.
@@ -186,4 +187,6 @@ runs/signoff.csv holds the figures that this run recorded.
 Timing on this layout rests on parasitics of a shorted route. The DRC
 deck's density rules were not run. The X register copies were not given
 a design review case: the specification's units, stages and results are
-unchanged, and the bench gives the same outputs in all twelve runs.
+unchanged, and the bench passes all twelve runs against the reference
+model with the same figures. The trials of section 2 were not routed in
+detail.

@@ -87,6 +87,12 @@ export PLACE_DENSITY                 =  0.68
 export TSU_HUB_DENSITY               ?= 0.66
 export TSU_ASSEMBLY_DENSITY          ?= 0.65
 
+# Site of the assemblies: across the hub column (column), beside the
+# tables (corner) or in the east ends of the read channels (mouth), with
+# the rest of their area at the column's ends.
+export TSU_ASSEMBLY_SITE             ?= column
+export TSU_MOUTH_LENGTH              ?= 480
+
 # Density of each lane's band in the west strip.
 export TSU_LANE_DENSITY              ?= 0.60
 

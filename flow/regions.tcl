@@ -17,8 +17,9 @@ set bank_east 0
 set bank_west [microns [$core xMax]]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[regexp {^gen_bank\\?\[\d+\\?\]\.u_bank\.u_sram\.u_macro$} $name]} {
+  if {[regexp {^gen_bank\\?\[(\d+)\\?\]\.u_bank\.u_sram\.u_macro$} $name -> bank]} {
     set box [$inst getBBox]
+    set bank_box($bank) $box
     set bank_east [expr {max($bank_east, [microns [$box xMax]])}]
     set bank_west [expr {min($bank_west, [microns [$box xMin]])}]
   }
@@ -142,35 +143,122 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 
 # The placer keeps every other cell out of a region, whatever its type, so
-# each region is sized for its members alone. The hub region is centred on
-# channel B at TSU_HUB_DENSITY, and the assembly of line 0 lies south of it
-# and that of line 1 north, at TSU_ASSEMBLY_DENSITY.
+# each region is sized for its members alone. A region is a list of boxes,
+# each x0 y0 x1 y1 in um.
+#
+# TSU_ASSEMBLY_SITE column: the hub region is centred on channel B at
+# TSU_HUB_DENSITY, and the assembly of line 0 lies south of it and that of
+# line 1 north, all three across the hub column, at TSU_ASSEMBLY_DENSITY.
+#
+# TSU_ASSEMBLY_SITE corner: each assembly takes the strip west of its
+# table, the strip between its table and the core edge, and the rest of
+# its area at TSU_ASSEMBLY_DENSITY from the end of the hub column, so that
+# the hub region keeps the whole column between them.
+#
+# TSU_ASSEMBLY_SITE mouth: each assembly takes the east TSU_MOUTH_LENGTH um
+# of its line's read channel (A for line 0, C for line 1), where the
+# results of the west banks enter the hub, and the rest of its area from
+# the end of the hub column.
 set width [expr {$hub_east - $hub_west}]
-set hub_height [expr {$area(hub) / $::env(TSU_HUB_DENSITY) / $width}]
-set assembly_height(0) [expr {$area(assembly0) / $::env(TSU_ASSEMBLY_DENSITY) / $width}]
-set assembly_height(1) [expr {$area(assembly1) / $::env(TSU_ASSEMBLY_DENSITY) / $width}]
-set need [expr {$hub_height + $assembly_height(0) + $assembly_height(1)}]
-if {$need > $hub_north - $hub_south} {
-  utl::error FLW 20 [format "hub regions need %.0f um of height, the hub has %.0f" \
-    $need [expr {$hub_north - $hub_south}]]
+set core_y0 [microns [$core yMin]]
+set core_y1 [microns [$core yMax]]
+set table_clear 5.0
+set site $::env(TSU_ASSEMBLY_SITE)
+
+if {$site eq "column"} {
+  set hub_height [expr {$area(hub) / $::env(TSU_HUB_DENSITY) / $width}]
+  set assembly_height(0) [expr {$area(assembly0) / $::env(TSU_ASSEMBLY_DENSITY) / $width}]
+  set assembly_height(1) [expr {$area(assembly1) / $::env(TSU_ASSEMBLY_DENSITY) / $width}]
+  set need [expr {$hub_height + $assembly_height(0) + $assembly_height(1)}]
+  if {$need > $hub_north - $hub_south} {
+    utl::error FLW 20 [format "hub regions need %.0f um of height, the hub has %.0f" \
+      $need [expr {$hub_north - $hub_south}]]
+  }
+  set middle [expr {($hub_south + $hub_north) / 2}]
+  set hub_y0 [expr {$middle - $hub_height / 2}]
+  set hub_y1 [expr {$middle + $hub_height / 2}]
+  set boxes(hub)       [list [list $hub_west $hub_y0 $hub_east $hub_y1]]
+  set boxes(assembly0) [list [list $hub_west [expr {$hub_y0 - $assembly_height(0)}] $hub_east $hub_y0]]
+  set boxes(assembly1) [list [list $hub_west $hub_y1 $hub_east [expr {$hub_y1 + $assembly_height(1)}]]]
+} elseif {$site eq "corner"} {
+  foreach line {0 1} {
+    set tx0 [expr {[microns [$table_box($line) xMin]] - $table_clear}]
+    set ty0 [expr {[microns [$table_box($line) yMin]] - $table_clear}]
+    set ty1 [expr {[microns [$table_box($line) yMax]] + $table_clear}]
+    if {$line == 0} {
+      set side  [list $hub_west $core_y0 $tx0 $hub_south]
+      set outer [list $tx0 $core_y0 $hub_east $ty0]
+    } else {
+      set side  [list $hub_west $hub_north $tx0 $core_y1]
+      set outer [list $tx0 $ty1 $hub_east $core_y1]
+    }
+    set boxes(assembly$line) {}
+    set room 0.0
+    foreach box [list $side $outer] {
+      lassign $box x0 y0 x1 y1
+      if {$x1 - $x0 < 20.0 || $y1 - $y0 < 20.0} continue
+      lappend boxes(assembly$line) $box
+      set room [expr {$room + ($x1 - $x0) * ($y1 - $y0)}]
+    }
+    set rest [expr {$area(assembly$line) / $::env(TSU_ASSEMBLY_DENSITY) - $room}]
+    set end_height($line) [expr {max(0.0, $rest / $width)}]
+  }
+  set hub_y0 [expr {$hub_south + $end_height(0)}]
+  set hub_y1 [expr {$hub_north - $end_height(1)}]
+  if {$end_height(0) > 0.0} {
+    lappend boxes(assembly0) [list $hub_west $hub_south $hub_east $hub_y0]
+  }
+  if {$end_height(1) > 0.0} {
+    lappend boxes(assembly1) [list $hub_west $hub_y1 $hub_east $hub_north]
+  }
+  set boxes(hub) [list [list $hub_west $hub_y0 $hub_east $hub_y1]]
+  utl::report [format "Hub region at %.2f of its area" \
+    [expr {$area(hub) / ($width * ($hub_y1 - $hub_y0))}]]
+} elseif {$site eq "mouth"} {
+  # Channel A lies between banks 2 and 5 and channel C between banks 8 and
+  # 11, the east banks of rows 1 to 4.
+  set channel(0) [list [microns [$bank_box(2) yMax]] [microns [$bank_box(5) yMin]]]
+  set channel(1) [list [microns [$bank_box(8) yMax]] [microns [$bank_box(11) yMin]]]
+  set length $::env(TSU_MOUTH_LENGTH)
+  foreach line {0 1} {
+    lassign $channel($line) cy0 cy1
+    set cy0 [expr {$cy0 + $table_clear}]
+    set cy1 [expr {$cy1 - $table_clear}]
+    set mouth [list [expr {$bank_east - $length}] $cy0 $bank_east $cy1]
+    set boxes(assembly$line) [list $mouth]
+    set rest [expr {$area(assembly$line) / $::env(TSU_ASSEMBLY_DENSITY) - $length * ($cy1 - $cy0)}]
+    set end_height($line) [expr {max(0.0, $rest / $width)}]
+  }
+  set hub_y0 [expr {$hub_south + $end_height(0)}]
+  set hub_y1 [expr {$hub_north - $end_height(1)}]
+  if {$end_height(0) > 0.0} {
+    lappend boxes(assembly0) [list $hub_west $hub_south $hub_east $hub_y0]
+  }
+  if {$end_height(1) > 0.0} {
+    lappend boxes(assembly1) [list $hub_west $hub_y1 $hub_east $hub_north]
+  }
+  set boxes(hub) [list [list $hub_west $hub_y0 $hub_east $hub_y1]]
+  utl::report [format "Hub region at %.2f of its area" \
+    [expr {$area(hub) / ($width * ($hub_y1 - $hub_y0))}]]
+} else {
+  utl::error FLW 21 "TSU_ASSEMBLY_SITE is $site, not column, corner or mouth"
 }
-set middle [expr {($hub_south + $hub_north) / 2}]
-set hub_y0 [expr {$middle - $hub_height / 2}]
-set hub_y1 [expr {$middle + $hub_height / 2}]
-set boxes(hub)       [list $hub_y0 $hub_y1]
-set boxes(assembly0) [list [expr {$hub_y0 - $assembly_height(0)}] $hub_y0]
-set boxes(assembly1) [list $hub_y1 [expr {$hub_y1 + $assembly_height(1)}]]
 
 # Each fence is one region with its group. The regions of the hub column
 # take the instances assigned to them above, and the others those that
-# match one of the globs. The box is x0 y0 x1 y1 in um.
-proc fence {name box globs} {
+# match one of the globs.
+proc fence {name boxes globs} {
   set block [ord::get_db_block]
   set dbu   [$block getDefUnits]
-  lassign $box x0 y0 x1 y1
   set region [odb::dbRegion_create $block $name]
-  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  set shape {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    lappend shape [format "%.0f x %.0f um at (%.0f, %.0f)" \
+      [expr {$x1 - $x0}] [expr {$y1 - $y0}] $x0 $y0]
+  }
   set group [odb::dbGroup_create $region $name]
   set count 0
   set cell_area 0.0
@@ -191,13 +279,12 @@ proc fence {name box globs} {
       break
     }
   }
-  utl::report [format "Region %-9s %.0f x %.0f um at (%.0f, %.0f): %d cells, %.0f um2" \
-    $name [expr {$x1 - $x0}] [expr {$y1 - $y0}] $x0 $y0 $count $cell_area]
+  utl::report [format "Region %-9s %s: %d cells, %.0f um2" $name [join $shape ", "] \
+    $count $cell_area]
 }
 
 foreach {name globs} $patterns {
-  lassign $boxes($name) y0 y1
-  fence $name [list $hub_west $y0 $hub_east $y1] $globs
+  fence $name $boxes($name) $globs
 }
 
 # ----------------------------------------------------------------------------
@@ -223,5 +310,5 @@ for {set lane 0} {$lane < 4} {incr lane} {
   set centre [expr {($lane + 0.5) * $quarter}]
   set y0 [expr {max($core_y0, $centre - $height / 2)}]
   set y1 [expr {min($core_y1, $centre + $height / 2)}]
-  fence lane$lane [list $core_x0 $y0 $bank_west $y1] [list gen_lane?${lane}?.*]
+  fence lane$lane [list [list $core_x0 $y0 $bank_west $y1]] [list gen_lane?${lane}?.*]
 }

@@ -84,14 +84,24 @@ export GPL_ROUTABILITY_DRIVEN        =  1
 export PLACE_DENSITY                 =  0.68
 
 # Densities of the hub regions: arbiter and crossbar, and each assembly.
-export TSU_HUB_DENSITY               ?= 0.66
-export TSU_ASSEMBLY_DENSITY          ?= 0.65
+# At 0.60 instead of 0.66 and 0.65 they fill the hub column, and the hub
+# box's vertical overflow fell from 29,227 to 18,317 tracks at the global
+# route (run 020, with the accumulator fences).
+export TSU_HUB_DENSITY               ?= 0.60
+export TSU_ASSEMBLY_DENSITY          ?= 0.60
 
 # Site of the assemblies: across the hub column (column), beside the
 # tables (corner) or in the east ends of the read channels (mouth), with
 # the rest of their area at the column's ends.
 export TSU_ASSEMBLY_SITE             ?= column
 export TSU_MOUTH_LENGTH              ?= 480
+
+# Delay accumulator fences in the east part of each read channel and
+# beside each table (1), or none (0). Without them, one of the run 020
+# trials placed a line 1 accumulator on both sides of bank row 4, and its
+# own adder paths missed setup by 1.3 ns at the global route.
+export TSU_ACCUM_FENCE               ?= 1
+export TSU_ACCUM_WEST                ?= 1100
 
 # Density of each lane's band in the west strip.
 export TSU_LANE_DENSITY              ?= 0.60

@@ -288,6 +288,33 @@ foreach {name globs} $patterns {
 }
 
 # ----------------------------------------------------------------------------
+# Delay accumulator fences
+# ----------------------------------------------------------------------------
+
+# With TSU_ACCUM_FENCE 1, each line's delay accumulators are held in the
+# east part of its read channel (A for line 0, C for line 1), from x =
+# TSU_ACCUM_WEST to the bank grid's east edge, and in the strip west of its
+# table. Unfenced, the placer can split one accumulator across a bank row
+# when the channel fills.
+if {$::env(TSU_ACCUM_FENCE)} {
+  set accum_channel(0) [list [microns [$bank_box(2) yMax]] [microns [$bank_box(5) yMin]]]
+  set accum_channel(1) [list [microns [$bank_box(8) yMax]] [microns [$bank_box(11) yMin]]]
+  set accum_west $::env(TSU_ACCUM_WEST)
+  foreach line {0 1} {
+    lassign $accum_channel($line) cy0 cy1
+    set tx0 [expr {[microns [$table_box($line) xMin]] - $table_clear}]
+    set accum_boxes [list [list $accum_west [expr {$cy0 + $table_clear}] $bank_east \
+      [expr {$cy1 - $table_clear}]]]
+    if {$line == 0} {
+      lappend accum_boxes [list $hub_west $core_y0 $tx0 $hub_south]
+    } else {
+      lappend accum_boxes [list $hub_west $hub_north $tx0 $core_y1]
+    }
+    fence accum$line $accum_boxes [list gen_line?${line}?.u_delay_accum.*]
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Lane bands
 # ----------------------------------------------------------------------------
 

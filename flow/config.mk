@@ -86,8 +86,10 @@ export PLACE_DENSITY                 =  0.68
 # Densities of the hub regions: arbiter and crossbar, and each assembly.
 # At 0.60 instead of 0.66 and 0.65 they fill the hub column, and the hub
 # box's vertical overflow fell from 29,227 to 18,317 tracks at the global
-# route (run 020, with the accumulator fences).
-export TSU_HUB_DENSITY               ?= 0.60
+# route (run 020, with the accumulator fences). The hub takes 0.62 since
+# the address maps and U registers joined it (run 021), so that the three
+# regions still fit between the tables.
+export TSU_HUB_DENSITY               ?= 0.62
 export TSU_ASSEMBLY_DENSITY          ?= 0.60
 
 # Site of the assemblies: across the hub column (column), beside the

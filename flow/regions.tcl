@@ -43,7 +43,10 @@ set hub_east [expr {[microns [$core xMax]] - $port_strip}]
 # ----------------------------------------------------------------------------
 
 # The arbiter with its replay queues holds the state of the one-cycle
-# accept loop, and the crossbar's tag stages follow the grants. Each
+# accept loop, and the crossbar's tag stages follow the grants. The
+# address maps and the accumulators' U registers start that loop (the U
+# register's frames and banks decide next_ready and next_count, which set
+# the arbiter's rooms), so they join the hub too. Each
 # assembly takes its line's copy of the crossbar's X register, whose selects
 # feed it, and drives its line's stream ports. An instance belongs to the
 # first region whose pattern it matches, so the assemblies come first.
@@ -56,7 +59,7 @@ foreach line {0 1} {
   }
   lappend patterns assembly$line $globs
 }
-lappend patterns hub {u_arbiter.* u_read_xbar.*}
+lappend patterns hub {u_arbiter.* u_read_xbar.* gen_line?*?.u_addr_map.* gen_line?*?.u_delay_accum.u_*}
 
 # The flow sources this script inside a procedure, so the patterns that
 # region_of reads are kept in a global variable.

@@ -62,16 +62,25 @@ assemblies east
 016 a region for each   global route  +0.67 / --    --      --       81.96%, 421,885  --        6.49
 queue
 017 tags in the hub,    sign-off      +0.72 / --    --      -0.221   68.93%, 224,555  805,712   6.48
-whole sign-off                        (-0.639                 (shift)
+whole sign-off                        (-0.639               (shift)
                                       routed)
 018 shared offer        sign-off      +0.74 / --    --      -0.100   64.17%, 172,592  582,530   6.50
-fields, whole sign-off                (-0.347                 (shift)
+fields, whole sign-off                (-0.347               (shift)
                                       routed)
 019 trials at the       global route  in the        --      --       61.21% to        --        6.50
 global route                          record                         64.45%
 019 X register a line,  sign-off      +0.63 / --    --      -0.129   61.21%, 150,648  526,135   6.50
-top-level cells fenced,               (-0.412                 (shift)
+top-level cells fenced,               (-0.412               (shift)
 whole sign-off                        routed)
+020 trials at the       global route  in the        --      --       59.17% to        --        6.50
+global route                          record                         72.77%
+020 met4 at 108.8 um,   sign-off      -- / --       --      -0.042   59.71%, 117,839  454,853   6.50
+regions at 0.60,                      (-0.769               (shift)
+fenced accumulators,                  routed)
+whole sign-off
+021 address maps and U  sign-off      +0.71 / --    --      -0.062   58.90%, 108,978  425,612   6.50
+registers in the hub,                 (-0.012               (both
+whole sign-off                        routed)               modes)
 ======================= ============= ============= ======= ======== ================ ========= =========
 
 Runs 001 to 003 had no timing repair on the placement, so their placed WNS
@@ -98,5 +107,10 @@ sign-off figures. The trials of run 019 were judged at the global route;
 their figures are in its record. The routed setup and hold of run 019 are
 its sign-off figures (hold -0.073 ns in mode func at ff).
 
-runs/signoff.csv holds the figures that run 019 recorded; the sign-off
+The trials of runs 020 and 021 were judged at the global route, and
+their figures are in the two records. The routed setup and hold of runs
+020 and 021 are their sign-off figures (hold at ff in mode shift for run
+020, at tt for run 021). The placed WNS of run 020 was not kept.
+
+runs/signoff.csv holds the figures that run 021 recorded; the sign-off
 command writes it under ``make signoff SIGNOFF_FLAGS=--record``.

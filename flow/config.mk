@@ -123,6 +123,7 @@ export MAX_ROUTING_LAYER             =  met4
 export MIN_CLK_ROUTING_LAYER         =  met3
 export PRE_GLOBAL_ROUTE_TCL          =  $(TSU_ROOT)/flow/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL         =  $(TSU_ROOT)/flow/antennas.tcl
+export POST_DETAIL_ROUTE_TCL         =  $(TSU_ROOT)/flow/route_open.tcl
 
 # The hub edge and channel B still overflow, so the global route is kept
 # with its congestion and detailed routing runs on it. The router's DRC

@@ -113,7 +113,7 @@ ROUTE_ARGS = -droute_time_limit $(ROUTE_TIME_LIMIT) -drc_report_iter_step 5 -ver
 
 .PHONY: route gds
 route: global-route
-	$(call staged,route,$(STAMPS)/global-route $(FLOW_CONFIG),$(ROUTE_ARGS),$(ORFS_RESULT)/5_route.odb,\
+	$(call staged,route,$(STAMPS)/global-route $(FLOW_CONFIG) $(HOOKS)/route_open.tcl,$(ROUTE_ARGS),$(ORFS_RESULT)/5_route.odb,\
 	  $(ORFS) DETAILED_ROUTE_ARGS="$(ROUTE_ARGS)" SKIP_ANTENNA_REPAIR_POST_DRT=1 \
 	    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 

@@ -4,6 +4,7 @@
 
 module tsu_arbiter
   import tsu_pkg::*;
+  import tsu_bank_offset_pkg::BANK_OFFSET;
 (
   input  logic        clk,
   input  logic        rst_n,
@@ -139,7 +140,7 @@ module tsu_arbiter
         offer_req[line][member].slot    = offer_slot[line];
         offer_req[line][member].channel = {offer_group[line], 2'(member)};
         offer_req[line][member].half    = offer_member[line][member].half;
-        offer_req[line][member].frame   = offer_member[line][member].frame;
+        offer_req[line][member].block   = offer_member[line][member].frame.block;
       end
     end
   end
@@ -275,16 +276,22 @@ module tsu_arbiter
   // --------------------------------------------------------------------------
 
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : gen_grant
+    logic [4:0]        pos_sum;
+    logic [3:0]        grant_pos;
     logic [11:0]       block_age;
     logic signed [4:0] pos_age;
     logic              block_old;
     logic              late_now;
 
+    // Position of the granted frame, from bank = (h(c) + pos) mod 12
+    assign pos_sum   = 5'(bank) + 5'(NUM_BANKS) - 5'(BANK_OFFSET[grant_req[bank].channel]);
+    assign grant_pos = (pos_sum >= 5'(NUM_BANKS)) ? 4'(pos_sum - 5'(NUM_BANKS)) : pos_sum[3:0];
+
     // With age = 12 x block difference + pos difference, an age above 188
     // frames needs the pos difference only at block differences 15 and 16.
     // Negative block differences are newer frames and never late.
-    assign block_age = frame_x.block - grant_req[bank].frame.block;
-    assign pos_age   = 5'(frame_x.pos) - 5'(grant_req[bank].frame.pos);
+    assign block_age = frame_x.block - grant_req[bank].block;
+    assign pos_age   = 5'(frame_x.pos) - 5'(grant_pos);
     assign block_old = !block_age[11] && block_age >= 12'd17;
 
     always_comb begin
@@ -304,7 +311,7 @@ module tsu_arbiter
 
     // Read port
     assign grant_select[bank] = grant_valid[bank] & ~grant_req[bank].zero & ~late_now;
-    assign grant_row[bank]    = {grant_req[bank].channel, grant_req[bank].frame.block[3:0]};
+    assign grant_row[bank]    = {grant_req[bank].channel, grant_req[bank].block[3:0]};
     assign grant_half[bank]   = grant_req[bank].half;
 
     // Tag

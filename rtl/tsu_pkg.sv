@@ -22,15 +22,19 @@ package tsu_pkg;
     logic [3:0]  pos;
   } frame_t;
 
-  // Read request, rebuilt in the arbiter and held to the grant register
+  // Read request, rebuilt in the arbiter and held to the grant register.
+  // It carries the block of its frame but not the position: a request
+  // waits in the queue of bank (h(c) + pos) mod 12 (specification, section
+  // 2.3), so the grant works the position out again from its bank and
+  // channel.
   typedef struct packed {
-    logic       zero;
-    logic       late;
-    logic       line;
-    logic [1:0] slot;
-    logic [4:0] channel;
-    logic       half;
-    frame_t     frame;
+    logic        zero;
+    logic        late;
+    logic        line;
+    logic [1:0]  slot;
+    logic [4:0]  channel;
+    logic        half;
+    logic [11:0] block;
   } read_req_t;
 
   // Fields of one offered request that differ within its group

@@ -81,6 +81,11 @@ whole sign-off
 021 address maps and U  sign-off      +0.71 / --    --      -0.062   58.90%, 108,978  425,612   6.50
 registers in the hub,                 (-0.012               (both
 whole sign-off                        routed)               modes)
+022 trials at the       global route  in the        --      --       57.28% to        --        6.47
+global route                          record                         59.08%                     to 6.50
+022 queued block only,  sign-off      +0.66 / --    --      -0.148   57.85%, 106,286  385,058   6.47
+whole sign-off                        (-0.277               (both
+                                      routed)               modes)
 ======================= ============= ============= ======= ======== ================ ========= =========
 
 Runs 001 to 003 had no timing repair on the placement, so their placed WNS
@@ -107,10 +112,10 @@ sign-off figures. The trials of run 019 were judged at the global route;
 their figures are in its record. The routed setup and hold of run 019 are
 its sign-off figures (hold -0.073 ns in mode func at ff).
 
-The trials of runs 020 and 021 were judged at the global route, and
-their figures are in the two records. The routed setup and hold of runs
-020 and 021 are their sign-off figures (hold at ff in mode shift for run
-020, at tt for run 021). The placed WNS of run 020 was not kept.
+The trials of runs 020 to 022 were judged at the global route, and
+their figures are in the records. The routed setup and hold of runs 020
+to 022 are their sign-off figures (hold at ff in mode shift for run 020,
+at tt for runs 021 and 022). The placed WNS of run 020 was not kept.
 
-runs/signoff.csv holds the figures that run 021 recorded; the sign-off
+runs/signoff.csv holds the figures that run 022 recorded; the sign-off
 command writes it under ``make signoff SIGNOFF_FLAGS=--record``.

@@ -12,8 +12,10 @@ Dewas-TSU integration notes
 The TSU is delivered as one hard block, ``tsu``, in sky130hd with LINES = 2.
 The chip carries four of them, one for each 32-channel quarter of the probe,
 between the lane PHYs and the beamsum block. The outline is a 1.3:1
-rectangle of at most 6.5 mm2, derived from the first synthesis (about
-2,700 x 2,080 um at 1.0 mm2 of cells). The block is timed at ss_100C_1v60
+rectangle of at most 6.5 mm2, derived from the synthesized area (about
+2,700 x 2,080 um at 1.0 mm2 of cells in the first cut). The layout of run
+022 is 2,897.54 x 2,233.12 um (6.471 mm2); the hand-off LEF gives the
+outline of the layout that is handed over. The block is timed at ss_100C_1v60
 with 5% OCV, and hold also at ff. Ports and registers are specified in the
 interface document (Dewas-TSU interface).
 

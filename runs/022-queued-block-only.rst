@@ -160,7 +160,30 @@ most 0.034 ns), Gray buses (at most 2.84 ns and 0.30 ns of spread at ss),
 utilization 37.7% and SRAM ports. runs/signoff.csv holds the figures that
 this run recorded.
 
-4 Not checked
+4 Observations not acted on
+===========================
+
+These were read on the placed DEF of run 021, with
+``scripts/analysis/edge_crossings.py``, ``congestion_boxes.py`` and a
+one-off count of where each bank's port registers sit (not committed).
+
+- Channel B at x = 1,200 um is crossed by 426 nets against 259
+  horizontal tracks after the router's reduction: the banks' own write
+  data and read row nets (about 100), the write broadcast (about 70) and
+  their buffers. Its west part (x 96 to 1,523 um) had 7,381 tracks of
+  horizontal overflow, the second largest share after the hub.
+- The read-port registers of all twelve banks (read_row, read_select)
+  sit at x = 1,658 um or east of it, most of them in the 40 um strip east
+  of bank column 3 or inside the hub, and not in their read channels,
+  whose east parts the accumulator fences fill. Their nets to the SRAMs'
+  port-1 address pins therefore run along channel B and the gaps.
+- The write broadcast's word select (u_write_swizzle.broadcast_word) has
+  one register for all twelve banks and crosses the die; it is the worst
+  path of several builds (-0.412 ns routed in run 019, -0.80 to -2.67 ns
+  at the global route of p1 and p3, -0.438 ns in the flow's timing of run
+  022).
+
+5 Not checked
 =============
 
 The trials were not routed in detail, and their timing rests on the global
@@ -169,7 +192,7 @@ rest on parasitics of a shorted route. The DRC deck's density rules were
 not run. No ECO was made on the routed layout, and the open net was not
 repaired.
 
-5 Excerpt of the sign-off log
+6 Excerpt of the sign-off log
 =============================
 
 The check lines of the whole sign-off run at commit 07d1294, the verdict

@@ -131,9 +131,9 @@ foreach inst $macros {
 verdict [expr {[dict size $banks] == 12 && [dict size $tables] >= 1}] \
   "[dict size $banks] banks and [dict size $tables] tables found by name"
 
-# Rows 1 and 3 unmirrored, rows 2 and 4 mirrored about x, column 2 mirrored
+# Rows 1 and 3 mirrored about x, rows 2 and 4 unmirrored, column 2 mirrored
 # about y, and no quarter turn anywhere.
-set expected {R0 MY R0 MX R180 MX R0 MY R0 MX R180 MX}
+set expected {MX R180 MX R0 MY R0 MX R180 MX R0 MY R0}
 set wrong {}
 dict for {bank inst} $banks {
   if {[$inst getOrient] ne [lindex $expected $bank]} {

@@ -60,6 +60,7 @@ export PRE_FLOORPLAN_TCL             =  $(TSU_ROOT)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL            =  $(TSU_ROOT)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL           =  $(TSU_ROOT)/flow/macro_place.tcl
 export MACRO_PLACE_HALO              =  5 5
+
 export TAPCELL_TCL                   =  $(TSU_ROOT)/flow/tapcell.tcl
 export PDN_TCL                       =  $(TSU_ROOT)/flow/pdn.tcl
 export PRE_IO_PLACEMENT_TCL          =  $(TSU_ROOT)/flow/pins.tcl
@@ -104,6 +105,17 @@ export TSU_MOUTH_LENGTH              ?= 480
 # own adder paths missed setup by 1.3 ns at the global route.
 export TSU_ACCUM_FENCE               ?= 1
 export TSU_ACCUM_WEST                ?= 1100
+
+# Bank port fences (1) or none (0): each bank's write port, lane select and
+# read address registers in a strip TSU_BANK_STRIP um high along its port-0
+# edge, and its capture register in a strip TSU_RESULT_STRIP um high along
+# its port-1 edge, beyond the macro halo (TSU_BANK_CLEAR). With the ports
+# facing channels A and C, they took the overflow of the first global route
+# from 106,286 to 94,796 tracks (run 023).
+export TSU_BANK_FENCE                ?= 1
+export TSU_BANK_STRIP                ?= 14
+export TSU_RESULT_STRIP              ?= 8
+export TSU_BANK_CLEAR                =  5
 
 # Density of each lane's band in the west strip.
 export TSU_LANE_DENSITY              ?= 0.60

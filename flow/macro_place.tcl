@@ -58,24 +58,26 @@ foreach inst [$block getInsts] {
 set west_width [expr {max($west_least, ceil($west_area / $west_fill / $core_height))}]
 set east_width [expr {$core_width - 3 * $bank_width - 2 * $gap - $west_width}]
 
-# The height left by the banks is shared out by bus count: the write
-# strips (south, B, north) carry the 148-bit broadcast in 55 um and the
-# read channels (A, C) their 340 bits in 124 um, both at 80% of the tracks.
-set write_least 55.0
-set read_least  124.0
+# Port 0 of rows 1 and 2 faces channel A and that of rows 3 and 4 channel
+# C, so the write broadcast reaches two channels, both a bank row from
+# channel B. Port 1 faces the south strip (row 1), channel B (rows 2 and 3)
+# and the north strip (row 4). The height left by the banks is shared out
+# in proportion to the least height of each channel, south first: the read
+# strips carry 48 result bits, channel B 96, and channels A and C the
+# broadcast, the grants and the fenced delay accumulators.
+set channel_least {45.0 170.0 75.0 170.0 45.0}
 set spare [expr {$core_height - 4 * $bank_height}]
-set write_channel [expr {$spare * $write_least / (3 * $write_least + 2 * $read_least)}]
-set read_channel  [expr {$spare * $read_least / (3 * $write_least + 2 * $read_least)}]
-set channels [list $write_channel $read_channel $write_channel $read_channel $write_channel]
+set least_sum [tcl::mathop::+ {*}$channel_least]
+set channels [lmap least $channel_least {expr {$spare * $least / $least_sum}}]
 
-utl::report [format "West strip %.1f um, east column %.1f um, write strips %.1f um,\
-  read channels %.1f um" $west_width $east_width $write_channel $read_channel]
+utl::report [format "West strip %.1f um, east column %.1f um, channels %s um" \
+  $west_width $east_width [join [lmap height $channels {format %.1f $height}] ", "]]
 
 # The east column must hold a table with its gap and clearance. A smaller
 # outline stops here with the growth that would fit.
 set least_width  [expr {3 * $bank_width + 2 * $gap + $west_width + $gap + $table_width + $east_clear}]
-set least_height [expr {4 * $bank_height + 3 * $write_least + 2 * $read_least}]
-if {$least_width > $core_width || $write_channel < $write_least} {
+set least_height [expr {4 * $bank_height + $least_sum}]
+if {$least_width > $core_width || $least_height > $core_height} {
   set need [expr {$::env(TSU_GROWTH) * max(pow($least_width / $core_width, 2), \
     pow($least_height / $core_height, 2))}]
   utl::error FLW 11 [format "the outline cannot hold the region plan; TSU_GROWTH %.3f fits" $need]
@@ -94,9 +96,9 @@ proc snap_top {y height} {
 # ----------------------------------------------------------------------------
 
 # Bank B sits in row B / 3 (south first) and column B mod 3 (west first).
-# Rows 1 and 3 face port 1 into channels A and C, and column 2 is mirrored so
-# that its port pins face the gaps.
-set row_orient {R0 MX R0 MX}
+# Rows 1 and 3 are mirrored about x, and column 2 about y so that its side
+# pins face the gaps.
+set row_orient {MX R0 MX R0}
 set row_y {}
 set nominal $core_y0
 for {set row 0} {$row < 4} {incr row} {

@@ -20,6 +20,7 @@ foreach inst [$block getInsts] {
   if {[regexp {^gen_bank\\?\[(\d+)\\?\]\.u_bank\.u_sram\.u_macro$} $name -> bank]} {
     set box [$inst getBBox]
     set bank_box($bank) $box
+    set bank_inst($bank) $inst
     set bank_east [expr {max($bank_east, [microns [$box xMax]])}]
     set bank_west [expr {min($bank_west, [microns [$box xMin]])}]
   }
@@ -30,8 +31,9 @@ foreach inst [$block getInsts] {
 set hub_south [microns [$table_box(0) yMax]]
 set hub_north [microns [$table_box(1) yMin]]
 
-# The read-port registers of banks 5 and 8 sit beside their port-1 address
-# pins on the east edge of column 3, and the stream ports need buffers at
+# The 40 um strip east of column 3 carries the vertical wires between the
+# channels' mouths and the hub column (at 10 um the first global route
+# overflowed by 48% more, run 023), and the stream ports need buffers at
 # the east edge, so both strips stay outside the region.
 set bank_strip 40.0
 set port_strip 10.0
@@ -286,8 +288,111 @@ proc fence {name boxes globs} {
     $count $cell_area]
 }
 
+# A fence of listed instances
+proc fence_insts {name boxes insts} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDefUnits]
+  set region [odb::dbRegion_create $block $name]
+  set shape {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    lappend shape [format "%.0f x %.0f um at (%.0f, %.0f)" \
+      [expr {$x1 - $x0}] [expr {$y1 - $y0}] $x0 $y0]
+  }
+  set group [odb::dbGroup_create $region $name]
+  set cell_area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    $group addInst $inst
+    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  utl::report [format "Region %-12s %s: %d cells, %.0f um2" $name [join $shape ", "] \
+    [llength $insts] $cell_area]
+}
+
 foreach {name globs} $patterns {
   fence $name $boxes($name) $globs
+}
+
+# ----------------------------------------------------------------------------
+# Bank port fences
+# ----------------------------------------------------------------------------
+
+# Unfenced, each bank's port logic followed the write broadcast, whose
+# bits reach all twelve banks, to the middle of the die: in run 022 the
+# write-port and read-address registers of the banks in rows 1 and 4 sat in
+# channel B and the column gaps, the south and north strips held no cell,
+# and every write data, write row and read row net of those banks ran up
+# or down a 30 um gap past a whole bank row to its pins. With
+# TSU_BANK_FENCE 1, each bank's logic is held beside its own pins: a strip
+# TSU_BANK_STRIP um high along the macro's port-0 edge, in its write
+# channel, takes the write port, the lane select and the read address
+# registers (port 1's address pins but two sit on the port-0 half of the
+# macro's side edge and on its port-0 edge), and a strip TSU_RESULT_STRIP
+# um high along the port-1 edge, in its read channel, takes the capture
+# register with its half select, whose data pins lie on that edge.
+# The strips start beyond the macro halo, which the flow does not export
+# to this stage: TSU_BANK_CLEAR repeats it.
+set macro_halo_y $::env(TSU_BANK_CLEAR)
+set ::tsu_strip_inset 0.0
+if {$::env(TSU_BANK_FENCE)} {
+  set write_strip $::env(TSU_BANK_STRIP)
+  set read_strip  $::env(TSU_RESULT_STRIP)
+  set ::tsu_strip_inset [expr {max($write_strip, $read_strip)}]
+  foreach bank [lsort -integer [array names bank_box]] {
+    set macro $bank_inst($bank)
+    set box $bank_box($bank)
+    set mx0 [microns [$box xMin]]
+    set mx1 [microns [$box xMax]]
+    set my0 [microns [$box yMin]]
+    set my1 [microns [$box yMax]]
+    # Port 0 faces south in R0 and MY, north in MX and R180
+    set orient [$macro getOrient]
+    set south [expr {$orient eq "R0" || $orient eq "MY"}]
+    if {$south} {
+      set write_box [list $mx0 [expr {$my0 - $macro_halo_y - $write_strip}] $mx1 [expr {$my0 - $macro_halo_y}]]
+      set read_box  [list $mx0 [expr {$my1 + $macro_halo_y}] $mx1 [expr {$my1 + $macro_halo_y + $read_strip}]]
+    } else {
+      set write_box [list $mx0 [expr {$my1 + $macro_halo_y}] $mx1 [expr {$my1 + $macro_halo_y + $write_strip}]]
+      set read_box  [list $mx0 [expr {$my0 - $macro_halo_y - $read_strip}] $mx1 [expr {$my0 - $macro_halo_y}]]
+    }
+
+    # The capture register and its half select are named; the multiplexer
+    # cells in front of it are those on a net of the macro's read data, and
+    # the rest of the bank, the chip-select gates and ties too, is port-0
+    # side.
+    set read_insts {}
+    set write_insts {}
+    set read_nets {}
+    foreach iterm [$macro getITerms] {
+      if {[string match dout1* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+        lappend read_nets [$iterm getNet]
+      }
+    }
+    array unset near_read
+    foreach net $read_nets {
+      foreach other [$net getITerms] {
+        set near_read([[$other getInst] getName]) 1
+      }
+    }
+    foreach inst [$block getInsts] {
+      set inst_name [string map {\\ {}} [$inst getName]]
+      set prefix "gen_bank\[$bank\].u_bank."
+      if {[string first $prefix $inst_name] != 0} continue
+      if {[[$inst getMaster] isBlock]} continue
+      set local [string range $inst_name [string length $prefix] end]
+      if {[string match result* $local] || [string match data_half* $local] || \
+          [string match data_valid* $local] || [info exists near_read([$inst getName])]} {
+        lappend read_insts $inst
+      } else {
+        lappend write_insts $inst
+      }
+    }
+    fence_insts bank${bank}_write [list $write_box] $write_insts
+    fence_insts bank${bank}_read [list $read_box] $read_insts
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -295,7 +400,8 @@ foreach {name globs} $patterns {
 # ----------------------------------------------------------------------------
 
 # With TSU_ACCUM_FENCE 1, each line's delay accumulators are held in the
-# east part of its read channel (A for line 0, C for line 1), from x =
+# east part of channel A (line 0) or C (line 1), between the banks' port
+# strips, from x =
 # TSU_ACCUM_WEST to the bank grid's east edge, and in the strip west of its
 # table. Unfenced, the placer can split one accumulator across a bank row
 # when the channel fills.
@@ -306,8 +412,9 @@ if {$::env(TSU_ACCUM_FENCE)} {
   foreach line {0 1} {
     lassign $accum_channel($line) cy0 cy1
     set tx0 [expr {[microns [$table_box($line) xMin]] - $table_clear}]
-    set accum_boxes [list [list $accum_west [expr {$cy0 + $table_clear}] $bank_east \
-      [expr {$cy1 - $table_clear}]]]
+    set inset [expr {$table_clear + $::tsu_strip_inset}]
+    set accum_boxes [list [list $accum_west [expr {$cy0 + $inset}] $bank_east \
+      [expr {$cy1 - $inset}]]]
     if {$line == 0} {
       lappend accum_boxes [list $hub_west $core_y0 $tx0 $hub_south]
     } else {

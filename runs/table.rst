@@ -86,6 +86,11 @@ global route                          record                         59.08%     
 022 queued block only,  sign-off      +0.66 / --    --      -0.148   57.85%, 106,286  385,058   6.47
 whole sign-off                        (-0.277               (both
                                       routed)               modes)
+023 trials at the       global route  in the        --      --       57.76% to        --        6.47
+global route                          record                         67.47%
+023 bank ports to A     sign-off      +0.53 / --    --      -0.203   62.72%, 94,796   293,170   6.47
+and C, fenced, whole                  (-0.893               (shift)
+sign-off                              routed)
 ======================= ============= ============= ======= ======== ================ ========= =========
 
 Runs 001 to 003 had no timing repair on the placement, so their placed WNS
@@ -112,10 +117,11 @@ sign-off figures. The trials of run 019 were judged at the global route;
 their figures are in its record. The routed setup and hold of run 019 are
 its sign-off figures (hold -0.073 ns in mode func at ff).
 
-The trials of runs 020 to 022 were judged at the global route, and
+The trials of runs 020 to 023 were judged at the global route, and
 their figures are in the records. The routed setup and hold of runs 020
-to 022 are their sign-off figures (hold at ff in mode shift for run 020,
-at tt for runs 021 and 022). The placed WNS of run 020 was not kept.
+to 023 are their sign-off figures (hold at ff in mode shift for run 020,
+at tt for runs 021 and 022, at tt in mode shift for run 023, whose hold
+in mode func is met). The placed WNS of run 020 was not kept.
 
-runs/signoff.csv holds the figures that run 022 recorded; the sign-off
+runs/signoff.csv holds the figures that run 023 recorded; the sign-off
 command writes it under ``make signoff SIGNOFF_FLAGS=--record``.

@@ -72,7 +72,7 @@ last result of each test or run.
        The line units move into the channels. Growth in recorded steps up
        to 6.5 mm2.
      - floorplan check, first global route overflow
-     - open: outline and floorplan check pass; global routes overflow (runs 003 to 007; 106,286 tracks in run 022)
+     - open: outline and floorplan check pass; global routes overflow (runs 003 to 007; 106,286 tracks in run 022, 94,796 in run 023)
    * - R5
      - Line 1 starting at group 4 has a latency of 17 cycles with no spare,
        and two slots limit a line to 8.5 cycles a focal point.
@@ -90,7 +90,7 @@ last result of each test or run.
        between columns 2 and 3, branches along channel B and the gaps,
        tree trial before routing.
      - clock tree trial
-     - open: met on the placed tree (3.32 to 3.71 ns, skew 0.40 ns, run 005); missed after the unclosed route (up to 6.11 ns, skew 2.56 ns, runs 009 and 012); met after the tree (skew 0.49 ns at ss on estimated wires) and lost in the repair after the global route, which moves sinks out of the crowded gaps (run 014); 3.44 to 4.36 ns and skew 0.92 ns at ss after the unclosed route of run 022
+     - open: met on the placed tree (3.32 to 3.71 ns, skew 0.40 ns, run 005); missed after the unclosed route (up to 6.11 ns, skew 2.56 ns, runs 009 and 012); met after the tree (skew 0.49 ns at ss on estimated wires) and lost in the repair after the global route, which moves sinks out of the crowded gaps (run 014); 3.44 to 4.36 ns and skew 0.92 ns at ss after the unclosed route of run 022, 3.44 to 4.42 ns and 0.98 ns in run 023
    * - R7
      - Six complex gates take 7.6 to 8.3 ns against 7.7 ns, and stage M had
        about ten levels with a modulo 12.
@@ -98,7 +98,7 @@ last result of each test or run.
      - Five complex gates a stage. The accumulators keep the index so that
        stage M has no modulo.
      - placed timing
-     - passed at placement (WNS +1.06 ns, run 005); routed setup open (-0.277 ns at ss on 22 ends in the whole sign-off run 022)
+     - passed at placement (WNS +1.06 ns, run 005); routed setup open (-0.277 ns at ss on 22 ends in the whole sign-off run 022, -0.893 ns on 172 ends in run 023, where the bank fences hold the read-row registers at their banks)
    * - R8
      - A lane reset during a line leaves the line waiting for good, or lets
        it finish on the next acquisition without a flag.

@@ -161,9 +161,12 @@ check)          0.92 ns at ss, 0.61 ns at tt   0.98 ns at ss, met at tt
   hub into bank 0's read-row register, which the fence holds beside bank 0
   at the west end of channel A, about 2,300 um away. Up to run 022 the
   read-row registers sat near the hub and the long wire lay between them
-  and the SRAMs' address pins, whose budget is the whole cycle. Letting
-  the read-address registers out of the fences, or a register stage on
-  the grant, would move that wire again; neither was tried.
+  and the SRAMs' address pins, whose budget is the whole cycle. A trial
+  that left the read-address registers out of the fences (6 threads,
+  after this run) gave 95,499 tracks of overflow and WNS -1.41 ns at the
+  global route, against 94,796 and -1.20 ns, and was not kept; it was not
+  routed, so its effect on this path is unknown. A register stage on the
+  grant was not tried.
 - Recovery misses on the core reset into the banks' data_valid registers
   in the far read strips (bank 9 in the north strip), and hold in mode
   shift on lane 3's read pointer into its first synchronizer stage.

@@ -85,3 +85,9 @@ max    = 8.4
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 17
+
+# The outline starts at 55% utilization of the core outside the macros and
+# may grow in recorded steps, never past 6.5 mm2.
+[[goal]]
+figure = "die_area_um2"
+max    = 6500000

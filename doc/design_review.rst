@@ -15,7 +15,10 @@ through it and recomputed its budgets. Cases R1 to R9 come from that review.
 Cases R10 to R13 come from a second review of the plan, made by reading
 only, with nothing run. Cases R14 to R17 come from a review, by reading
 only, of the change that keeps the request tags in the hub (section 8.4),
-made before its RTL. Every fault was fixed in the specification.
+made before its RTL. Cases R18 to R20 come from a review, by reading only,
+of revision 1, which moves the replay queues into their banks (section 11
+of the specification), made before its RTL. Every fault was fixed in the
+specification.
 
 The faults are listed in the following table, with the test or run that
 covers each. Bench runs are named by their ``+test`` plusarg. The status gives the
@@ -195,4 +198,47 @@ last result of each test or run.
        the change as made.
      - crossings at the channel mouths
      - fixed in the specification (sections 8.4 and 8.7)
-
+   * - R18
+     - The hop from the hub to the farthest bank is about 2,300 um and
+       took the whole of run 023's worst path (-0.893 ns at ss, grant
+       register to bank 0's read-row register). Putting it in front of the
+       queue's compare, count, entry select and bypass in one stage cannot
+       meet timing, and keeping stage P as well makes the latency 18
+       cycles against the limit of 17.
+     - high
+     - The hop has its own stage B, ending in an offer register at each
+       bank, and the queue stage Q loads the read-port register directly.
+       Stage P is dropped, and the latency is 17 cycles with no spare.
+     - latency run (FIGURE latency_cycles 17), pipeline model with the new
+       stages, placed setup at ss on the offer broadcast and the queue
+       stage into the farthest banks
+     - open: RTL of revision 1 not yet run
+   * - R19
+     - The queue with its grant logic adds 14,000 to 16,000 um2 to each
+       bank's port-0 strip, which is 14 um high and already holds the
+       write port and the read-address registers. At 60% the strip needs
+       35 to 40 um, and the outline (6.471 of 6.5 mm2) cannot grow to
+       absorb it.
+     - medium
+     - The strips are sized from the queue's synthesized area, and the
+       accumulator area that they displace in channels A and C moves west
+       of x = 1,100 um, where those channels are nearly empty.
+     - placed densities by region and first global route by region
+       against run 023
+     - open: layout of revision 1 not yet run
+   * - R20
+     - A re-check at the bank against the write broadcast's frame sees F
+       while X is already F + 1 in a cycle with no released word, so a
+       request for F - 188 that passed stage M would be read instead of
+       returning zero with LATE. A FRAME preset while the lanes are
+       unaligned freezes the broadcast frame the same way, and the compare
+       sits at the end of the long hop.
+     - medium
+     - The re-check is dropped. The stage-M limit becomes 186 frames,
+       derived in section 4.2 from the frame steps possible before the
+       SRAM samples, and a FRAME preset is taken only while both lines
+       are IDLE.
+     - late_wrap and backpressure runs at the new limit with a full queue
+       ahead of the oldest read, registers run with a FRAME preset while
+       a line runs
+     - open: RTL of revision 1 not yet run

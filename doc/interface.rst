@@ -270,8 +270,7 @@ STATUS   [16]    ALIGNED        The lanes are aligned (level, read only)
 The sticky bits of STATUS are cleared by writing 1 to them. An event that
 sets a bit in the cycle of a clearing write leaves the bit set. LATE,
 ALIGN_LOST and ENDED are set when a request meets the rule of the
-specification, section 4.1, and LATE also when a read fails the re-check at
-grant. LANE_OVERFLOW[L] is set whether or not the lanes are aligned.
+specification, section 4.1. LANE_OVERFLOW[L] is set whether or not the lanes are aligned.
 
 5.3 FRAME and MARKER
 --------------------
@@ -288,8 +287,11 @@ MARKER   [15:0]  FRAME          Frame of the newest marker
 MARKER   [16]    SEEN           A marker was seen since the core reset
 ======== ======= ============== =============================================
 
-A preset is taken only while the lanes are unaligned and only if the value
-is below 49,152. It takes effect within 8 core_clk cycles after cfg_ack
+A preset is taken only while the lanes are unaligned, both lines are IDLE
+and the value is below 49,152. A preset moves X by any amount, while the
+age of a read is checked only once, in stage M (specification, section
+4.2), so a preset while a line runs would let a queued read meet a moved
+X. It takes effect within 8 core_clk cycles after cfg_ack
 rises, and the next marker that aligns the lanes starts that frame.
 
 5.4 Line registers
@@ -322,7 +324,7 @@ LINE_ELAPSED  [31:0]  ELAPSED    Cycles from the first update of focal point
 
 The counters are cleared by START and count while the line runs. HOLD,
 CONFLICT and ELAPSED saturate at 2^32 - 1. Without conflicts and with fp_ready
-high, LATENCY reads 16. LIMIT and F0 keep the values of the last line in
+high, LATENCY reads 17. LIMIT and F0 keep the values of the last line in
 IDLE, and in IDLE and ARMED the LIMIT bit is free (an abort in IDLE may set
 it).
 
@@ -432,6 +434,8 @@ START while the line is not IDLE                 Ignored (section 7.1)
 FRAME preset while aligned                       Ignored, no flag,
                                                  acknowledged
 FRAME preset of 49,152 or more                   Ignored
+FRAME preset while either line is not IDLE       Ignored, no flag,
+                                                 acknowledged
 FRAME preset in the cycles in which the lanes    Taken or ignored, the order
 align                                            is free
 STATUS clear in the cycle of a new event         The bit stays set

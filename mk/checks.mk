@@ -121,8 +121,10 @@ check-gray-buses: $(CHECK_DEF) $(SRAM_LIBS)
 check-utilization: placed-def
 	@mkdir -p $(CHECK_BUILD)
 	@rm -f $(CHECK_BUILD)/utilization.txt
-	-python3 $(CHECK_SCRIPTS)/utilization.py --def $(PLACED_DEF) --lef $(TECH_LEF) \
-	  --lef $(CELL_LEF) $(addprefix --lef ,$(SRAM_LEFS)) --result $(CHECK_BUILD)/utilization.txt
+	-python3 $(CHECK_SCRIPTS)/utilization.py --def $(PLACED_DEF) --netlist $(SYNTH_DIR)/tsu.v \
+	  --config $(TSU_ROOT)/flow/config.mk \
+	  --lef $(TECH_LEF) --lef $(CELL_LEF) $(addprefix --lef ,$(SRAM_LEFS)) \
+	  --result $(CHECK_BUILD)/utilization.txt
 	$(call no_result,$(CHECK_BUILD)/utilization.txt,utilization)
 	$(call passed,$(CHECK_BUILD)/utilization.txt)
 
@@ -187,12 +189,19 @@ fault-gray-buses: $(CHECK_DEF) $(SRAM_LIBS)
 	$(call timing_run,gray_buses,$(FAULTS)/displaced_synchronizer.def,$(FAULTS)/gray_buses.txt)
 	$(call expect_failure,$(FAULTS)/gray_buses.txt,lane 0 write at)
 
-# A small layout whose cells fill 70% of the core outside its macro
+# Small layouts whose cells fill 70% and 30% of the core outside the macro,
+# against the recorded growth: one core too small, one grown too far
 fault-utilization:
 	@mkdir -p $(FAULTS)
-	python3 $(CHECK_CASES)/dense_layout.py $(FAULTS)/dense_layout.def
-	-python3 $(CHECK_SCRIPTS)/utilization.py --def $(FAULTS)/dense_layout.def --lef $(TECH_LEF) \
-	  --lef $(CELL_LEF) $(addprefix --lef ,$(SRAM_LEFS)) --result $(FAULTS)/utilization.txt
-	$(call expect_failure,$(FAULTS)/utilization.txt,against 55%)
+	python3 $(CHECK_CASES)/dense_layout.py $(FAULTS)/dense_layout.def 0.70
+	-python3 $(CHECK_SCRIPTS)/utilization.py --def $(FAULTS)/dense_layout.def --netlist $(FAULTS)/dense_layout.v \
+	  --config $(TSU_ROOT)/flow/config.mk --lef $(TECH_LEF) --lef $(CELL_LEF) \
+	  $(addprefix --lef ,$(SRAM_LEFS)) --result $(FAULTS)/utilization.txt
+	$(call expect_failure,$(FAULTS)/utilization.txt,core under the 55% outline)
+	python3 $(CHECK_CASES)/dense_layout.py $(FAULTS)/sparse_layout.def 0.30
+	-python3 $(CHECK_SCRIPTS)/utilization.py --def $(FAULTS)/sparse_layout.def --netlist $(FAULTS)/sparse_layout.v \
+	  --config $(TSU_ROOT)/flow/config.mk --lef $(TECH_LEF) --lef $(CELL_LEF) \
+	  $(addprefix --lef ,$(SRAM_LEFS)) --result $(FAULTS)/utilization_sparse.txt
+	$(call expect_failure,$(FAULTS)/utilization_sparse.txt,over the recorded)
 
 include $(TSU_ROOT)/tools/checks.mk

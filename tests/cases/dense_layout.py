@@ -1,25 +1,26 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# dense_layout.py          Small placed DEF filled past the target
+# dense_layout.py          Small placed DEF at a given cell share
 # ----------------------------------------------------------------------------
 
 import sys
 
 # One 1 kbyte SRAM (479.78 x 397.5 um) in a core of 300 rows of 1,200 sites
-# (552 x 816 um), with scan flops of 12.88 x 2.72 um filling 70% of the rest.
+# (552 x 816 um), with scan flops of 12.88 x 2.72 um filling the given share
+# of the rest.
 ROWS = 300
 SITES = 1200
 MACRO_AREA = 479.78 * 397.5
 FLOP_AREA = 12.88 * 2.72
-SHARE = 0.70
 
 
 def main():
-    if len(sys.argv) != 2:
-        print("usage: dense_layout.py DEF")
+    if len(sys.argv) != 3:
+        print("usage: dense_layout.py DEF SHARE")
         return 1
+    share = float(sys.argv[2])
     core = ROWS * 2.72 * SITES * 0.46
-    flops = round(SHARE * (core - MACRO_AREA) / FLOP_AREA)
+    flops = round(share * (core - MACRO_AREA) / FLOP_AREA)
 
     lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN dense ;",
              "UNITS DISTANCE MICRONS 1000 ;",
@@ -39,6 +40,13 @@ def main():
     lines += ["END COMPONENTS", "END DESIGN", ""]
     with open(sys.argv[1], "w") as out:
         out.write("\n".join(lines))
+
+    # Its netlist, with plain flops that the outline counts as scan flops
+    netlist = ["module dense ();", "  sky130_sram_1kbyte_1rw1r_32x256_8 u_macro ();"]
+    netlist += [f"  sky130_fd_sc_hd__dfrtp_4 u_flop_{index} ();" for index in range(flops)]
+    netlist += ["endmodule", ""]
+    with open(sys.argv[1].removesuffix(".def") + ".v", "w") as out:
+        out.write("\n".join(netlist))
     print(f"dense_layout: {flops} flops in {sys.argv[1]}")
     return 0
 

@@ -103,17 +103,21 @@ export TSU_MOUTH_LENGTH              ?= 480
 # beside each table (1), or none (0). Without them, one of the run 020
 # trials placed a line 1 accumulator on both sides of bank row 4, and its
 # own adder paths missed setup by 1.3 ns at the global route.
+# The channel part reaches west as far as TSU_ACCUM_DENSITY needs (69% in
+# run 023, from x = 1,100 um); since the port-0 strips grew to hold the
+# replay queues, it reaches further west.
 export TSU_ACCUM_FENCE               ?= 1
-export TSU_ACCUM_WEST                ?= 1100
+export TSU_ACCUM_DENSITY             ?= 0.69
 
-# Bank port fences (1) or none (0): each bank's write port, lane select and
-# read address registers in a strip TSU_BANK_STRIP um high along its port-0
-# edge, and its capture register in a strip TSU_RESULT_STRIP um high along
-# its port-1 edge, beyond the macro halo (TSU_BANK_CLEAR). With the ports
-# facing channels A and C, they took the overflow of the first global route
-# from 106,286 to 94,796 tracks (run 023).
+# Bank port fences (1) or none (0): each bank's write port, lane select,
+# replay queue and read-port registers in a strip along its port-0 edge,
+# sized at TSU_BANK_DENSITY, and its capture register and result tag in a
+# strip TSU_RESULT_STRIP um high along its port-1 edge, beyond the macro
+# halo (TSU_BANK_CLEAR). With the ports facing channels A and C, they took
+# the overflow of the first global route from 106,286 to 94,796 tracks
+# (run 023, a 14 um strip before the queues moved into the banks).
 export TSU_BANK_FENCE                ?= 1
-export TSU_BANK_STRIP                ?= 14
+export TSU_BANK_DENSITY              ?= 0.60
 export TSU_RESULT_STRIP              ?= 8
 export TSU_BANK_CLEAR                =  5
 

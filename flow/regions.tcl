@@ -44,9 +44,9 @@ set hub_east [expr {[microns [$core xMax]] - $port_strip}]
 # Members and areas
 # ----------------------------------------------------------------------------
 
-# The arbiter with its replay queues holds the state of the one-cycle
-# accept loop, and the crossbar's tag stages follow the grants. The
-# address maps and the accumulators' U registers start that loop (the U
+# The arbiter holds the state of the one-cycle accept loop and the offer
+# broadcast registers, and the crossbar the results' way into the X
+# registers. The address maps and the accumulators' U registers start that loop (the U
 # register's frames and banks decide next_ready and next_count, which set
 # the arbiter's rooms), so they join the hub too. Each
 # assembly takes its line's copy of the crossbar's X register, whose selects
@@ -326,43 +326,29 @@ foreach {name globs} $patterns {
 # channel B and the column gaps, the south and north strips held no cell,
 # and every write data, write row and read row net of those banks ran up
 # or down a 30 um gap past a whole bank row to its pins. With
-# TSU_BANK_FENCE 1, each bank's logic is held beside its own pins: a strip
-# TSU_BANK_STRIP um high along the macro's port-0 edge, in its write
-# channel, takes the write port, the lane select and the read address
-# registers (port 1's address pins but two sit on the port-0 half of the
-# macro's side edge and on its port-0 edge), and a strip TSU_RESULT_STRIP
-# um high along the port-1 edge, in its read channel, takes the capture
-# register with its half select, whose data pins lie on that edge.
-# The strips start beyond the macro halo, which the flow does not export
-# to this stage: TSU_BANK_CLEAR repeats it.
+# TSU_BANK_FENCE 1, each bank's logic is held beside its own pins. A strip
+# along the macro's port-0 edge, in its write channel, takes the write
+# port, the lane select, the replay queue with its offer register and the
+# read-port registers (port 1's address pins but two sit on the port-0
+# half of the macro's side edge and on its port-0 edge). Its height is the
+# largest bank's port-0 cell area at TSU_BANK_DENSITY over the macro's
+# width. A strip TSU_RESULT_STRIP um high along the port-1 edge, in its
+# read channel, takes the capture register with its half select, whose
+# data pins lie on that edge, and the result's tag. The strips start
+# beyond the macro halo, which the flow does not export to this stage:
+# TSU_BANK_CLEAR repeats it.
 set macro_halo_y $::env(TSU_BANK_CLEAR)
 set ::tsu_strip_inset 0.0
 if {$::env(TSU_BANK_FENCE)} {
-  set write_strip $::env(TSU_BANK_STRIP)
-  set read_strip  $::env(TSU_RESULT_STRIP)
-  set ::tsu_strip_inset [expr {max($write_strip, $read_strip)}]
+  set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+  set write_strip 0.0
   foreach bank [lsort -integer [array names bank_box]] {
     set macro $bank_inst($bank)
-    set box $bank_box($bank)
-    set mx0 [microns [$box xMin]]
-    set mx1 [microns [$box xMax]]
-    set my0 [microns [$box yMin]]
-    set my1 [microns [$box yMax]]
-    # Port 0 faces south in R0 and MY, north in MX and R180
-    set orient [$macro getOrient]
-    set south [expr {$orient eq "R0" || $orient eq "MY"}]
-    if {$south} {
-      set write_box [list $mx0 [expr {$my0 - $macro_halo_y - $write_strip}] $mx1 [expr {$my0 - $macro_halo_y}]]
-      set read_box  [list $mx0 [expr {$my1 + $macro_halo_y}] $mx1 [expr {$my1 + $macro_halo_y + $read_strip}]]
-    } else {
-      set write_box [list $mx0 [expr {$my1 + $macro_halo_y}] $mx1 [expr {$my1 + $macro_halo_y + $write_strip}]]
-      set read_box  [list $mx0 [expr {$my0 - $macro_halo_y - $read_strip}] $mx1 [expr {$my0 - $macro_halo_y}]]
-    }
 
-    # The capture register and its half select are named; the multiplexer
-    # cells in front of it are those on a net of the macro's read data, and
-    # the rest of the bank, the chip-select gates and ties too, is port-0
-    # side.
+    # The capture register, its half select and the result's tag are
+    # named; the multiplexer cells in front of the capture register are
+    # those on a net of the macro's read data, and the rest of the bank,
+    # the chip-select gates and ties too, is port-0 side.
     set read_insts {}
     set write_insts {}
     set read_nets {}
@@ -390,8 +376,40 @@ if {$::env(TSU_BANK_FENCE)} {
         lappend write_insts $inst
       }
     }
-    fence_insts bank${bank}_write [list $write_box] $write_insts
-    fence_insts bank${bank}_read [list $read_box] $read_insts
+    set bank_read($bank)  $read_insts
+    set bank_write($bank) $write_insts
+    set write_area 0.0
+    foreach inst $write_insts {
+      set master [$inst getMaster]
+      set write_area [expr {$write_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    set width [expr {[microns [$bank_box($bank) xMax]] - [microns [$bank_box($bank) xMin]]}]
+    set write_strip [expr {max($write_strip, $write_area / $::env(TSU_BANK_DENSITY) / $width)}]
+  }
+  set write_strip [expr {ceil($write_strip / $row_height) * $row_height}]
+  set read_strip  $::env(TSU_RESULT_STRIP)
+  set ::tsu_strip_inset [expr {max($write_strip, $read_strip)}]
+  utl::report [format "Bank port-0 strips %.2f um high at density %.2f" $write_strip \
+    $::env(TSU_BANK_DENSITY)]
+
+  foreach bank [lsort -integer [array names bank_box]] {
+    set box $bank_box($bank)
+    set mx0 [microns [$box xMin]]
+    set mx1 [microns [$box xMax]]
+    set my0 [microns [$box yMin]]
+    set my1 [microns [$box yMax]]
+    # Port 0 faces south in R0 and MY, north in MX and R180
+    set orient [$bank_inst($bank) getOrient]
+    set south [expr {$orient eq "R0" || $orient eq "MY"}]
+    if {$south} {
+      set write_box [list $mx0 [expr {$my0 - $macro_halo_y - $write_strip}] $mx1 [expr {$my0 - $macro_halo_y}]]
+      set read_box  [list $mx0 [expr {$my1 + $macro_halo_y}] $mx1 [expr {$my1 + $macro_halo_y + $read_strip}]]
+    } else {
+      set write_box [list $mx0 [expr {$my1 + $macro_halo_y}] $mx1 [expr {$my1 + $macro_halo_y + $write_strip}]]
+      set read_box  [list $mx0 [expr {$my0 - $macro_halo_y - $read_strip}] $mx1 [expr {$my0 - $macro_halo_y}]]
+    }
+    fence_insts bank${bank}_write [list $write_box] $bank_write($bank)
+    fence_insts bank${bank}_read [list $read_box] $bank_read($bank)
   }
 }
 
@@ -401,25 +419,37 @@ if {$::env(TSU_BANK_FENCE)} {
 
 # With TSU_ACCUM_FENCE 1, each line's delay accumulators are held in the
 # east part of channel A (line 0) or C (line 1), between the banks' port
-# strips, from x =
-# TSU_ACCUM_WEST to the bank grid's east edge, and in the strip west of its
-# table. Unfenced, the placer can split one accumulator across a bank row
+# strips, and in the strip west of its table. Unfenced, the placer can split one accumulator across a bank row
 # when the channel fills.
 if {$::env(TSU_ACCUM_FENCE)} {
   set accum_channel(0) [list [microns [$bank_box(2) yMax]] [microns [$bank_box(5) yMin]]]
   set accum_channel(1) [list [microns [$bank_box(8) yMax]] [microns [$bank_box(11) yMin]]]
-  set accum_west $::env(TSU_ACCUM_WEST)
   foreach line {0 1} {
     lassign $accum_channel($line) cy0 cy1
     set tx0 [expr {[microns [$table_box($line) xMin]] - $table_clear}]
     set inset [expr {$table_clear + $::tsu_strip_inset}]
-    set accum_boxes [list [list $accum_west [expr {$cy0 + $inset}] $bank_east \
-      [expr {$cy1 - $inset}]]]
     if {$line == 0} {
-      lappend accum_boxes [list $hub_west $core_y0 $tx0 $hub_south]
+      set table_strip [list $hub_west $core_y0 $tx0 $hub_south]
     } else {
-      lappend accum_boxes [list $hub_west $hub_north $tx0 $core_y1]
+      set table_strip [list $hub_west $hub_north $tx0 $core_y1]
     }
+    lassign $table_strip sx0 sy0 sx1 sy1
+
+    # The channel part runs west from the bank grid's east edge as far as
+    # the accumulators need at TSU_ACCUM_DENSITY, after the strip beside
+    # the table. The U registers are in the hub already.
+    set accum_area 0.0
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL"} continue
+      if {![string match "gen_line?${line}?.u_delay_accum.*" [string map {\\ {}} [$inst getName]]]} continue
+      set master [$inst getMaster]
+      set accum_area [expr {$accum_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    set height [expr {$cy1 - $cy0 - 2 * $inset}]
+    set length [expr {($accum_area / $::env(TSU_ACCUM_DENSITY) - ($sx1 - $sx0) * ($sy1 - $sy0)) / $height}]
+    set accum_west [expr {max($bank_west, $bank_east - max($length, 0.0))}]
+    set accum_boxes [list [list $accum_west [expr {$cy0 + $inset}] $bank_east \
+      [expr {$cy1 - $inset}]] $table_strip]
     fence accum$line $accum_boxes [list gen_line?${line}?.u_delay_accum.*]
   }
 }

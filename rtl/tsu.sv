@@ -215,12 +215,19 @@ module tsu
   // Banks
   // ==========================================================================
 
-  logic [11:0]  grant_select;
-  logic [8:0]   grant_row    [NUM_BANKS];
-  logic [11:0]  grant_half;
+  offer_bus_t   offer_bus_a  [2];
+  offer_bus_t   offer_bus_c  [2];
+  logic [11:0]  result_valid;
+  read_tag_t    result_tag   [NUM_BANKS];
   logic [15:0]  result       [NUM_BANKS];
 
+  // Banks 0 to 5 take their offers from channel A, banks 6 to 11 from C
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : gen_bank
+    offer_bus_t offer_bus [2];
+
+    assign offer_bus[0] = (bank < NUM_BANKS / 2) ? offer_bus_a[0] : offer_bus_c[0];
+    assign offer_bus[1] = (bank < NUM_BANKS / 2) ? offer_bus_a[1] : offer_bus_c[1];
+
     tsu_bank #(
       .BANK (bank)
     ) u_bank (
@@ -231,9 +238,9 @@ module tsu
       .broadcast_word  (broadcast_word),
       .broadcast_frame (broadcast_frame),
       .broadcast_data  (broadcast_data),
-      .grant_select    (grant_select[bank]),
-      .grant_row       (grant_row[bank]),
-      .grant_half      (grant_half[bank]),
+      .offer_bus       (offer_bus),
+      .result_valid    (result_valid[bank]),
+      .result_tag      (result_tag[bank]),
       .result          (result[bank])
     );
   end
@@ -547,13 +554,9 @@ module tsu
   // Hub: arbiter and read crossbar
   // ==========================================================================
 
-  logic [11:0]  grant_valid;
-  read_tag_t    grant_tag    [NUM_BANKS];
-
   tsu_arbiter u_arbiter (
     .clk          (core_clk_root),
     .rst_n        (rst_n),
-    .scan_en      (scan_en),
     .offer_valid  (offer_valid),
     .offer_slot   (offer_slot),
     .offer_group  (offer_group),
@@ -563,19 +566,15 @@ module tsu
     .next_ready   (next_ready),
     .next_count   (next_count),
     .accept       (accept),
-    .frame_x      (frame_x),
-    .grant_select (grant_select),
-    .grant_row    (grant_row),
-    .grant_half   (grant_half),
-    .grant_valid  (grant_valid),
-    .grant_tag    (grant_tag)
+    .offer_bus_a  (offer_bus_a),
+    .offer_bus_c  (offer_bus_c)
   );
 
   tsu_read_xbar u_read_xbar (
     .clk          (core_clk_root),
     .rst_n        (rst_n),
-    .grant_valid  (grant_valid),
-    .grant_tag    (grant_tag),
+    .result_valid (result_valid),
+    .result_tag   (result_tag),
     .result       (result),
     .write_enable (write_enable),
     .write_data   (write_data),

@@ -86,8 +86,9 @@ module tsu_addr_map
   // ==========================================================================
 
   // X and W come from the west strip, a die width away, so they are
-  // registered here first. A cycle of age is safe: a hold only lasts a cycle
-  // longer, and the bank port checks the age again at grant.
+  // registered here first. The cycle of age is safe: a hold only lasts a
+  // cycle longer, and LATE_AGE leaves two frame steps for the twelve cycles
+  // at most from this register to the SRAM read.
   frame_t frame_x_q;
   frame_t frame_w_q;
 
@@ -141,9 +142,9 @@ module tsu_addr_map
   // ==========================================================================
 
   // Slot and group number are registered once for the four members, and
-  // the arbiter adds the line and member index as constants. Every offer
-  // bit fans out to all twelve replay queues across the hub, so each flop
-  // left out here is a net tree less there.
+  // the banks add the line and member index as constants. Every offer bit
+  // crosses the hub to the offer broadcast register, so each flop left out
+  // here is a net less there.
   member_req_t next_member [GROUP_SIZE];
 
   always_comb begin

@@ -1,14 +1,12 @@
 // ----------------------------------------------------------------------------
-// tsu_arbiter.sv           Joint accept, bank grants and replay queues
+// tsu_arbiter.sv           Joint accept and offer broadcast register
 // ----------------------------------------------------------------------------
 
 module tsu_arbiter
   import tsu_pkg::*;
-  import tsu_bank_offset_pkg::BANK_OFFSET;
 (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
 
   // Offers from the address maps
   input  logic [1:0]  offer_valid,
@@ -21,17 +19,9 @@ module tsu_arbiter
   input  logic [2:0]  next_count [2][NUM_BANKS],
   output logic [1:0]  accept,
 
-  // Frame being written
-  input  frame_t      frame_x,
-
-  // Bank read ports
-  output logic [11:0] grant_select,
-  output logic [8:0]  grant_row [NUM_BANKS],
-  output logic [11:0] grant_half,
-
-  // Tags to the crossbar
-  output logic [11:0] grant_valid,
-  output read_tag_t   grant_tag [NUM_BANKS]
+  // Accepted offers to banks 0 to 5 (channel A) and 6 to 11 (channel C)
+  output offer_bus_t  offer_bus_a [2],
+  output offer_bus_t  offer_bus_c [2]
 );
 
   localparam logic [3:0] DEPTH = 4'(QUEUE_DEPTH);
@@ -40,15 +30,12 @@ module tsu_arbiter
   logic [3:0]  room_both [NUM_BANKS];
   logic [3:0]  room_line [2][NUM_BANKS];
   logic        turn;
-  read_req_t   offer_req [2][GROUP_SIZE];
-  read_req_t   grant_req [NUM_BANKS];
 
   logic [11:0] fit_both;
   logic [11:0] fit_line [2];
   logic        all_fit_both;
   logic [1:0]  all_fit_line;
   logic        turn_used;
-  logic [3:0]  order [2][GROUP_SIZE];
 
   // --------------------------------------------------------------------------
   // Joint accept
@@ -127,93 +114,21 @@ module tsu_arbiter
   end
 
   // --------------------------------------------------------------------------
-  // Bank grants and queues
+  // Occupancy counters
   // --------------------------------------------------------------------------
 
-  // Requests rebuilt from the offers
-  always_comb begin
-    for (int line = 0; line < 2; line++) begin
-      for (int member = 0; member < GROUP_SIZE; member++) begin
-        offer_req[line][member].zero    = offer_member[line][member].zero;
-        offer_req[line][member].late    = offer_member[line][member].late;
-        offer_req[line][member].line    = 1'(line);
-        offer_req[line][member].slot    = offer_slot[line];
-        offer_req[line][member].channel = {offer_group[line], 2'(member)};
-        offer_req[line][member].half    = offer_member[line][member].half;
-        offer_req[line][member].block   = offer_member[line][member].frame.block;
-      end
-    end
-  end
-
-  // Order of each request among those of its offer to the same bank, as a
-  // one-hot count of the requests ahead. It needs no bank decode, so it is
-  // formed once for all banks and in parallel with the decode.
-  always_comb begin
-    for (int line = 0; line < 2; line++) begin
-      for (int member = 0; member < GROUP_SIZE; member++) begin
-        order[line][member] = 4'b0001;
-
-        for (int other = 0; other < member; other++) begin
-          if (offer_bank[line][other] == offer_bank[line][member]) begin
-            order[line][member] = order[line][member] << 1;
-          end
-        end
-      end
-    end
-  end
-
-  for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : gen_queue
-    logic [GROUP_SIZE-1:0]   match [2];
-    logic [1:0]              hit;
-    logic                    held;
-    logic                    empty;
-    read_req_t               first_req [2];
-    read_req_t               head_req;
-    logic [3:0]              count_both;
-    logic [3:0]              next_occupancy [4];
-    logic [2*GROUP_SIZE-1:0] push_valid;
-    logic [3:0]              push_rank [2*GROUP_SIZE];
-    read_req_t               push_req [2*GROUP_SIZE];
-
-    // Requests of each offer to this bank
-    always_comb begin
-      for (int line = 0; line < 2; line++) begin
-        for (int member = 0; member < GROUP_SIZE; member++) begin
-          match[line][member] = offer_bank[line][member] == 4'(bank);
-        end
-      end
-    end
-
-    // First request of each offer, for a grant that bypasses an empty queue
-    always_comb begin
-      for (int line = 0; line < 2; line++) begin
-        first_req[line] = offer_req[line][GROUP_SIZE-1];
-
-        for (int member = GROUP_SIZE - 2; member >= 0; member--) begin
-          if (match[line][member]) begin
-            first_req[line] = offer_req[line][member];
-          end
-        end
-      end
-    end
+  // Each counter runs two cycles ahead of its bank's own queue occupancy.
+  // A bank grants one read in every cycle in which its queue or its new
+  // requests hold one, so the counter needs nothing back from the bank.
+  for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : gen_count
+    logic [1:0] hit;
+    logic       held;
+    logic [3:0] count_both;
+    logic [3:0] next_occupancy [4];
 
     assign held   = occupancy[bank] != 4'd0;
-    assign empty  = ~held;
     assign hit[0] = offer_count[0][bank] != 3'd0;
     assign hit[1] = offer_count[1][bank] != 3'd0;
-
-    // Every accepted request is pushed, also the one that an empty queue
-    // grants at once, which lands in a free entry.
-    always_comb begin
-      for (int member = 0; member < GROUP_SIZE; member++) begin
-        push_req[member]                = offer_req[0][member];
-        push_req[GROUP_SIZE + member]   = offer_req[1][member];
-        push_rank[member]               = order[0][member];
-        push_rank[GROUP_SIZE + member]  = order[1][member];
-        push_valid[member]              = accept[0] & match[0][member];
-        push_valid[GROUP_SIZE + member] = accept[1] & match[1][member];
-      end
-    end
 
     // Occupancy after the grant, for each value of accept
     assign count_both = 4'(offer_count[0][bank]) + 4'(offer_count[1][bank]);
@@ -233,93 +148,71 @@ module tsu_arbiter
         occupancy[bank] <= next_occupancy[accept];
       end
     end
+  end
 
-    tsu_replay_queue u_replay_queue (
-      .clk          (clk),
-      .rst_n        (rst_n),
-      .scan_en      (scan_en),
-      .bypass       (empty),
-      .push_valid   (push_valid),
-      .push_rank    (push_rank),
-      .push_req     (push_req),
-      .first_count  (offer_count[0][bank]),
-      .first_pushed (accept[0]),
-      .pop          (held),
-      .head_req     (head_req)
-    );
+  // --------------------------------------------------------------------------
+  // Offer broadcast register
+  // --------------------------------------------------------------------------
 
-    // Grant register
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        grant_valid[bank] <= 1'b0;
-      end
-      else begin
-        grant_valid[bank] <= held | (accept[0] & hit[0]) | (accept[1] & hit[1]);
-      end
-    end
+  // Only the valid bits wait for accept. The address maps' M registers hold
+  // their fields between offers, so the fields are copied in every cycle.
+  // Each channel gets its own copy (bus_a_* and bus_c_*), which the layout
+  // places at that channel's mouth.
+  logic [1:0]                     bus_a_valid;
+  logic [1:0]                     bus_c_valid;
+  logic [1:0]                     bus_a_slot [2];
+  logic [1:0]                     bus_c_slot [2];
+  logic [2:0]                     bus_a_group [2];
+  logic [2:0]                     bus_c_group [2];
+  offer_member_t [GROUP_SIZE-1:0] member_next [2];
+  offer_member_t [GROUP_SIZE-1:0] bus_a_member [2];
+  offer_member_t [GROUP_SIZE-1:0] bus_c_member [2];
 
-    always_ff @(posedge clk) begin
-      if (held) begin
-        grant_req[bank] <= head_req;
-      end
-      else if (accept[0] && hit[0]) begin
-        grant_req[bank] <= first_req[0];
-      end
-      else begin
-        grant_req[bank] <= first_req[1];
+  always_comb begin
+    for (int line = 0; line < 2; line++) begin
+      for (int member = 0; member < GROUP_SIZE; member++) begin
+        member_next[line][member].bank  = offer_bank[line][member];
+        member_next[line][member].half  = offer_member[line][member].half;
+        member_next[line][member].zero  = offer_member[line][member].zero;
+        member_next[line][member].late  = offer_member[line][member].late;
+        member_next[line][member].block = offer_member[line][member].frame.block[3:0];
       end
     end
   end
 
-  // --------------------------------------------------------------------------
-  // Age re-check and bank read ports, stage P
-  // --------------------------------------------------------------------------
-
-  for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : gen_grant
-    logic [4:0]        pos_sum;
-    logic [3:0]        grant_pos;
-    logic [11:0]       block_age;
-    logic signed [4:0] pos_age;
-    logic              block_old;
-    logic              late_now;
-
-    // Position of the granted frame, from bank = (h(c) + pos) mod 12
-    assign pos_sum   = 5'(bank) + 5'(NUM_BANKS) - 5'(BANK_OFFSET[grant_req[bank].channel]);
-    assign grant_pos = (pos_sum >= 5'(NUM_BANKS)) ? 4'(pos_sum - 5'(NUM_BANKS)) : pos_sum[3:0];
-
-    // With age = 12 x block difference + pos difference, an age above 188
-    // frames needs the pos difference only at block differences 15 and 16.
-    // Negative block differences are newer frames and never late.
-    assign block_age = frame_x.block - grant_req[bank].block;
-    assign pos_age   = 5'(frame_x.pos) - 5'(grant_pos);
-    assign block_old = !block_age[11] && block_age >= 12'd17;
-
-    always_comb begin
-      if (block_old) begin
-        late_now = 1'b1;
-      end
-      else if (block_age == 12'd16) begin
-        late_now = pos_age >= -5'sd3;
-      end
-      else if (block_age == 12'd15) begin
-        late_now = pos_age >= 5'sd9;
-      end
-      else begin
-        late_now = 1'b0;
-      end
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bus_a_valid <= 2'b00;
+      bus_c_valid <= 2'b00;
     end
+    else begin
+      bus_a_valid <= accept;
+      bus_c_valid <= accept;
+    end
+  end
 
-    // Read port
-    assign grant_select[bank] = grant_valid[bank] & ~grant_req[bank].zero & ~late_now;
-    assign grant_row[bank]    = {grant_req[bank].channel, grant_req[bank].block[3:0]};
-    assign grant_half[bank]   = grant_req[bank].half;
+  always_ff @(posedge clk) begin
+    for (int line = 0; line < 2; line++) begin
+      bus_a_slot[line]   <= offer_slot[line];
+      bus_c_slot[line]   <= offer_slot[line];
+      bus_a_group[line]  <= offer_group[line];
+      bus_c_group[line]  <= offer_group[line];
+      bus_a_member[line] <= member_next[line];
+      bus_c_member[line] <= member_next[line];
+    end
+  end
 
-    // Tag
-    assign grant_tag[bank].zero    = grant_req[bank].zero;
-    assign grant_tag[bank].late    = grant_req[bank].zero ? grant_req[bank].late : late_now;
-    assign grant_tag[bank].line    = grant_req[bank].line;
-    assign grant_tag[bank].slot    = grant_req[bank].slot;
-    assign grant_tag[bank].channel = grant_req[bank].channel;
+  always_comb begin
+    for (int line = 0; line < 2; line++) begin
+      offer_bus_a[line].valid  = bus_a_valid[line];
+      offer_bus_a[line].slot   = bus_a_slot[line];
+      offer_bus_a[line].group  = bus_a_group[line];
+      offer_bus_a[line].member = bus_a_member[line];
+      offer_bus_c[line].valid  = bus_c_valid[line];
+      offer_bus_c[line].slot   = bus_c_slot[line];
+      offer_bus_c[line].group  = bus_c_group[line];
+      offer_bus_c[line].member = bus_c_member[line];
+    end
   end
 
 endmodule

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// tsu_bank.sv              Sample bank with its port registers
+// tsu_bank.sv              Sample bank with its replay queue and ports
 // ----------------------------------------------------------------------------
 
 module tsu_bank
@@ -18,12 +18,12 @@ module tsu_bank
   input  frame_t       broadcast_frame,
   input  logic [127:0] broadcast_data,
 
-  // Read port from the hub, stage P
-  input  logic         grant_select,
-  input  logic [8:0]   grant_row,
-  input  logic         grant_half,
+  // Accepted offers from the hub, stage B
+  input  offer_bus_t   offer_bus [2],
 
-  // Capture register, end of stage R
+  // Result with its tag, end of stage R
+  output logic         result_valid,
+  output read_tag_t    result_tag,
   output logic [15:0]  result
 );
 
@@ -36,12 +36,34 @@ module tsu_bank
   logic [8:0]  write_row;
   logic [31:0] write_data;
 
+  logic [1:0]                    offer_valid;
+  logic [1:0]                    offer_slot [2];
+  logic [2:0]                    offer_group [2];
+  bank_member_t [GROUP_SIZE-1:0] offer_member [2];
+
+  logic [3:0]                    queue_occupancy;
+  logic                          held;
+  logic [GROUP_SIZE-1:0]         match [2];
+  logic [1:0]                    hit;
+  logic [2*GROUP_SIZE-1:0]       push_valid;
+  logic [3:0]                    push_rank [2*GROUP_SIZE];
+  read_req_t                     push_req [2*GROUP_SIZE];
+  logic [2:0]                    first_count;
+  logic [3:0]                    push_count;
+  read_req_t                     first_req [2];
+  read_req_t                     head_req;
+  logic                          grant_valid;
+  read_req_t                     grant_req;
+  logic                          grant_select;
+
   logic        read_select;
   logic [8:0]  read_row;
   logic        read_half;
 
   logic        access_valid;
+  read_tag_t   access_tag;
   logic        data_valid;
+  read_tag_t   data_tag;
   logic        data_half;
 
   logic [31:0] read_data;
@@ -101,17 +123,148 @@ module tsu_bank
   end
 
   // --------------------------------------------------------------------------
-  // Read port, stage P
+  // Offer register, stage B
   // --------------------------------------------------------------------------
 
-  // Zero and late reads arrive with chip select off. The hub keeps their
-  // tags and zeroes their results.
+  // Each member's bank is compared before the register, so the queue stage
+  // starts from one match bit a member. The fields follow the hub's
+  // register, which holds them between offers, without a load enable.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offer_valid <= 2'b00;
+    end
+    else begin
+      offer_valid[0] <= offer_bus[0].valid;
+      offer_valid[1] <= offer_bus[1].valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int line = 0; line < 2; line++) begin
+      offer_slot[line]  <= offer_bus[line].slot;
+      offer_group[line] <= offer_bus[line].group;
+
+      for (int member = 0; member < GROUP_SIZE; member++) begin
+        offer_member[line][member].match <= offer_bus[line].member[member].bank == 4'(BANK);
+        offer_member[line][member].half  <= offer_bus[line].member[member].half;
+        offer_member[line][member].zero  <= offer_bus[line].member[member].zero;
+        offer_member[line][member].late  <= offer_bus[line].member[member].late;
+        offer_member[line][member].block <= offer_bus[line].member[member].block;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Replay queue and grant, stage Q
+  // --------------------------------------------------------------------------
+
+  // Requests of the registered offers, line 0 in channel order and then
+  // line 1. Each rank is a one-hot count of the matching members ahead of
+  // it in its own offer.
+  always_comb begin
+    first_count = 3'd0;
+
+    for (int line = 0; line < 2; line++) begin
+      logic [3:0] rank;
+
+      rank = 4'b0001;
+
+      for (int member = 0; member < GROUP_SIZE; member++) begin
+        int port;
+
+        port = GROUP_SIZE * line + member;
+
+        match[line][member]         = offer_member[line][member].match;
+        push_valid[port]            = offer_valid[line] & match[line][member];
+        push_rank[port]             = rank;
+        push_req[port].tag.zero     = offer_member[line][member].zero;
+        push_req[port].tag.late     = offer_member[line][member].late;
+        push_req[port].tag.line     = 1'(line);
+        push_req[port].tag.slot     = offer_slot[line];
+        push_req[port].tag.channel  = {offer_group[line], 2'(member)};
+        push_req[port].half         = offer_member[line][member].half;
+        push_req[port].block        = offer_member[line][member].block;
+
+        if (match[line][member]) begin
+          rank = rank << 1;
+
+          if (line == 0) begin
+            first_count = first_count + 3'd1;
+          end
+        end
+      end
+    end
+  end
+
+  // First request of each offer, for a grant that bypasses an empty queue
+  always_comb begin
+    for (int line = 0; line < 2; line++) begin
+      first_req[line] = push_req[GROUP_SIZE * line + GROUP_SIZE - 1];
+
+      for (int member = GROUP_SIZE - 2; member >= 0; member--) begin
+        if (match[line][member]) begin
+          first_req[line] = push_req[GROUP_SIZE * line + member];
+        end
+      end
+    end
+  end
+
+  assign held   = queue_occupancy != 4'd0;
+  assign hit[0] = offer_valid[0] & |match[0];
+  assign hit[1] = offer_valid[1] & |match[1];
+
+  // Every request is pushed, also the one that an empty queue grants at
+  // once, which lands in a free entry.
+  tsu_replay_queue u_replay_queue (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .bypass       (~held),
+    .push_valid   (push_valid),
+    .push_rank    (push_rank),
+    .push_req     (push_req),
+    .first_count  (first_count),
+    .first_pushed (offer_valid[0]),
+    .pop          (held),
+    .head_req     (head_req),
+    .push_count   (push_count)
+  );
+
+  // The hub's counter for this bank held the same value two cycles earlier
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_occupancy <= '0;
+    end
+    else begin
+      queue_occupancy <= queue_occupancy + push_count - {3'd0, held | (push_valid != '0)};
+    end
+  end
+
+  // Grant: head of the queue first, then the first new request
+  assign grant_valid = held | hit[0] | hit[1];
+
+  always_comb begin
+    if (held) begin
+      grant_req = head_req;
+    end
+    else if (hit[0]) begin
+      grant_req = first_req[0];
+    end
+    else begin
+      grant_req = first_req[1];
+    end
+  end
+
+  // Zero reads, late ones included, get no chip select
+  assign grant_select = grant_valid & ~grant_req.tag.zero;
+
+  // Read port register
   always_ff @(posedge clk) begin
     read_select <= grant_select;
 
     if (grant_select) begin
-      read_row  <= grant_row;
-      read_half <= grant_half;
+      read_row  <= {grant_req.tag.channel, grant_req.block};
+      read_half <= grant_req.half;
     end
   end
 
@@ -133,19 +286,20 @@ module tsu_bank
   );
 
   // --------------------------------------------------------------------------
-  // Stage R and capture
+  // Stage R, capture and tags
   // --------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    if (access_valid) begin
+    if (read_select) begin
       data_half <= read_half;
     end
   end
 
   // Read data arrives after the falling edge, so this register has half a
-  // period and sits beside the macro.
+  // period and sits beside the macro. A zero read leaves it as it was, and
+  // its tag keeps the stale word out of the crossbar.
   always_ff @(posedge clk) begin
-    if (data_valid) begin
+    if (data_valid && !data_tag.zero) begin
       result <= data_half ? read_data[31:16] : read_data[15:0];
     end
   end
@@ -154,10 +308,26 @@ module tsu_bank
     if (!rst_n) begin
       access_valid <= 1'b0;
       data_valid   <= 1'b0;
+      result_valid <= 1'b0;
     end
     else begin
-      access_valid <= grant_select;
+      access_valid <= grant_valid;
       data_valid   <= access_valid;
+      result_valid <= data_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant_valid) begin
+      access_tag <= grant_req.tag;
+    end
+
+    if (access_valid) begin
+      data_tag <= access_tag;
+    end
+
+    if (data_valid) begin
+      result_tag <= data_tag;
     end
   end
 

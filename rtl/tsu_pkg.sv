@@ -12,7 +12,7 @@ package tsu_pkg;
   localparam int GROUP_SIZE   = 4;
   localparam int QUEUE_DEPTH  = 8;
   localparam int NUM_SLOTS    = 3;
-  localparam int LATE_AGE     = 188;
+  localparam int LATE_AGE     = 186;
   localparam int EXPIRE_AGE   = 8192;
   localparam int FRAME_COUNT  = 49152;
 
@@ -22,21 +22,6 @@ package tsu_pkg;
     logic [3:0]  pos;
   } frame_t;
 
-  // Read request, rebuilt in the arbiter and held to the grant register.
-  // It carries the block of its frame but not the position: a request
-  // waits in the queue of bank (h(c) + pos) mod 12 (specification, section
-  // 2.3), so the grant works the position out again from its bank and
-  // channel.
-  typedef struct packed {
-    logic        zero;
-    logic        late;
-    logic        line;
-    logic [1:0]  slot;
-    logic [4:0]  channel;
-    logic        half;
-    logic [11:0] block;
-  } read_req_t;
-
   // Fields of one offered request that differ within its group
   typedef struct packed {
     logic       zero;
@@ -45,7 +30,7 @@ package tsu_pkg;
     frame_t     frame;
   } member_req_t;
 
-  // Read tag, held in the hub while the bank reads
+  // Read tag, carried with the request through the bank to the crossbar
   typedef struct packed {
     logic       zero;
     logic       late;
@@ -53,5 +38,43 @@ package tsu_pkg;
     logic [1:0] slot;
     logic [4:0] channel;
   } read_tag_t;
+
+  // Queued read request. The row needs only block mod 16 of the frame,
+  // and the bank that holds the queue stands for the position.
+  typedef struct packed {
+    read_tag_t  tag;
+    logic       half;
+    logic [3:0] block;
+  } read_req_t;
+
+  // --------------------------------------------------------------------------
+  // Offer broadcast
+  // --------------------------------------------------------------------------
+
+  // One member of an accepted offer, as it leaves the hub
+  typedef struct packed {
+    logic [3:0] bank;
+    logic       half;
+    logic       zero;
+    logic       late;
+    logic [3:0] block;
+  } offer_member_t;
+
+  // Accepted offer of one line
+  typedef struct packed {
+    logic                           valid;
+    logic [1:0]                     slot;
+    logic [2:0]                     group;
+    offer_member_t [GROUP_SIZE-1:0] member;
+  } offer_bus_t;
+
+  // One member of an offer as a bank keeps it, with its bank compared
+  typedef struct packed {
+    logic       match;
+    logic       half;
+    logic       zero;
+    logic       late;
+    logic [3:0] block;
+  } bank_member_t;
 
 endpackage

@@ -8,11 +8,9 @@ module tsu_read_xbar
   input  logic         clk,
   input  logic         rst_n,
 
-  // Grant tags, stage P
-  input  logic [11:0]  grant_valid,
-  input  read_tag_t    grant_tag [NUM_BANKS],
-
-  // Bank capture registers
+  // Bank results with their tags, end of stage R
+  input  logic [11:0]  result_valid,
+  input  read_tag_t    result_tag [NUM_BANKS],
   input  logic [15:0]  result [NUM_BANKS],
 
   // Assembly write ports, per line
@@ -20,13 +18,6 @@ module tsu_read_xbar
   output logic [15:0]  write_data [2][NUM_CHANNELS],
   output logic [1:0]   write_late
 );
-
-  logic [11:0] access_valid;
-  logic [11:0] data_valid;
-  logic [11:0] result_valid;
-  read_tag_t   access_tag [NUM_BANKS];
-  read_tag_t   data_tag [NUM_BANKS];
-  read_tag_t   result_tag [NUM_BANKS];
 
   logic [11:0] line_valid [2];
   logic [11:0] line_read [2];
@@ -36,47 +27,13 @@ module tsu_read_xbar
   logic [11:0] line_late [2];
 
   // --------------------------------------------------------------------------
-  // Tag registers
-  // --------------------------------------------------------------------------
-
-  // Three stages, as in the bank, so that each tag reaches the X register
-  // together with its data.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      access_valid <= '0;
-      data_valid   <= '0;
-      result_valid <= '0;
-    end
-    else begin
-      access_valid <= grant_valid;
-      data_valid   <= access_valid;
-      result_valid <= data_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      if (grant_valid[bank]) begin
-        access_tag[bank] <= grant_tag[bank];
-      end
-
-      if (access_valid[bank]) begin
-        data_tag[bank] <= access_tag[bank];
-      end
-
-      if (data_valid[bank]) begin
-        result_tag[bank] <= data_tag[bank];
-      end
-    end
-  end
-
-  // --------------------------------------------------------------------------
   // X register
   // --------------------------------------------------------------------------
 
-  // The bank data cross the die into this register, so no logic is placed in
-  // front of it. A zero or late read leaves the bank's capture register as it
-  // was, and line_read keeps that stale word out of the data selects.
+  // The bank results and their tags cross the die into this register, so
+  // only the split by line stands in front of it. A zero or late read leaves
+  // the bank's capture register as it was, and line_read keeps that stale
+  // word out of the data selects.
   //
   // Each line has its own copy of the register, which the layout places
   // beside that line's assembly. With one register for both lines, the

@@ -9,7 +9,7 @@ module tsu_replay_queue
   input  logic                    rst_n,
   input  logic                    scan_en,
 
-  // Empty queue, from the occupancy held by the arbiter
+  // Empty queue, from the bank's occupancy
   input  logic                    bypass,
 
   // Pushes of the line 0 group (ports 0 to 3), then the line 1 group
@@ -21,13 +21,13 @@ module tsu_replay_queue
 
   // Head
   input  logic                    pop,
-  output read_req_t               head_req
+  output read_req_t               head_req,
+  output logic [3:0]              push_count
 );
 
   read_req_t  entry [QUEUE_DEPTH];
   logic [2:0] head;
   logic [2:0] tail;
-  logic [3:0] push_count;
   logic [2:0] distance [QUEUE_DEPTH];
   logic [2:0] second_distance [QUEUE_DEPTH];
   logic [3:0] first_place [QUEUE_DEPTH];
@@ -39,9 +39,9 @@ module tsu_replay_queue
   // Entry writes
   // --------------------------------------------------------------------------
 
-  // Each entry works out, from registers and early inputs, which rank a push
-  // needs to land in it. Only the one-hot rank of a push and the late
-  // push_valid and first_pushed then stand in front of the entry select.
+  // Each entry works out from its pointers and first_count which rank a
+  // push needs to land in it, so only the one-hot rank of a push,
+  // push_valid and first_pushed stand in front of the entry select.
   //
   // With bypass set, the first push of the cycle is granted around the queue
   // and lands one entry before the tail. The queue is empty then, so the

@@ -100,6 +100,18 @@ module tsu_regs
   assign table_access   = |table_selected;
   assign register_write = access_valid & access_write & ~table_access;
 
+  // Every line idle
+  logic lines_idle;
+
+  always_comb begin
+    lines_idle = 1'b1;
+    for (int line = 0; line < LINES; line++) begin
+      if (line_state[line] != 3'd0) begin
+        lines_idle = 1'b0;
+      end
+    end
+  end
+
   // ==========================================================================
   // Control and configuration
   // ==========================================================================
@@ -119,8 +131,10 @@ module tsu_regs
         line_abort <= access_wdata[4 +: LINES];
       end
 
-      // Presets at or above 49152 are dropped
-      if (register_write && access_addr == ADDR_FRAME && !aligned && access_wdata[15:14] != 2'b11) begin
+      // A preset is taken only while the lanes are unaligned and no line is
+      // active, because queued reads were checked for age against the old
+      // frame number. Presets at or above 49152 are dropped.
+      if (register_write && access_addr == ADDR_FRAME && !aligned && lines_idle && access_wdata[15:14] != 2'b11) begin
         frame_preset_valid <= 1'b1;
         frame_preset       <= access_wdata[15:0];
       end

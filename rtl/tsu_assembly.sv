@@ -34,7 +34,15 @@ module tsu_assembly
   logic [1:0]  take_slot;
   logic [2:0]  head;
   logic        beat;
+  logic [2:0]  next_head;
+  logic        next_beat;
   logic        handshake;
+
+  // Output select copies, one for each 32 data bits
+  localparam int DATA_COPIES = 8;
+
+  logic [DATA_COPIES-1:0] data_beat;
+  logic [2:0]             data_head [DATA_COPIES];
 
   // --------------------------------------------------------------------------
   // Slot storage
@@ -116,14 +124,27 @@ module tsu_assembly
   // qualifies the valid.
   always_comb begin
     fp_valid = 1'b0;
-    fp_data  = '0;
 
     for (int slot = 0; slot < NUM_SLOTS; slot++) begin
       if (head[slot]) begin
         fp_valid = fp_valid | (busy[slot] & (beat ? &filled[slot][31:16] : &filled[slot][15:0]));
+      end
+    end
+  end
 
-        for (int index = 0; index < 16; index++) begin
-          fp_data[16*index +: 16] = fp_data[16*index +: 16] | (beat ? half_word[slot][16 + index] : half_word[slot][index]);
+  // Each pair of half-words takes its beat and head from a copy of its own.
+  // fp_data leaves without an output register, and a single beat and head
+  // driving all 768 select points missed the output delay at ss.
+  always_comb begin
+    fp_data = '0;
+
+    for (int copy = 0; copy < DATA_COPIES; copy++) begin
+      for (int slot = 0; slot < NUM_SLOTS; slot++) begin
+        if (data_head[copy][slot]) begin
+          for (int index = 2 * copy; index < 2 * copy + 2; index++) begin
+            fp_data[16*index +: 16] = fp_data[16*index +: 16]
+                                    | (data_beat[copy] ? half_word[slot][16 + index] : half_word[slot][index]);
+          end
         end
       end
     end
@@ -136,22 +157,23 @@ module tsu_assembly
   // delay) reaches the line controller counters in the same cycle.
   assign beat1_done = handshake & beat;
 
-  // Beat and head slot
+  // Beat and head slot, and their copies for the data selects
+  assign next_beat = handshake ? ~beat : beat;
+  assign next_head = (handshake && beat) ? {head[1:0], head[2]} : head;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat      <= 1'b0;
       head      <= 3'b001;
+      data_beat <= '0;
+      data_head <= '{default: 3'b001};
       late_seen <= 1'b0;
     end
     else begin
-      if (handshake) begin
-        beat <= ~beat;
-      end
-
-      if (handshake && beat) begin
-        head <= {head[1:0], head[2]};
-      end
-
+      beat      <= next_beat;
+      head      <= next_head;
+      data_beat <= {DATA_COPIES{next_beat}};
+      data_head <= '{default: next_head};
       late_seen <= write_late;
     end
   end

@@ -28,7 +28,7 @@ EDGE = importlib.util.module_from_spec(SPEC)
 SPEC.loader.exec_module(EDGE)
 
 TOP_CELL = re.compile(r"_\d+_")
-QUEUE = re.compile(r"u_arbiter\.gen_queue\[\d+\]")
+QUEUE = re.compile(r"u_arbiter\.gen_queue\[\d+\]|gen_bank\[\d+\]\.u_bank\.u_replay_queue")
 
 
 def unit(inst):

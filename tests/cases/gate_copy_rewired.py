@@ -16,7 +16,7 @@ text = open(arguments.netlist).read()
 
 # The first copy's enable goes to the enable of a gate of another unit
 copy = re.search(r"sky130_fd_sc_hd__sdlclkp_\d+\s+(\\\S+_copy\d+)\s*\(\s*\.GATE\(([^()]*?)\)", text)
-other = re.search(r"sky130_fd_sc_hd__sdlclkp_\d+\s+\\u_arbiter\S+\s*\(\s*\.GATE\(([^()]*?)\)", text)
+other = re.search(r"sky130_fd_sc_hd__sdlclkp_\d+\s+\\gen_bank\S+\.u_replay_queue\.\S+\s*\(\s*\.GATE\(([^()]*?)\)", text)
 if not copy or not other or copy[2] == other[1]:
     sys.exit("gate_copy_rewired: no copy or no other enable found")
 start, end = copy.span(2)

@@ -2,6 +2,12 @@
 -- tsu_pipeline.m           Read arbitration pipeline, cycle by cycle
 -- ----------------------------------------------------------------------------
 
+-- Left out: twelve banks, queues of eight, three slots and eight groups of
+-- four (two banks, queues of two, two slots and one group of two here). The
+-- age limit, LATE, LIMIT, EXPIRED and ALIGN_LOST are not modelled, because
+-- zero and late reads take the path of normal reads through the hub and the
+-- bank. Data values are replaced by the identity of each read.
+
 const
   LINES           : 2;
   BANKS           : 2;
@@ -13,15 +19,17 @@ const
   BEATS           : 2;
   BEAT_SIZE       : 1;
 
-  -- Grant register to slot write: P, R (two cycles), X, W
-  DELAY           : 5;
+  -- Read-port register to slot write: R (two cycles), X, W
+  DELAY           : 4;
 
   -- Longest wait of an offer in M, in cycles. A limit of two fails, because
   -- a line that arrives on its turn can pass one that already waits.
   WAIT_LIMIT      : 3;
 
-  -- Set only by the fault run, which must end in a queue overflow
+  -- Set only by the fault runs. The first must end in a queue overflow, the
+  -- second in a hub counter that differs from its bank.
   PER_LINE_ACCEPT : false;
+  HUB_COUNTS_TURN_ONLY : false;
 
 type
   line_t    : 0..LINES-1;
@@ -34,11 +42,13 @@ type
   member_t  : 0..GROUP_SIZE-1;
   channel_t : 0..CHANNELS-1;
   entry_t   : 0..QUEUE_DEPTH-1;
-  depth_t   : 0..QUEUE_DEPTH;
   stage_t   : 0..DELAY-1;
   count_t   : 0..LINES*GROUP_SIZE;
   age_t     : 0..SLOTS*CHANNELS-1;
   wait_t    : 0..WAIT_LIMIT;
+
+  -- Occupancy as counted, which a fault run can take past the depth
+  fill_t    : 0..QUEUE_DEPTH+2*LINES*GROUP_SIZE;
 
   -- A focal point is named by its place behind the oldest one of its line,
   -- which is also its assembly slot, so the model holds no sequence number.
@@ -48,7 +58,7 @@ type
     channel : channel_t;
   end;
 
-  -- U and M registers of a line
+  -- U, M and accepted offer registers of a line
   group_register_t : record
     valid : boolean;
     focal : focal_t;
@@ -56,8 +66,16 @@ type
     bank  : array [member_t] of bank_t;
   end;
 
+  -- Offer register at a bank, one per line, holding that bank's members
+  bank_offer_t : record
+    valid  : boolean;
+    focal  : focal_t;
+    group  : group_t;
+    member : array [member_t] of boolean;
+  end;
+
   queue_t : record
-    occupancy : depth_t;
+    occupancy : fill_t;
     entry     : array [entry_t] of request_t;
   end;
 
@@ -79,10 +97,17 @@ type
 -- State
 -- ----------------------------------------------------------------------------
 var
-  line_unit : array [line_t] of line_unit_t;
-  queue     : array [bank_t] of queue_t;
-  turn      : line_t;
-  delay     : array [stage_t] of array [bank_t] of tag_t;
+  line_unit  : array [line_t] of line_unit_t;
+
+  -- Hub
+  hub_count  : array [bank_t] of fill_t;
+  turn       : line_t;
+  broadcast  : array [line_t] of group_register_t;
+
+  -- Banks
+  bank_offer : array [bank_t] of array [line_t] of bank_offer_t;
+  queue      : array [bank_t] of queue_t;
+  delay      : array [stage_t] of array [bank_t] of tag_t;
 
 -- ----------------------------------------------------------------------------
 -- Functions
@@ -109,14 +134,14 @@ end;
 function line_fits(line : line_t) : boolean;
 begin
   return forall bank : bank_t do
-    queue[bank].occupancy + offer_count(line, bank) <= QUEUE_DEPTH
+    hub_count[bank] + offer_count(line, bank) <= QUEUE_DEPTH
   end;
 end;
 
 function both_fit() : boolean;
 begin
   return forall bank : bank_t do
-    queue[bank].occupancy + offer_count(0, bank) + offer_count(1, bank)
+    hub_count[bank] + offer_count(0, bank) + offer_count(1, bank)
       <= QUEUE_DEPTH
   end;
 end;
@@ -134,6 +159,56 @@ begin
     return true;
   end;
   return turn = line & line_fits(line);
+end;
+
+-- A bank grants one read in every cycle in which its queue or the arriving
+-- members hold one, so the hub counts with the same rule.
+function after_grant(occupancy : fill_t; arriving : count_t) : fill_t;
+begin
+  if occupancy + arriving = 0 then
+    return 0;
+  end;
+  return occupancy + arriving - 1;
+end;
+
+function broadcast_count(line : line_t; bank : bank_t) : count_t;
+var count : count_t;
+begin
+  count := 0;
+  if broadcast[line].valid then
+    for member : member_t do
+      if broadcast[line].bank[member] = bank then
+        count := count + 1;
+      end;
+    end;
+  end;
+  return count;
+end;
+
+function bank_offer_count(bank : bank_t; line : line_t) : count_t;
+var count : count_t;
+begin
+  count := 0;
+  if bank_offer[bank][line].valid then
+    for member : member_t do
+      if bank_offer[bank][line].member[member] then
+        count := count + 1;
+      end;
+    end;
+  end;
+  return count;
+end;
+
+-- Occupancy of a bank once the members at the bank and on the broadcast
+-- have been pushed, two cycles from now
+function occupancy_ahead(bank : bank_t) : fill_t;
+var occupancy : fill_t;
+begin
+  occupancy := after_grant(queue[bank].occupancy,
+                           bank_offer_count(bank, 0) +
+                           bank_offer_count(bank, 1));
+  return after_grant(occupancy,
+                     broadcast_count(0, bank) + broadcast_count(1, bank));
 end;
 
 -- The U register moves to M this cycle
@@ -182,12 +257,21 @@ begin
   undefine register.bank;
 end;
 
+procedure clear_bank_offer(var register : bank_offer_t);
+begin
+  register.valid := false;
+  undefine register.focal;
+  undefine register.group;
+  undefine register.member;
+end;
+
+-- A push into a full queue is counted but not stored, as the hardware would
+-- lose it, and the depth invariant then reports the overflow.
 procedure push(bank : bank_t; request : request_t);
 begin
-  if queue[bank].occupancy = QUEUE_DEPTH then
-    error "replay queue overflow";
+  if queue[bank].occupancy < QUEUE_DEPTH then
+    queue[bank].entry[queue[bank].occupancy] := request;
   end;
-  queue[bank].entry[queue[bank].occupancy] := request;
   queue[bank].occupancy := queue[bank].occupancy + 1;
 end;
 
@@ -224,6 +308,16 @@ begin
   end;
 end;
 
+procedure follow_bank_offer(var register : bank_offer_t);
+begin
+  if register.valid then
+    if register.focal = 0 then
+      error "group at a bank for a focal point that has left";
+    end;
+    register.focal := register.focal - 1;
+  end;
+end;
+
 procedure leave(line : line_t);
 begin
   for focal : focal_t do
@@ -235,7 +329,9 @@ begin
   line_unit[line].held := line_unit[line].held - 1;
   follow_register(line_unit[line].update);
   follow_register(line_unit[line].offer);
+  follow_register(broadcast[line]);
   for bank : bank_t do
+    follow_bank_offer(bank_offer[bank][line]);
     for entry : entry_t do
       if entry < queue[bank].occupancy then
         follow(queue[bank].entry[entry], line);
@@ -272,8 +368,13 @@ begin
     line_unit[line].held := 0;
     undefine line_unit[line].filled;
     line_unit[line].beat := 0;
+    clear_register(broadcast[line]);
   end;
   for bank : bank_t do
+    hub_count[bank] := 0;
+    for line : line_t do
+      clear_bank_offer(bank_offer[bank][line]);
+    end;
     queue[bank].occupancy := 0;
     undefine queue[bank].entry;
   end;
@@ -332,6 +433,7 @@ var
   take_line : array [line_t] of boolean;
   leaves    : array [line_t] of boolean;
   step      : array [line_t] of boolean;
+  arriving  : count_t;
   granted   : array [bank_t] of tag_t;
   head      : request_t;
   request   : request_t;
@@ -365,7 +467,20 @@ begin
     end;
   end;
 
-  -- Stage A grant, queue head first, then line 0 and line 1 in channel order
+  -- Stage A hub counters
+  for bank : bank_t do
+    arriving := 0;
+    for line : line_t do
+      if take_line[line] &
+         !(HUB_COUNTS_TURN_ONLY & take_line[1 - line] & line != turn) then
+        arriving := arriving + offer_count(line, bank);
+      end;
+    end;
+    hub_count[bank] := after_grant(hub_count[bank], arriving);
+  end;
+
+  -- Stage Q push and grant, queue head first, then line 0 and line 1 in
+  -- channel order
   for bank : bank_t do
     granted[bank].valid := false;
     undefine granted[bank].request;
@@ -375,12 +490,13 @@ begin
       granted[bank].request := head;
     end;
     for line : line_t do
-      if take_line[line] then
+      if bank_offer[bank][line].valid then
         for member : member_t do
-          if line_unit[line].offer.bank[member] = bank then
+          if bank_offer[bank][line].member[member] then
             request.line := line;
-            request.focal := line_unit[line].offer.focal;
-            request.channel := channel_of(line_unit[line].offer.group, member);
+            request.focal := bank_offer[bank][line].focal;
+            request.channel := channel_of(bank_offer[bank][line].group,
+                                          member);
             if granted[bank].valid then
               push(bank, request);
             else
@@ -393,7 +509,8 @@ begin
     end;
   end;
 
-  -- Stage W slot write, then P, R and X as a fixed delay
+  -- Stage W slot write, then the read-port register, R and X as a fixed
+  -- delay
   for bank : bank_t do
     if delay[DELAY - 1][bank].valid then
       write_slot(delay[DELAY - 1][bank].request);
@@ -405,6 +522,32 @@ begin
     end;
   end;
   delay[0] := granted;
+
+  -- Stage B offer registers at the banks
+  for bank : bank_t do
+    for line : line_t do
+      if broadcast_count(line, bank) > 0 then
+        bank_offer[bank][line].valid := true;
+        bank_offer[bank][line].focal := broadcast[line].focal;
+        bank_offer[bank][line].group := broadcast[line].group;
+        for member : member_t do
+          bank_offer[bank][line].member[member] :=
+            broadcast[line].bank[member] = bank;
+        end;
+      else
+        clear_bank_offer(bank_offer[bank][line]);
+      end;
+    end;
+  end;
+
+  -- Stage A offer broadcast register
+  for line : line_t do
+    if take_line[line] then
+      broadcast[line] := line_unit[line].offer;
+    else
+      clear_register(broadcast[line]);
+    end;
+  end;
 
   -- Stage M register
   for line : line_t do
@@ -455,6 +598,17 @@ end;
 end;
 
 -- ----------------------------------------------------------------------------
+-- Queue depth and hub counters
+-- ----------------------------------------------------------------------------
+invariant "no replay queue overflow"
+  forall bank : bank_t do queue[bank].occupancy <= QUEUE_DEPTH end;
+
+-- The counter at cycle t equals the bank occupancy at cycle t + 2. The
+-- members in between sit in the broadcast and bank offer registers.
+invariant "each hub counter equals its bank occupancy two cycles later"
+  forall bank : bank_t do hub_count[bank] = occupancy_ahead(bank) end;
+
+-- ----------------------------------------------------------------------------
 -- Ownership and data
 -- ----------------------------------------------------------------------------
 -- Counts every copy of each read in one pass over the registers, queues and
@@ -472,6 +626,7 @@ begin
     end;
   end;
 
+  -- Line registers
   for line : line_t do
     if line_unit[line].update.valid &
        line_unit[line].update.focal >= line_unit[line].held then
@@ -492,6 +647,48 @@ begin
     end;
   end;
 
+  -- Offer broadcast
+  for line : line_t do
+    if broadcast[line].valid then
+      request.focal := broadcast[line].focal;
+      if request.focal >= line_unit[line].held then
+        return false;
+      end;
+      for member : member_t do
+        request.channel := channel_of(broadcast[line].group, member);
+        if line_unit[line].filled[request.focal][request.channel] |
+           copies[line][request.focal][request.channel] > 0 then
+          return false;
+        end;
+        copies[line][request.focal][request.channel] := 1;
+      end;
+    end;
+  end;
+
+  -- Offer registers at the banks
+  for bank : bank_t do
+    for line : line_t do
+      if bank_offer[bank][line].valid then
+        request.focal := bank_offer[bank][line].focal;
+        if request.focal >= line_unit[line].held then
+          return false;
+        end;
+        for member : member_t do
+          if bank_offer[bank][line].member[member] then
+            request.channel := channel_of(bank_offer[bank][line].group,
+                                          member);
+            if line_unit[line].filled[request.focal][request.channel] |
+               copies[line][request.focal][request.channel] > 0 then
+              return false;
+            end;
+            copies[line][request.focal][request.channel] := 1;
+          end;
+        end;
+      end;
+    end;
+  end;
+
+  -- Queues and reads in flight
   for bank : bank_t do
     for slot : 0..QUEUE_DEPTH+DELAY-1 do
       if slot < QUEUE_DEPTH then
@@ -526,8 +723,9 @@ invariant "every read belongs to a held slot and has one copy until written"
 -- ----------------------------------------------------------------------------
 -- Order
 -- ----------------------------------------------------------------------------
--- Reads from the oldest delay stage, then the queue from its head, must be in
--- program order for each line.
+-- Reads from the oldest delay stage, then the queue from its head, then the
+-- bank offer register and the broadcast, must be in program order for each
+-- line.
 function bank_in_order(bank : bank_t) : boolean;
 var
   last_valid : array [line_t] of boolean;
@@ -558,6 +756,36 @@ begin
       last_age[request.line] := age(request);
     end;
   end;
+  for line : line_t do
+    if bank_offer[bank][line].valid then
+      for member : member_t do
+        if bank_offer[bank][line].member[member] then
+          request.line := line;
+          request.focal := bank_offer[bank][line].focal;
+          request.channel := channel_of(bank_offer[bank][line].group, member);
+          if last_valid[line] & age(request) <= last_age[line] then
+            return false;
+          end;
+          last_valid[line] := true;
+          last_age[line] := age(request);
+        end;
+      end;
+    end;
+    if broadcast[line].valid then
+      for member : member_t do
+        if broadcast[line].bank[member] = bank then
+          request.line := line;
+          request.focal := broadcast[line].focal;
+          request.channel := channel_of(broadcast[line].group, member);
+          if last_valid[line] & age(request) <= last_age[line] then
+            return false;
+          end;
+          last_valid[line] := true;
+          last_age[line] := age(request);
+        end;
+      end;
+    end;
+  end;
   return true;
 end;
 
@@ -579,9 +807,10 @@ invariant "beat 1 waits for beat 0"
 liveness "all accepted work can complete"
   forall line : line_t do
     !line_unit[line].update.valid & !line_unit[line].offer.valid &
-    line_unit[line].held = 0
+    !broadcast[line].valid & line_unit[line].held = 0
   end &
   forall bank : bank_t do
-    queue[bank].occupancy = 0 &
+    hub_count[bank] = 0 & queue[bank].occupancy = 0 &
+    forall line : line_t do !bank_offer[bank][line].valid end &
     forall stage : stage_t do !delay[stage][bank].valid end
   end;

@@ -2,6 +2,12 @@
 -- tsu_messages.m           Read messages between line, arbiter, bank, assembly
 -- ----------------------------------------------------------------------------
 
+-- Left out: twelve banks, queues of eight, three slots and 32 channels (two
+-- banks, queues of two, two slots and one group of two channels here). The
+-- age limit, LATE, LIMIT, EXPIRED and ALIGN_LOST are not modelled, because
+-- zero and late reads take the path of normal reads. Cycle timing is left
+-- to the pipeline model, and each link holds one message.
+
 const
   LINES           : 2;
   BANKS           : 2;
@@ -10,8 +16,10 @@ const
   CHANNELS        : 2;
   SEQUENCES       : 4;
 
-  -- Set only by the fault run, which must end in a queue overflow
+  -- Set only by the fault runs. The first must end in a queue overflow, the
+  -- second in a hub counter that differs from its bank.
   PER_LINE_ACCEPT : false;
+  HUB_COUNTS_TURN_ONLY : false;
 
 type
   line_t     : 0..LINES-1;
@@ -20,9 +28,11 @@ type
   channel_t  : 0..CHANNELS-1;
   sequence_t : 0..SEQUENCES-1;
   entry_t    : 0..QUEUE_DEPTH-1;
-  depth_t    : 0..QUEUE_DEPTH;
   credit_t   : 0..SLOTS;
   count_t    : 0..LINES*CHANNELS;
+
+  -- Occupancy as counted, which a fault run can take past the depth
+  fill_t     : 0..QUEUE_DEPTH+2*LINES*CHANNELS;
 
   line_state_t : enum { LINE_IDLE, LINE_TAKING, LINE_OFFERED };
 
@@ -46,9 +56,18 @@ type
     sequence : sequence_t;
   end;
 
-  grant_t : record
-    full    : boolean;
-    request : request_t;
+  -- Accepted offer of one line as a bank sees it
+  member_offer_t : record
+    valid    : boolean;
+    slot     : slot_t;
+    sequence : sequence_t;
+    member   : array [channel_t] of boolean;
+  end;
+
+  -- Offer broadcast to one bank for one arbiter cycle
+  broadcast_t : record
+    full  : boolean;
+    offer : array [line_t] of member_offer_t;
   end;
 
   result_t : record
@@ -58,7 +77,7 @@ type
   end;
 
   queue_t : record
-    occupancy : depth_t;
+    occupancy : fill_t;
     entry     : array [entry_t] of request_t;
   end;
 
@@ -85,14 +104,15 @@ type
 var
   line_unit : array [line_t] of line_unit_t;
   assembly  : array [line_t] of assembly_t;
-  queue     : array [bank_t] of queue_t;
+  hub_count : array [bank_t] of fill_t;
   turn      : line_t;
+  queue     : array [bank_t] of queue_t;
 
   offer     : array [line_t] of offer_t;
   accepted  : array [line_t] of boolean;
   take      : array [line_t] of take_t;
   freed     : array [line_t] of boolean;
-  grant     : array [bank_t] of grant_t;
+  broadcast : array [bank_t] of broadcast_t;
   result    : array [bank_t] of result_t;
 
 -- ----------------------------------------------------------------------------
@@ -120,16 +140,55 @@ end;
 function line_fits(line : line_t) : boolean;
 begin
   return forall bank : bank_t do
-    queue[bank].occupancy + offer_count(line, bank) <= QUEUE_DEPTH
+    hub_count[bank] + offer_count(line, bank) <= QUEUE_DEPTH
   end;
 end;
 
 function both_fit() : boolean;
 begin
   return forall bank : bank_t do
-    queue[bank].occupancy + offer_count(0, bank) + offer_count(1, bank)
+    hub_count[bank] + offer_count(0, bank) + offer_count(1, bank)
       <= QUEUE_DEPTH
   end;
+end;
+
+-- A bank grants one read for every broadcast that it takes while its queue
+-- or the arriving members hold one, so the hub counts with the same rule.
+function after_grant(occupancy : fill_t; arriving : count_t) : fill_t;
+begin
+  if occupancy + arriving = 0 then
+    return 0;
+  end;
+  return occupancy + arriving - 1;
+end;
+
+function broadcast_count(bank : bank_t) : count_t;
+var count : count_t;
+begin
+  count := 0;
+  if broadcast[bank].full then
+    for line : line_t do
+      if broadcast[bank].offer[line].valid then
+        for channel : channel_t do
+          if broadcast[bank].offer[line].member[channel] then
+            count := count + 1;
+          end;
+        end;
+      end;
+    end;
+  end;
+  return count;
+end;
+
+function broadcast_request(bank : bank_t; line : line_t;
+                           channel : channel_t) : request_t;
+var request : request_t;
+begin
+  request.line := line;
+  request.slot := broadcast[bank].offer[line].slot;
+  request.channel := channel;
+  request.sequence := broadcast[bank].offer[line].sequence;
+  return request;
 end;
 
 -- Requests older than this one in the line, counted from the oldest slot
@@ -139,12 +198,13 @@ begin
           % SEQUENCES) * CHANNELS + request.channel;
 end;
 
+-- A push into a full queue is counted but not stored, as the hardware would
+-- lose it, and the depth invariant then reports the overflow.
 procedure push(bank : bank_t; request : request_t);
 begin
-  if queue[bank].occupancy = QUEUE_DEPTH then
-    error "replay queue overflow";
+  if queue[bank].occupancy < QUEUE_DEPTH then
+    queue[bank].entry[queue[bank].occupancy] := request;
   end;
-  queue[bank].entry[queue[bank].occupancy] := request;
   queue[bank].occupancy := queue[bank].occupancy + 1;
 end;
 
@@ -160,11 +220,22 @@ begin
   undefine queue[bank].entry[queue[bank].occupancy];
 end;
 
-procedure send_grant(bank : bank_t; request : request_t);
+-- The granted read leaves as its result, since the read-port register and
+-- the SRAM read take no decision
+procedure send_result(bank : bank_t; request : request_t);
 begin
-  assert !grant[bank].full "grant to a busy bank port";
-  grant[bank].full := true;
-  grant[bank].request := request;
+  assert !result[bank].full "result to a busy link";
+  result[bank].full := true;
+  result[bank].request := request;
+  result[bank].data := request.sequence;
+end;
+
+procedure clear_member_offer(var register : member_offer_t);
+begin
+  register.valid := false;
+  undefine register.slot;
+  undefine register.sequence;
+  undefine register.member;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -193,10 +264,13 @@ begin
     freed[line] := false;
   end;
   for bank : bank_t do
+    hub_count[bank] := 0;
     queue[bank].occupancy := 0;
     undefine queue[bank].entry;
-    grant[bank].full := false;
-    undefine grant[bank].request;
+    broadcast[bank].full := false;
+    for line : line_t do
+      clear_member_offer(broadcast[bank].offer[line]);
+    end;
     result[bank].full := false;
     undefine result[bank].request;
     undefine result[bank].data;
@@ -268,14 +342,12 @@ end;
 -- ----------------------------------------------------------------------------
 rule "arbiter cycle"
   (exists line : line_t do offer[line].full end |
-   exists bank : bank_t do queue[bank].occupancy > 0 end) &
-  (forall bank : bank_t do !grant[bank].full end)
+   exists bank : bank_t do hub_count[bank] > 0 end) &
+  (forall bank : bank_t do !broadcast[bank].full end)
 ==>
 var
   take_line : array [line_t] of boolean;
-  head      : request_t;
-  request   : request_t;
-  waiting   : boolean;
+  arriving  : count_t;
 begin
 
   -- Joint accept
@@ -301,30 +373,27 @@ begin
     end;
   end;
 
-  -- Grant per bank, queue head first, then line 0 and line 1 in channel order
+  -- Offer broadcast and hub counters. A bank with no queued read and no
+  -- member gets no message, because its cycle would change nothing.
   for bank : bank_t do
-    waiting := queue[bank].occupancy > 0;
-    if waiting then
-      pop(bank, head);
-      send_grant(bank, head);
-    end;
+    arriving := 0;
+    broadcast[bank].full := hub_count[bank] > 0;
     for line : line_t do
-      if take_line[line] then
+      if take_line[line] & offer_count(line, bank) > 0 then
+        broadcast[bank].full := true;
+        broadcast[bank].offer[line].valid := true;
+        broadcast[bank].offer[line].slot := offer[line].slot;
+        broadcast[bank].offer[line].sequence := offer[line].sequence;
         for channel : channel_t do
-          if offer[line].bank[channel] = bank then
-            request.line := line;
-            request.slot := offer[line].slot;
-            request.channel := channel;
-            request.sequence := offer[line].sequence;
-            if grant[bank].full then
-              push(bank, request);
-            else
-              send_grant(bank, request);
-            end;
-          end;
+          broadcast[bank].offer[line].member[channel] :=
+            offer[line].bank[channel] = bank;
+        end;
+        if !(HUB_COUNTS_TURN_ONLY & take_line[1 - line] & line != turn) then
+          arriving := arriving + offer_count(line, bank);
         end;
       end;
     end;
+    hub_count[bank] := after_grant(hub_count[bank], arriving);
   end;
 
   -- Accept messages
@@ -344,15 +413,32 @@ end;
 -- Banks
 -- ----------------------------------------------------------------------------
 ruleset bank : bank_t do
-  rule "bank reads"
-    grant[bank].full & !result[bank].full
+
+  -- Push and grant, queue head first, then line 0 and line 1 in channel order
+  rule "bank takes a broadcast"
+    broadcast[bank].full & !result[bank].full
   ==>
+  var head : request_t;
   begin
-    result[bank].full := true;
-    result[bank].request := grant[bank].request;
-    result[bank].data := grant[bank].request.sequence;
-    grant[bank].full := false;
-    undefine grant[bank].request;
+    if queue[bank].occupancy > 0 then
+      pop(bank, head);
+      send_result(bank, head);
+    end;
+    for line : line_t do
+      if broadcast[bank].offer[line].valid then
+        for channel : channel_t do
+          if broadcast[bank].offer[line].member[channel] then
+            if result[bank].full then
+              push(bank, broadcast_request(bank, line, channel));
+            else
+              send_result(bank, broadcast_request(bank, line, channel));
+            end;
+          end;
+        end;
+      end;
+      clear_member_offer(broadcast[bank].offer[line]);
+    end;
+    broadcast[bank].full := false;
   end;
 end;
 
@@ -427,6 +513,23 @@ ruleset line : line_t do
 end;
 
 -- ----------------------------------------------------------------------------
+-- Queue depth and hub counters
+-- ----------------------------------------------------------------------------
+invariant "no replay queue overflow"
+  forall bank : bank_t do queue[bank].occupancy <= QUEUE_DEPTH end;
+
+-- The counter runs one broadcast ahead of the bank that has not taken it
+invariant "each hub counter equals its bank occupancy after the broadcast"
+  forall bank : bank_t do
+    broadcast[bank].full ->
+      hub_count[bank] = after_grant(queue[bank].occupancy,
+                                    broadcast_count(bank))
+  end &
+  forall bank : bank_t do
+    !broadcast[bank].full -> hub_count[bank] = queue[bank].occupancy
+  end;
+
+-- ----------------------------------------------------------------------------
 -- Ownership and data
 -- ----------------------------------------------------------------------------
 function copies(line : line_t; slot : slot_t; channel : channel_t) : 0..8;
@@ -446,10 +549,9 @@ begin
         end;
       end;
     end;
-    if grant[bank].full then
-      if grant[bank].request.line = line &
-         grant[bank].request.slot = slot &
-         grant[bank].request.channel = channel then
+    if broadcast[bank].full & broadcast[bank].offer[line].valid then
+      if broadcast[bank].offer[line].slot = slot &
+         broadcast[bank].offer[line].member[channel] then
         count := count + 1;
       end;
     end;
@@ -479,12 +581,32 @@ invariant "every read has one copy until it is written"
       copies(line, slot, channel) <= 1
   end end end;
 
+function broadcast_owned(bank : bank_t) : boolean;
+var request : request_t;
+begin
+  if broadcast[bank].full then
+    for line : line_t do
+      if broadcast[bank].offer[line].valid then
+        for channel : channel_t do
+          if broadcast[bank].offer[line].member[channel] then
+            request := broadcast_request(bank, line, channel);
+            if !owns(request) then
+              return false;
+            end;
+          end;
+        end;
+      end;
+    end;
+  end;
+  return true;
+end;
+
 invariant "every read in flight belongs to its slot owner"
   forall bank : bank_t do
     (forall entry : entry_t do
        entry < queue[bank].occupancy -> owns(queue[bank].entry[entry])
      end) &
-    (grant[bank].full -> owns(grant[bank].request)) &
+    broadcast_owned(bank) &
     (result[bank].full -> owns(result[bank].request))
   end;
 
@@ -498,13 +620,46 @@ invariant "offers belong to their slot owner"
 -- ----------------------------------------------------------------------------
 -- Order
 -- ----------------------------------------------------------------------------
+-- A member on the broadcast must be younger than every read of its line that
+-- the bank already holds
+function broadcast_in_order(bank : bank_t) : boolean;
+var request : request_t;
+begin
+  if !broadcast[bank].full then
+    return true;
+  end;
+  for line : line_t do
+    if broadcast[bank].offer[line].valid then
+      for channel : channel_t do
+        if broadcast[bank].offer[line].member[channel] then
+          request := broadcast_request(bank, line, channel);
+          if result[bank].full & result[bank].request.line = line &
+             age(result[bank].request) >= age(request) then
+            return false;
+          end;
+          for entry : entry_t do
+            if entry < queue[bank].occupancy then
+              if queue[bank].entry[entry].line = line &
+                 age(queue[bank].entry[entry]) >= age(request) then
+                return false;
+              end;
+            end;
+          end;
+        end;
+      end;
+    end;
+  end;
+  return true;
+end;
+
 invariant "each bank serves a line in program order"
   forall bank : bank_t do
+    broadcast_in_order(bank) &
     forall entry : entry_t do
       entry < queue[bank].occupancy ->
-        ((grant[bank].full &
-          grant[bank].request.line = queue[bank].entry[entry].line) ->
-           age(grant[bank].request) < age(queue[bank].entry[entry])) &
+        ((result[bank].full &
+          result[bank].request.line = queue[bank].entry[entry].line) ->
+           age(result[bank].request) < age(queue[bank].entry[entry])) &
         (forall later : entry_t do
            (later > entry & later < queue[bank].occupancy &
             queue[bank].entry[later].line = queue[bank].entry[entry].line) ->
@@ -529,5 +684,6 @@ liveness "all accepted work can complete"
     !offer[line].full & !take[line].full & !accepted[line] & !freed[line]
   end &
   forall bank : bank_t do
-    queue[bank].occupancy = 0 & !grant[bank].full & !result[bank].full
+    hub_count[bank] = 0 & queue[bank].occupancy = 0 &
+    !broadcast[bank].full & !result[bank].full
   end;

@@ -217,6 +217,7 @@ module tsu
 
   offer_bus_t   offer_bus_a  [2];
   offer_bus_t   offer_bus_c  [2];
+  logic [3:0]   hub_occupancy [NUM_BANKS];
   logic [11:0]  result_valid;
   read_tag_t    result_tag   [NUM_BANKS];
   logic [15:0]  result       [NUM_BANKS];
@@ -239,6 +240,7 @@ module tsu
       .broadcast_frame (broadcast_frame),
       .broadcast_data  (broadcast_data),
       .offer_bus       (offer_bus),
+      .hub_occupancy   (hub_occupancy[bank]),
       .result_valid    (result_valid[bank]),
       .result_tag      (result_tag[bank]),
       .result          (result[bank])
@@ -567,7 +569,8 @@ module tsu
     .next_count   (next_count),
     .accept       (accept),
     .offer_bus_a  (offer_bus_a),
-    .offer_bus_c  (offer_bus_c)
+    .offer_bus_c  (offer_bus_c),
+    .occupancy    (hub_occupancy)
   );
 
   tsu_read_xbar u_read_xbar (

@@ -21,12 +21,14 @@ module tsu_arbiter
 
   // Accepted offers to banks 0 to 5 (channel A) and 6 to 11 (channel C)
   output offer_bus_t  offer_bus_a [2],
-  output offer_bus_t  offer_bus_c [2]
+  output offer_bus_t  offer_bus_c [2],
+
+  // Counters, for the banks' occupancy check
+  output logic [3:0]  occupancy [NUM_BANKS]
 );
 
   localparam logic [3:0] DEPTH = 4'(QUEUE_DEPTH);
 
-  logic [3:0]  occupancy [NUM_BANKS];
   logic [3:0]  room_both [NUM_BANKS];
   logic [3:0]  room_line [2][NUM_BANKS];
   logic        turn;

@@ -20,6 +20,7 @@ module tsu_bank
 
   // Accepted offers from the hub, stage B
   input  offer_bus_t   offer_bus [2],
+  input  logic [3:0]   hub_occupancy,
 
   // Result with its tag, end of stage R
   output logic         result_valid,
@@ -330,5 +331,22 @@ module tsu_bank
       result_tag <= data_tag;
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Occupancy checks
+  // --------------------------------------------------------------------------
+
+  // The hub accepts offers against its own copy of this queue's occupancy,
+  // two cycles ahead, and nothing returns from the bank. A copy that drifts
+  // would overfill the queue or lose a read, so both are checked in every
+  // cycle.
+  hub_copy: assert property (@(posedge clk) disable iff (!rst_n)
+    queue_occupancy == $past(hub_occupancy, 2))
+    else $error("bank %0d occupancy %0d, hub counter %0d two cycles earlier",
+                BANK, queue_occupancy, $past(hub_occupancy, 2));
+
+  queue_depth: assert property (@(posedge clk) disable iff (!rst_n)
+    5'(queue_occupancy) + 5'(push_count) - 5'(grant_valid) <= 5'(QUEUE_DEPTH))
+    else $error("bank %0d queue pushed past %0d entries", BANK, QUEUE_DEPTH);
 
 endmodule

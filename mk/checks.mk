@@ -153,7 +153,7 @@ endef
 
 .PHONY: fault-clock-tree fault-gray-buses fault-utilization
 own-checks-faults: fault-scan-shift fault-reset-state fault-clock-tree fault-gray-buses \
-                   fault-utilization fault-sram-ports
+                   fault-utilization fault-sram-ports fault-hub-counter
 
 # A reset on the register behind bit 0 of bank 0's write address
 .PHONY: fault-sram-ports

@@ -101,3 +101,28 @@ fault-reset-state: $(CHECK_NETLIST) $(SIM_INPUTS)
 	python3 $(CHECK_CASES)/resets_tied_off.py $(CHECK_NETLIST) $(FAULTS)/resets_tied_off.v
 	$(call reset_state_run,$(FAULTS)/resets_tied_off.v,$(FAULTS)/reset_state,$(FAULTS)/reset_state.txt)
 	$(call expect_failure,$(FAULTS)/reset_state.txt,on netlist: fp_valid\[0\])
+
+# ----------------------------------------------------------------------------
+# Bench occupancy check
+# ----------------------------------------------------------------------------
+
+# The workload run on an arbiter whose counter for each bank misses a read
+# granted to line 1 alone must stop on the banks' occupancy check.
+HUB_FAULT   := $(CHECK_BUILD)/faults/hub_counter
+BENCH_FILES := $(addprefix $(dir $(DESIGN_JSON)),$(shell python3 -c 'import json, sys; \
+                 print(*json.load(open(sys.argv[1]))["bench"]["files"])' $(DESIGN_JSON)))
+
+.PHONY: fault-hub-counter
+fault-hub-counter: $(SIM_INPUTS)
+	@rm -rf $(HUB_FAULT)
+	@mkdir -p $(HUB_FAULT)
+	python3 $(CHECK_CASES)/hub_counter.py $(TSU_ROOT)/rtl/tsu_arbiter.sv $(HUB_FAULT)/tsu_arbiter.sv
+	status=0; \
+	$(CHECK_SIM) --top tsu_tb $(SIM_MODELS) \
+	  $(patsubst %/tsu_arbiter.sv,$(HUB_FAULT)/tsu_arbiter.sv,$(CHECK_RTL)) $(BENCH_FILES) \
+	  +test=workload > $(HUB_FAULT)/simulation.log 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ] && grep -q 'hub counter' $(HUB_FAULT)/simulation.log; then \
+	  echo "hub-counter: refused as it should be"; \
+	else \
+	  echo "hub-counter: the bench passed a wrong hub counter (exit $$status)"; exit 1; \
+	fi

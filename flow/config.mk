@@ -103,11 +103,16 @@ export TSU_MOUTH_LENGTH              ?= 480
 # beside each table (1), or none (0). Without them, one of the run 020
 # trials placed a line 1 accumulator on both sides of bank row 4, and its
 # own adder paths missed setup by 1.3 ns at the global route.
-# The channel part reaches west as far as TSU_ACCUM_DENSITY needs (69% in
-# run 023, from x = 1,100 um); since the port-0 strips grew to hold the
-# replay queues, it reaches further west.
+# Beyond the strip west of the table, the accumulators take the end of
+# the hub column next to their table (column) or the east part of their
+# channel (channel), as much as TSU_ACCUM_DENSITY needs (0.70; 69% in run 023,
+# in the channel from x = 1,100 um). Once the port-0 strips grew to hold
+# the replay queues, the channel part reached x = 123 um and the first
+# global route overflowed in channels A and C on 74,616 tracks, mostly
+# horizontal, while the hub column had room to spare.
 export TSU_ACCUM_FENCE               ?= 1
-export TSU_ACCUM_DENSITY             ?= 0.69
+export TSU_ACCUM_SITE                ?= column
+export TSU_ACCUM_DENSITY             ?= 0.70
 
 # Bank port fences (1) or none (0): each bank's write port, lane select,
 # replay queue and read-port registers in a strip along its port-0 edge,

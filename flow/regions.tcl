@@ -383,8 +383,8 @@ if {$::env(TSU_BANK_FENCE)} {
       set master [$inst getMaster]
       set write_area [expr {$write_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     }
-    set width [expr {[microns [$bank_box($bank) xMax]] - [microns [$bank_box($bank) xMin]]}]
-    set write_strip [expr {max($write_strip, $write_area / $::env(TSU_BANK_DENSITY) / $width)}]
+    set macro_width [expr {[microns [$bank_box($bank) xMax]] - [microns [$bank_box($bank) xMin]]}]
+    set write_strip [expr {max($write_strip, $write_area / $::env(TSU_BANK_DENSITY) / $macro_width)}]
   }
   set write_strip [expr {ceil($write_strip / $row_height) * $row_height}]
   set read_strip  $::env(TSU_RESULT_STRIP)
@@ -418,8 +418,9 @@ if {$::env(TSU_BANK_FENCE)} {
 # ----------------------------------------------------------------------------
 
 # With TSU_ACCUM_FENCE 1, each line's delay accumulators are held in the
-# east part of channel A (line 0) or C (line 1), between the banks' port
-# strips, and in the strip west of its table. Unfenced, the placer can split one accumulator across a bank row
+# strip west of its table and either in the end of the hub column next to
+# that table (TSU_ACCUM_SITE column) or in the east part of channel A (line
+# 0) or C (line 1), between the banks' port strips (channel). Unfenced, the placer can split one accumulator across a bank row
 # when the channel fills.
 if {$::env(TSU_ACCUM_FENCE)} {
   set accum_channel(0) [list [microns [$bank_box(2) yMax]] [microns [$bank_box(5) yMin]]]
@@ -435,9 +436,11 @@ if {$::env(TSU_ACCUM_FENCE)} {
     }
     lassign $table_strip sx0 sy0 sx1 sy1
 
-    # The channel part runs west from the bank grid's east edge as far as
-    # the accumulators need at TSU_ACCUM_DENSITY, after the strip beside
-    # the table. The U registers are in the hub already.
+    # Beyond the strip beside the table, the accumulators take as much as
+    # they need at TSU_ACCUM_DENSITY either from the end of the hub column
+    # next to their table (column) or from the bank grid's east edge
+    # westwards in their channel (channel). The U registers are in the hub
+    # already.
     set accum_area 0.0
     foreach inst [$block getInsts] {
       if {[$inst getGroup] ne "NULL"} continue
@@ -445,11 +448,32 @@ if {$::env(TSU_ACCUM_FENCE)} {
       set master [$inst getMaster]
       set accum_area [expr {$accum_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     }
-    set height [expr {$cy1 - $cy0 - 2 * $inset}]
-    set length [expr {($accum_area / $::env(TSU_ACCUM_DENSITY) - ($sx1 - $sx0) * ($sy1 - $sy0)) / $height}]
-    set accum_west [expr {max($bank_west, $bank_east - max($length, 0.0))}]
-    set accum_boxes [list [list $accum_west [expr {$cy0 + $inset}] $bank_east \
-      [expr {$cy1 - $inset}]] $table_strip]
+    set rest [expr {max(0.0, $accum_area / $::env(TSU_ACCUM_DENSITY) - ($sx1 - $sx0) * ($sy1 - $sy0))}]
+    if {$::env(TSU_ACCUM_SITE) eq "column"} {
+      if {$site ne "column"} {
+        utl::error FLW 23 "TSU_ACCUM_SITE column needs TSU_ASSEMBLY_SITE column"
+      }
+      set height [expr {$rest / $width}]
+      if {$line == 0} {
+        set end_box [list $hub_west $hub_south $hub_east [expr {$hub_south + $height}]]
+        set limit [lindex [lindex $boxes(assembly0) 0] 1]
+        set fits [expr {$hub_south + $height <= $limit}]
+      } else {
+        set end_box [list $hub_west [expr {$hub_north - $height}] $hub_east $hub_north]
+        set limit [lindex [lindex $boxes(assembly1) 0] 3]
+        set fits [expr {$hub_north - $height >= $limit}]
+      }
+      if {!$fits} {
+        utl::error FLW 22 [format "accumulators of line %d need %.0f um of the hub column's end" \
+          $line $height]
+      }
+      set accum_boxes [list $table_strip $end_box]
+    } else {
+      set height [expr {$cy1 - $cy0 - 2 * $inset}]
+      set accum_west [expr {max($bank_west, $bank_east - $rest / $height)}]
+      set accum_boxes [list [list $accum_west [expr {$cy0 + $inset}] $bank_east \
+        [expr {$cy1 - $inset}]] $table_strip]
+    }
     fence accum$line $accum_boxes [list gen_line?${line}?.u_delay_accum.*]
   }
 }

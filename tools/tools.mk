@@ -76,7 +76,7 @@ floorplan: layout-synth
 place: floorplan
 	$(call staged,place,$(STAMPS)/floorplan $(FLOW_CONFIG) \
 	  $(addprefix $(HOOKS)/,regions.tcl pins.tcl scan_stitch.tcl padding.tcl place_repair.tcl),\
-	  $(TSU_HUB_DENSITY) $(TSU_ASSEMBLY_DENSITY) $(TSU_LANE_DENSITY) $(TSU_ASSEMBLY_SITE) $(TSU_MOUTH_LENGTH) $(TSU_ACCUM_FENCE) $(TSU_ACCUM_DENSITY) $(TSU_BANK_FENCE) $(TSU_BANK_DENSITY) $(TSU_RESULT_STRIP),\
+	  $(TSU_HUB_DENSITY) $(TSU_ASSEMBLY_DENSITY) $(TSU_LANE_DENSITY) $(TSU_ASSEMBLY_SITE) $(TSU_MOUTH_LENGTH) $(TSU_ACCUM_FENCE) $(TSU_ACCUM_SITE) $(TSU_ACCUM_DENSITY) $(TSU_BANK_FENCE) $(TSU_BANK_DENSITY) $(TSU_RESULT_STRIP),\
 	  $(ORFS_RESULT)/3_place.odb,\
 	  $(ORFS) do-place)
 

@@ -19,7 +19,7 @@ package tsu_ref_pkg;
   // Frame arithmetic is done on absolute 64-bit frame counts
   localparam longint FRAME_COUNT  = 49152;
   localparam longint SAMPLE_COUNT = 98304;
-  localparam longint LATE_AGE     = 188;
+  localparam longint LATE_AGE     = 186;
   localparam longint EXPIRE_AGE   = 8192;
   localparam longint HISTORY      = 16384;
 
@@ -402,6 +402,8 @@ package tsu_ref_pkg;
     function bit preset_frame(int number);
       if (aligned || uncertain || number >= FRAME_COUNT)
         return 0;
+      if (line_busy(0) || line_busy(1))
+        return 0;
       frame_offset = number_offset(frame_next, number);
       frame_first  = frame_next;
       return 1;
@@ -733,7 +735,7 @@ package tsu_ref_pkg;
       limit_must = run.limit_set && frame >= run.limit_high;
       limit_may  = run.limit_set && frame >= run.limit_low;
 
-      // Age at the window check and again at grant
+      // Age at stage M, against X in that cycle
       late_may  = frame_high(late_ns) - frame > LATE_AGE;
       late_must = frame_low(early_ns) - frame > LATE_AGE;
 

@@ -13,6 +13,8 @@ module tsu_tb;
 
   localparam real LANE_PERIOD_NS  = 10.0;
   localparam int  MAX_REPORTS     = 40;
+  localparam int  LATENCY_CYCLES  = 17;
+  localparam int  QUEUE_DEPTH     = 8;
 
   // Register addresses
   localparam int ADDR_ID       = 'h000;
@@ -356,6 +358,10 @@ module tsu_tb;
       queue_random(l, frames * WORDS_PER_LANE);
   endfunction
 
+  function automatic string offset_text(int skew [NUM_LANES]);
+    return $sformatf("%0d,%0d,%0d,%0d", skew[0], skew[1], skew[2], skew[3]);
+  endfunction
+
   function automatic void queue_marker_frames(int frames);
     int skew [NUM_LANES];
     skew = '{default: 0};
@@ -482,6 +488,77 @@ module tsu_tb;
       ack_data = cfg_rdata;
     end
   end
+
+`ifdef TSU_QUEUE_PROBES
+  // ==========================================================================
+  // Replay queues against the hub counters
+  // ==========================================================================
+
+  // The hub counts a bank's queue two cycles ahead of the bank, through the
+  // offer broadcast register and the bank's offer register. These probes
+  // reach into the RTL, so only the probe runs define TSU_QUEUE_PROBES.
+  // Netlist runs and the sign-off bench, which must not look inside the
+  // design, leave it undefined.
+  int    queue_peak [NUM_BANKS];
+  string inject = "";
+
+  initial
+    void'($value$plusargs("inject=%s", inject));
+
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : gen_queue_check
+    logic [3:0] hub_count;
+    logic [3:0] queue_count;
+    logic [3:0] push_count;
+    logic       grant;
+    logic [3:0] hub_before [2];
+    int         cycles_seen = 0;
+
+    assign hub_count   = dut.u_arbiter.occupancy[b];
+    assign queue_count = dut.gen_bank[b].u_bank.queue_occupancy;
+    assign push_count  = dut.gen_bank[b].u_bank.u_replay_queue.push_count;
+    assign grant       = dut.gen_bank[b].u_bank.grant_valid;
+
+    // Sampled at the falling edge, like the ports. Test mode runs the core
+    // on scan_clk, where these edges say nothing.
+    always @(negedge core_clk) begin
+      if (!core_rst_n || test_mode)
+        cycles_seen = 0;
+      else begin
+        if (cycles_seen >= 2)
+          assert (queue_count == hub_before[1])
+          else fail($sformatf("queue occupancy: bank %0d holds %0d, the hub counted %0d two cycles before",
+                              b, queue_count, hub_before[1]));
+        assert (5'(queue_count) + 5'(push_count) - 5'(grant) <= 5'(QUEUE_DEPTH))
+        else fail($sformatf("queue occupancy: bank %0d holds %0d and takes %0d pushes, %0d grants",
+                            b, queue_count, push_count, grant));
+        if (5'(queue_count) + 5'(push_count) > 5'(queue_peak[b]))
+          queue_peak[b] = 32'(queue_count) + 32'(push_count);
+        hub_before[1] = hub_before[0];
+        hub_before[0] = hub_count;
+        cycles_seen++;
+      end
+    end
+  end
+
+  // A wrong hub counter for one cycle, which the check above must report
+  localparam int INJECT_BANK = 4;
+
+  initial begin
+    logic [3:0] wrong;
+    #1;
+    if (inject == "hub_counter") begin
+      wait (focal_seen[0].size() >= 2);
+      @(negedge core_clk);
+      wrong = ~dut.u_arbiter.occupancy[INJECT_BANK];
+      force dut.u_arbiter.occupancy[INJECT_BANK] = wrong;
+      @(negedge core_clk);
+      release dut.u_arbiter.occupancy[INJECT_BANK];
+      $display("inject: hub counter of bank %0d forced to %0d for one cycle", INJECT_BANK, wrong);
+    end
+    else if (inject != "")
+      fail($sformatf("unknown injection %s", inject));
+  end
+`endif
 
   // ==========================================================================
   // Register port
@@ -818,7 +895,7 @@ module tsu_tb;
                      line, elapsed, latency, span));
     if (latency == 255 && longint'(elapsed) < span + 255)
       fail($sformatf("line %0d: ELAPSED %0d with LATENCY saturated, span %0d", line, elapsed, span));
-    if (latency < 16)
+    if (latency < LATENCY_CYCLES)
       fail($sformatf("line %0d: LATENCY %0d is below the pipeline depth", line, latency));
   endtask
 
@@ -919,8 +996,8 @@ module tsu_tb;
     reg_read(ADDR_HOLD + 8 * line, hold);
     if (conflict != 0)
       fail($sformatf("line %0d: LINE_CONFLICT %0d on a conflict-free profile", line, conflict));
-    if (latency != 16)
-      fail($sformatf("line %0d: LATENCY %0d without conflicts, expected 16", line, latency));
+    if (latency != LATENCY_CYCLES)
+      fail($sformatf("line %0d: LATENCY %0d without conflicts, expected %0d", line, latency, LATENCY_CYCLES));
     $display("line %0d: LATENCY %0d, HOLD %0d, CONFLICT %0d", line, latency, hold, conflict);
   endtask
 
@@ -974,42 +1051,65 @@ module tsu_tb;
     $display("FIGURE latency_cycles %0d", worst);
   endtask
 
-  // Lanes skewed by exactly eight words
+  // Lanes offset by up to the full eight words, each lane at its own
+  // offset. A spread of nine is beyond the reach that always aligns, and
+  // there the deskew may align or set SKEW_ERROR.
   task automatic test_lane_offset();
-    int skew [NUM_LANES];
+    localparam int COUNT  = 160;
+    localparam int FRAMES = 220;
+    int         offsets [4][NUM_LANES] = '{'{0, 3, 5, 8}, '{8, 1, 6, 0}, '{2, 8, 0, 5}, '{6, 0, 8, 3}};
+    int         beyond [NUM_LANES] = '{0, 3, 5, 9};
+    int         halves;
+    int         mismatches;
+    int         focal_points;
+    bit [31:0]  status;
     tsu_ref_run run;
 
     load_profile(0, 0, tsu_tb_profiles::steered(1.5, 4.0, 5.0, 1.6, 20));
     load_profile(1, 1, tsu_tb_profiles::steered(-2.0, 4.0, 5.0, 2.0, -20));
-    configure_line(0, 0, 200);
-    configure_line(1, 1, 200);
-    start_lines(2'b11);
 
-    skew = '{0, 8, 3, 5};
-    queue_acquisition(260, skew);
-    wait_line_done(0, 100000.0);
-    wait_line_done(1, 100000.0);
-    wait_lanes_idle();
-    for (int line = 0; line < NUM_LINES; line++) begin
-      run = model.newest(line);
-      check_run(line, run, 200);
-      check_line_registers(line, run, 200);
+    foreach (offsets[i]) begin
+      if (i > 0)
+        reset_block();
+      halves     = scoreboard.checked_halves;
+      mismatches = scoreboard.mismatched_halves;
+      configure_line(0, 0, COUNT);
+      configure_line(1, 1, COUNT);
+      start_lines(2'b11);
+      queue_acquisition(FRAMES, offsets[i]);
+      wait_line_done(0, 100000.0);
+      wait_line_done(1, 100000.0);
+      wait_lanes_idle();
+
+      focal_points = focal_seen[0].size() + focal_seen[1].size();
+      for (int line = 0; line < NUM_LINES; line++) begin
+        run = model.newest(line);
+        check_run(line, run, COUNT);
+        check_line_registers(line, run, COUNT);
+      end
+      check_aligned(1, {"after offsets ", offset_text(offsets[i])});
+      check_marker({"after offsets ", offset_text(offsets[i])});
+      check_status({"offsets ", offset_text(offsets[i])});
+      $display("RECORD lane_offset offsets=%s focal_points=%0d samples=%0d mismatches=%0d",
+               offset_text(offsets[i]), focal_points, scoreboard.checked_halves - halves,
+               scoreboard.mismatched_halves - mismatches);
     end
-    check_aligned(1, "after the skewed acquisition");
-    check_marker("after the skewed acquisition");
-    check_status("lane offset");
 
-    // Second acquisition with the lag on another lane
-    skew = '{8, 0, 8, 1};
-    configure_line(0, 0, 60);
-    start_lines(2'b01);
-    queue_acquisition(100, skew);
-    wait_line_done(0, 100000.0);
+    // One word beyond the spread. The model cannot tell which outcome the
+    // lane clocks give, so it follows no word until the core reset.
+    reset_block();
+    model.begin_uncertain($realtime);
+    queue_acquisition(20, beyond);
     wait_lanes_idle();
-    run = model.newest(0);
-    check_run(0, run, 60);
-    check_line_registers(0, run, 60);
-    check_status("lane offset, second acquisition");
+    reg_read(ADDR_STATUS, status);
+    if (status[STATUS_ALIGNED] == status[STATUS_SKEW_ERROR])
+      fail($sformatf("offsets %s: STATUS 0x%05x, expected ALIGNED alone or SKEW_ERROR alone",
+                     offset_text(beyond), status));
+    if (status[STATUS_MARKER_ERROR] || status[3:0] != 0)
+      fail($sformatf("offsets %s: STATUS 0x%05x has other error bits", offset_text(beyond), status));
+    $display("RECORD lane_offset offsets=%s focal_points=0 samples=0 mismatches=0 aligned=%0d skew_error=%0d",
+             offset_text(beyond), status[STATUS_ALIGNED], status[STATUS_SKEW_ERROR]);
+    reset_block();
   endtask
 
   // Both lines on one profile
@@ -1045,6 +1145,104 @@ module tsu_tb;
     if (total == 0)
       fail("LINE_CONFLICT is 0 on both lines with every read in one bank");
     check_status("crowd");
+  endtask
+
+  // Both lines crowd one bank while the lanes are quiet, so the queue of
+  // that bank stays full and X stands still at every request after the
+  // first three focal points. Channel c reads the frame 176 to 187 behind
+  // X that falls in the bank, which puts some reads at exactly 186 and 187.
+  task automatic age_boundary(string what, int bank, bit random_ready);
+    localparam int FRAMES = 200;
+    localparam int COUNT  = 16;
+    int           offset [NUM_CHANNELS];
+    int           marker_number;
+    longint       frame_x;
+    longint       age;
+    int           read_count;
+    int           late_count;
+    longint       conflicts;
+    bit [31:0]    value;
+    real          late_ns;
+    half_expect_t want;
+    focal_t       seen [NUM_LINES][$];
+    tsu_ref_run   run [NUM_LINES];
+
+    marker_number = next_marker_number();
+    for (int c = 0; c < NUM_CHANNELS; c++)
+      for (int back = 176; back <= 187; back++)
+        if (tsu_tb_profiles::bank_of(c, marker_number + FRAMES - back) == bank)
+          offset[c] = FRAMES - back;
+    load_profile(0, 3, tsu_tb_profiles::frames(offset, 0.0));
+    load_profile(1, 3, tsu_tb_profiles::frames(offset, 0.0));
+    configure_line(0, 3, COUNT);
+    configure_line(1, 3, COUNT);
+
+    // Three focal points of each line read while the frames arrive and then
+    // wait for fp_ready, which rises only after the write side has stopped
+    foreach (ready_mode[line])
+      ready_mode[line] = READY_LOW;
+    start_lines(2'b11);
+    queue_marker_frames(FRAMES);
+    wait_lanes_idle();
+    repeat (100) @(posedge core_clk);
+    frame_x = model.frame_next;
+`ifdef TSU_QUEUE_PROBES
+    queue_peak[bank] = 0;
+`endif
+    foreach (ready_mode[line]) begin
+      ready_mode[line]     = random_ready ? READY_RANDOM : READY_HIGH;
+      ready_percent[line]  = 55;
+      ready_long_low[line] = 100;
+    end
+    wait_line_done(0, 100000.0);
+    wait_line_done(1, 100000.0);
+
+    // The model must be exact at the limit, or the case proves nothing
+    read_count = 0;
+    late_count = 0;
+    for (int line = 0; line < NUM_LINES; line++) begin
+      seen[line] = focal_seen[line];
+      run[line]  = model.newest(line);
+      for (int k = 3; k < seen[line].size(); k++)
+        for (int c = 0; c < NUM_CHANNELS; c++) begin
+          age = frame_x - run[line].frame_of(k, c);
+          if (age != LATE_AGE && age != LATE_AGE + 1)
+            continue;
+          late_ns = c < 16 ? seen[line][k].time0 : seen[line][k].time1;
+          want = model.expect_half(run[line], k, c, seen[line][k - 3].time1, late_ns);
+          if (age == LATE_AGE && want.kind == EXPECT_VALUE)
+            read_count++;
+          else if (age == LATE_AGE + 1 && want.kind == EXPECT_ZERO)
+            late_count++;
+          else
+            fail($sformatf("%s: line %0d focal point %0d channel %0d, %0d behind, has no exact expectation",
+                           what, line, k, c, age));
+        end
+    end
+    if (read_count == 0 || late_count == 0)
+      fail($sformatf("%s: %0d reads %0d behind and %0d reads %0d behind", what,
+                     read_count, LATE_AGE, late_count, LATE_AGE + 1));
+    $display("%s: bank %0d, X %0d, %0d reads %0d behind, %0d reads %0d behind", what, bank,
+             model.number_of(frame_x), read_count, LATE_AGE, late_count, LATE_AGE + 1);
+
+    conflicts = 0;
+    for (int line = 0; line < NUM_LINES; line++) begin
+      check_run(line, run[line], COUNT);
+      check_line_registers(line, run[line], COUNT);
+      reg_read(ADDR_CONFLICT + 8 * line, value);
+      conflicts += value;
+    end
+    if (conflicts == 0)
+      fail($sformatf("%s: no offer was refused, so the queue of bank %0d never filled", what, bank));
+`ifdef TSU_QUEUE_PROBES
+    if (queue_peak[bank] != QUEUE_DEPTH)
+      fail($sformatf("%s: bank %0d held at most %0d entries", what, bank, queue_peak[bank]));
+`endif
+    if (!scoreboard.flags_must[STATUS_LATE] || !scoreboard.flags_must[STATUS_LATE + 1])
+      fail($sformatf("%s: a line returned no certain late zero", what));
+    check_status(what);
+    foreach (ready_mode[line])
+      ready_mode[line] = READY_HIGH;
   endtask
 
   // Random and long ready gaps, then a stall until the line expires across
@@ -1102,6 +1300,10 @@ module tsu_tb;
     check_run(1, run, 1500);
     check_line_registers(1, run, 1500);
     check_status("expiry");
+
+    // Age limit behind a full queue, with random ready gaps
+    reset_block();
+    age_boundary("age limit with ready gaps", 9, 1);
   endtask
 
   // A line that lags behind crowded queues until its reads go late, while
@@ -1134,6 +1336,14 @@ module tsu_tb;
     if (!status[STATUS_LATE])
       fail("LATE of line 0 is clear after late reads");
     check_status("late and wrap");
+
+    // Age limit behind a full queue, with X past the wrap and the oldest
+    // frames before it
+    reset_block();
+    write_frame(FRAME_COUNT - 100);
+    if (!model.preset_frame(FRAME_COUNT - 100))
+      fail("the model refused the FRAME preset");
+    age_boundary("age limit across the wrap", 5, 0);
   endtask
 
   // With test_mode high and scan_en low every root runs on scan_clk. Each
@@ -1322,6 +1532,8 @@ module tsu_tb;
     bit [31:0] pattern;
     profile_t  words;
     int        state;
+    int        offset [NUM_CHANNELS];
+    int        frame_number;
     tsu_ref_run run;
 
     expect_reg(ADDR_ID, 32'hFFFF_FFFF, 32'h5453_5512, "ID");
@@ -1433,6 +1645,66 @@ module tsu_tb;
     // Table writes are taken again in IDLE
     table_write(0, PROFILE_WORDS * 2 + 5, ~pattern);
     expect_reg(table_address(0, PROFILE_WORDS * 2 + 5), 32'hFFFF_FFFF, ~pattern, "table word in IDLE");
+
+    // Line 0 reads stored frames at a fixed delay, so that it runs on after
+    // a marker on lanes 0 and 1 alone drops the alignment. A preset then
+    // would move X by 20,000 frames and make every later read late.
+    for (int c = 0; c < NUM_CHANNELS; c++)
+      offset[c] = 6 + (7 * c) % 17;
+    load_profile(0, 1, tsu_tb_profiles::frames(offset, 0.0));
+    configure_line(0, 1, 600);
+    start_lines(2'b01);
+    queue_marker_frames(60);
+    for (int l = 0; l < NUM_LANES; l++) begin
+      if (l < 2)
+        queue_word(l, sample_word(), 1);
+      else
+        queue_random(l, 1);
+      queue_random(l, 4 * WORDS_PER_LANE - 1);
+    end
+    wait_lanes_idle();
+    check_aligned(0, "after the marker on two lanes");
+
+    // Ignored while line 0 runs
+    frame_number = (model.number_of(model.frame_next) + 20000) % FRAME_COUNT;
+    read_line_state(0, state, value);
+    if (state == STATE_IDLE)
+      fail("line 0 is IDLE before the FRAME preset, so the case proves nothing");
+    write_frame(frame_number);
+    if (model.preset_frame(frame_number))
+      fail("the model took a FRAME preset while line 0 runs");
+    read_line_state(0, state, value);
+    if (state == STATE_IDLE)
+      fail("line 0 went IDLE while its FRAME preset was written");
+    expect_reg(ADDR_FRAME, 32'h1_FFFF, model.number_of(model.frame_next), "FRAME preset while line 0 runs");
+
+    // Ignored while line 1 is ARMED
+    configure_line(1, 0, 20);
+    start_lines(2'b10);
+    wait_line_done(0, 200000.0);
+    write_frame(frame_number);
+    if (model.preset_frame(frame_number))
+      fail("the model took a FRAME preset while line 1 is ARMED");
+    expect_reg(ADDR_FRAME, 32'h1_FFFF, model.number_of(model.frame_next), "FRAME preset while line 1 is ARMED");
+    abort_lines(2'b10);
+    expect_reg(ADDR_LSTATUS + 8, 32'h7, STATE_IDLE, "line 1 after ABORT in ARMED");
+    model.finish(1);
+
+    run = model.newest(0);
+    check_run(0, run, 600);
+    check_line_registers(0, run, 600);
+    check_status("FRAME preset while the lines run");
+
+    // Taken with both lines IDLE and the lanes unaligned, and the next
+    // marker starts that frame
+    write_frame(frame_number);
+    if (!model.preset_frame(frame_number))
+      fail("the model refused a FRAME preset with the lines IDLE");
+    expect_reg(ADDR_FRAME, 32'h1_FFFF, frame_number, "FRAME preset with the lines IDLE");
+    queue_marker_frames(3);
+    wait_lanes_idle();
+    check_marker("after the preset with the lines IDLE");
+    expect_reg(ADDR_MARKER, 32'h1_FFFF, 32'h1_0000 | frame_number, "MARKER after the preset with the lines IDLE");
 
     // STATUS: write 0 clears nothing, write 1 clears
     reg_write(ADDR_STATUS, 0);

@@ -137,6 +137,7 @@ package tsu_tb_pkg;
     bit [31:0]    flags_may;
     int           checked_halves;
     int           checked_zeros;
+    int           mismatched_halves;
     string        messages [$];
 
     function new(tsu_ref_model model);
@@ -240,6 +241,7 @@ package tsu_tb_pkg;
       if (reports > 6)
         report($sformatf("line %0d: %0d more half-words differ", line, reports - 6));
       checked_zeros += zeros;
+      mismatched_halves += reports;
       $display("line %0d: %0d focal points checked, %0d zero half-words", line, seen.size(), zeros);
     endfunction
 

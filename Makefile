@@ -14,6 +14,7 @@ JOBS     ?= 8
 include tools/tools.mk
 include mk/model.mk
 include mk/checks.mk
+include mk/bench.mk
 include tools/equivalence.mk
 
 # ----------------------------------------------------------------------------

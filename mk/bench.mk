@@ -1,0 +1,60 @@
+# ----------------------------------------------------------------------------
+# bench.mk                 Bench runs with the replay-queue probes
+# ----------------------------------------------------------------------------
+
+BENCH_BUILD  := $(TSU_ROOT)/build/bench
+BENCH_DEFINE := TSU_QUEUE_PROBES
+BENCH_FILES  := $(addprefix $(dir $(DESIGN_JSON)),$(shell python3 -c 'import json, sys; \
+                  print(*json.load(open(sys.argv[1]))["bench"]["files"])' $(DESIGN_JSON)))
+BENCH_TESTS  := $(shell python3 -c 'import json, sys; \
+                  print(*(arg.split("=", 1)[1] for arg in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
+                  $(DESIGN_JSON))
+BENCH_SOURCES = $(CHECK_RTL) $(BENCH_FILES) $(SIM_MODELS)
+
+.PHONY: bench-probes bench-assert-fault
+
+# ----------------------------------------------------------------------------
+# Runs, which must pass
+# ----------------------------------------------------------------------------
+
+# Every run of design.json with the probes compiled in. Each run prints its
+# verdict line, and the target fails if any run failed.
+bench-probes: $(addprefix $(BENCH_BUILD)/,$(BENCH_TESTS:=.log))
+	@failed=0; \
+	for test in $(BENCH_TESTS); do \
+	  log=$(BENCH_BUILD)/$$test.log; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+	  echo "$$test: $${verdict:-no verdict, see $$log}"; \
+	  grep -h '^FIGURE\|^RECORD' $$log || true; \
+	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
+	done; \
+	exit $$failed
+
+$(BENCH_BUILD)/%.log: $(BENCH_SOURCES) FORCE
+	@mkdir -p $(dir $@)
+	-$(call bench_sim,+test=$*,$@)
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Fault run, which must fail
+# ----------------------------------------------------------------------------
+
+# The hub counter of bank 4 is forced wrong for one cycle, and the run must
+# fail on the occupancy check and on nothing else first.
+BENCH_FAULT_LOG := $(BENCH_BUILD)/faults/hub_counter.log
+
+bench-assert-fault: $(BENCH_SOURCES)
+	@mkdir -p $(dir $(BENCH_FAULT_LOG))
+	-$(call bench_sim,+test=latency +inject=hub_counter,$(BENCH_FAULT_LOG))
+	@grep -q '^inject: hub counter of bank 4' $(BENCH_FAULT_LOG) || { \
+	  echo "bench-assert-fault: the counter was never forced, see $(BENCH_FAULT_LOG)"; exit 1; }
+	@if grep -q '^BENCH PASS' $(BENCH_FAULT_LOG); then \
+	  echo "bench-assert-fault: passed a bad input"; exit 1; fi
+	@grep -m1 '^ERROR' $(BENCH_FAULT_LOG) | grep -q 'queue occupancy: bank 4 ' || { \
+	  echo "bench-assert-fault: failed for another reason"; grep -m3 '^ERROR' $(BENCH_FAULT_LOG); exit 1; }
+	@grep -m1 '^ERROR' $(BENCH_FAULT_LOG)
+	@echo "bench-assert-fault: refused as it should be"
+
+include $(TSU_ROOT)/tools/bench.mk

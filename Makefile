@@ -23,6 +23,7 @@ include tools/equivalence.mk
 
 .PHONY: ci
 ci: offsets-check function placed-def early floorplan-check flow-gate
+	$(MAKE) --no-print-directory bench-probes bench-assert-fault
 	$(MAKE) --no-print-directory equiv merge-copies-fault equiv-fault
 	$(MAKE) --no-print-directory own-checks-gate own-checks-gate-case own-checks-faults
 

@@ -1266,39 +1266,44 @@ module tsu_tb;
     wait_lanes_idle();
     check_status("random ready");
 
-    // Line 0 stalls for more than 8192 frames while line 1 reads on
+    // Line 1 stalls for more than 8192 frames, while line 0 reads across
+    // the wrap and then waits in IDLE for as long. An IDLE line keeps the
+    // EXPIRED bit of its last run, which was clear.
     reset_block();
-    write_frame(FRAME_COUNT - 2000);
-    void'(model.preset_frame(FRAME_COUNT - 2000));
-    load_profile(0, 1, tsu_tb_profiles::steered(1.0, 4.0, 4.0, 2.0, 0));
-    load_profile(1, 1, tsu_tb_profiles::steered(-1.0, 4.0, 4.0, 3.0, 0));
-    configure_line(0, 1, 40);
-    configure_line(1, 1, 1500);
+    write_frame(FRAME_COUNT - 100);
+    void'(model.preset_frame(FRAME_COUNT - 100));
+    load_profile(0, 1, tsu_tb_profiles::steered(-1.0, 4.0, 4.0, 3.0, 0));
+    load_profile(1, 1, tsu_tb_profiles::steered(1.0, 4.0, 4.0, 2.0, 0));
+    configure_line(0, 1, 200);
+    configure_line(1, 1, 40);
     ready_mode[0] = READY_HIGH;
     ready_mode[1] = READY_HIGH;
     start_lines(2'b11);
     lane_rate = burst_rate();
-    queue_marker_frames(8600);
+    queue_marker_frames(9000);
 
-    while (focal_seen[0].size() < 10)
+    while (focal_seen[1].size() < 10)
       @(posedge core_clk);
-    ready_mode[0] = READY_LOW;
-    wait_line_done(1, 1000000.0);
+    ready_mode[1] = READY_LOW;
+    wait_line_done(0, 1000000.0);
     wait_lanes_idle();
 
     lane_rate = RATE_FULL;
-    read_line_state(0, state, value);
+    read_line_state(1, state, value);
     if (!value[4])
-      fail("line 0: EXPIRED is clear after a stall of more than 8192 frames");
-    ready_mode[0] = READY_HIGH;
-    wait_line_done(0, 100000.0);
+      fail("line 1: EXPIRED is clear after a stall of more than 8192 frames");
+    read_line_state(0, state, value);
+    if (value[4])
+      fail("line 0: EXPIRED is set after more than 8192 frames in IDLE");
+    ready_mode[1] = READY_HIGH;
+    wait_line_done(1, 100000.0);
 
     run = model.newest(0);
-    check_run(0, run, 40);
-    check_line_registers(0, run, 40);
+    check_run(0, run, 200);
+    check_line_registers(0, run, 200);
     run = model.newest(1);
-    check_run(1, run, 1500);
-    check_line_registers(1, run, 1500);
+    check_run(1, run, 40);
+    check_line_registers(1, run, 40);
     check_status("expiry");
 
     // Age limit behind a full queue, with random ready gaps

@@ -14,6 +14,7 @@ JOBS     ?= 8
 include tools/tools.mk
 include mk/model.mk
 include mk/checks.mk
+include mk/bench.mk
 include tools/equivalence.mk
 
 # ----------------------------------------------------------------------------
@@ -22,6 +23,7 @@ include tools/equivalence.mk
 
 .PHONY: ci
 ci: offsets-check function placed-def early floorplan-check flow-gate
+	$(MAKE) --no-print-directory bench-probes bench-assert-fault
 	$(MAKE) --no-print-directory equiv merge-copies-fault equiv-fault
 	$(MAKE) --no-print-directory own-checks-gate own-checks-gate-case own-checks-faults
 

@@ -52,9 +52,10 @@ export TSU_MAX_AREA_UM2              =  6500000
 
 # Growth of the core area over the outline at 55%, in steps with a run
 # record each: 1.05 and 1.10 because the first global routes overflowed,
-# 1.125 (run 015), and 1.14, which the floorplan holds at the area limit
-# so that a smaller netlist keeps the whole outline for its routes (run 018).
-export TSU_GROWTH                    ?= 1.14
+# 1.125 (run 015), 1.14 (run 018), and 1.17 since the replay queues moved
+# into the banks (run 024), whose netlist is 5% smaller: the floorplan holds
+# it at the area limit (1.164), so that the routes keep the whole outline.
+export TSU_GROWTH                    ?= 1.17
 
 export PRE_FLOORPLAN_TCL             =  $(TSU_ROOT)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL            =  $(TSU_ROOT)/flow/scan_swap.tcl

@@ -62,10 +62,12 @@ set east_width [expr {$core_width - 3 * $bank_width - 2 * $gap - $west_width}]
 # C, so the write broadcast reaches two channels, both a bank row from
 # channel B. Port 1 faces the south strip (row 1), channel B (rows 2 and 3)
 # and the north strip (row 4). The height left by the banks is shared out
-# in proportion to the least height of each channel, south first: the read
-# strips carry 48 result bits, channel B 96, and channels A and C the
-# broadcast, the grants and the fenced delay accumulators.
-set channel_least {45.0 170.0 75.0 170.0 45.0}
+# in proportion to the least height of each channel, south first. The
+# south and north strips carry three banks' results with their tags (81
+# bits) beside 8 um capture strips, channel B six banks' (162 bits), and
+# channels A and C two port-0 strips with the replay queues (about 41 um
+# each), the write broadcast (148 bits) and the offer broadcast (100).
+set channel_least {40.0 165.0 95.0 165.0 40.0}
 set spare [expr {$core_height - 4 * $bank_height}]
 set least_sum [tcl::mathop::+ {*}$channel_least]
 set channels [lmap least $channel_least {expr {$spare * $least / $least_sum}}]

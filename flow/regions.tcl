@@ -346,9 +346,12 @@ if {$::env(TSU_BANK_FENCE)} {
     set macro $bank_inst($bank)
 
     # The capture register, its half select and the result's tag are
-    # named; the multiplexer cells in front of the capture register are
-    # those on a net of the macro's read data, and the rest of the bank,
-    # the chip-select gates and ties too, is port-0 side.
+    # named. The cells in front of the capture register are those on a net
+    # of the macro's read data and the gates that they feed, up to three
+    # levels, such as the register's load select. The rest of the bank,
+    # the chip-select gates and ties too, is port-0 side. In the first
+    # placement of revision 1 the load select stood on the port-0 side,
+    # and the read data crossed the macro twice (-2.80 ns at ss).
     set read_insts {}
     set write_insts {}
     set read_nets {}
@@ -358,10 +361,26 @@ if {$::env(TSU_BANK_FENCE)} {
       }
     }
     array unset near_read
-    foreach net $read_nets {
-      foreach other [$net getITerms] {
-        set near_read([[$other getInst] getName]) 1
+    set level $read_nets
+    for {set depth 0} {$depth < 3 && [llength $level] > 0} {incr depth} {
+      set next {}
+      foreach net $level {
+        foreach other [$net getITerms] {
+          if {![$other isInputSignal]} continue
+          set other_inst [$other getInst]
+          set other_master [[$other_inst getMaster] getName]
+          if {[info exists near_read([$other_inst getName])]} continue
+          if {[[$other_inst getMaster] isBlock]} continue
+          set near_read([$other_inst getName]) 1
+          if {[regexp {__(s?e?df|dl|sdl)} $other_master]} continue
+          foreach output [$other_inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
       }
+      set level $next
     }
     foreach inst [$block getInsts] {
       set inst_name [string map {\\ {}} [$inst getName]]

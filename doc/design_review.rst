@@ -64,8 +64,12 @@ last result of each test or run.
      - high
      - Age re-checked at grant against the frame being written, late reads
        return zero with LATE. The frame counter counts modulo 49,152.
+       Since revision 1 the single stage-M check at 186 frames covers the
+       wait (R20).
      - late_wrap
-     - passed: late_wrap run (also in the whole sign-off run 012)
+     - passed: late_wrap run (also in the whole sign-off run 012), and on
+       the RTL of revision 1 with reads at 186 and 187 frames behind a
+       full queue
    * - R4
      - The regions needed 2,849 x 2,166 um in an outline of 2,800 x
        2,150 um that started at 45%, and 55% was not defined.
@@ -168,7 +172,8 @@ last result of each test or run.
        decides.
      - placed and routed setup at ss to gen_bank[*].u_bank.read_select
      - passed with +0.531 ns at ss in run 017 (frame_x to bank 4), on
-       parasitics of an unclosed route
+       parasitics of an unclosed route; the re-check is gone since
+       revision 1 (R20)
    * - R15
      - A zero or late read leaves the bank's capture register unchanged,
        so without the zero and LATE bits at the bank its stale word would
@@ -212,7 +217,10 @@ last result of each test or run.
      - latency run (FIGURE latency_cycles 17), pipeline model with the new
        stages, placed setup at ss on the offer broadcast and the queue
        stage into the farthest banks
-     - open: RTL of revision 1 not yet run
+     - passed: latency_cycles 17 in the bench, both Murphi models (make
+       model), setup at ss after the tree on placement parasitics 3.74 to
+       5.16 ns on stage B and 1.71 to 2.73 ns on stage Q (run 024); routed
+       setup in the run 024 sign-off figures
    * - R19
      - The queue with its grant logic adds 14,000 to 16,000 um2 to each
        bank's port-0 strip, which is 14 um high and already holds the
@@ -225,7 +233,9 @@ last result of each test or run.
        of x = 1,100 um, where those channels are nearly empty.
      - placed densities by region and first global route by region
        against run 023
-     - open: layout of revision 1 not yet run
+     - passed for the densities (port-0 strips 54.7 to 56.4%,
+       accumulators 70%, run 024); the route is open, 51,428 tracks over
+       at the first global route against 94,796 (run 024)
    * - R20
      - A re-check at the bank against the write broadcast's frame sees F
        while X is already F + 1 in a cycle with no released word, so a
@@ -241,4 +251,6 @@ last result of each test or run.
      - late_wrap and backpressure runs at the new limit with a full queue
        ahead of the oldest read, registers run with a FRAME preset while
        a line runs
-     - open: RTL of revision 1 not yet run
+     - passed: all twelve bench runs on the RTL of revision 1, with 52
+       reads at 186 frames read and 78 at 187 returned zero with LATE
+       behind a full queue

@@ -14,6 +14,7 @@ JOBS     ?= 8
 include tools/tools.mk
 include mk/model.mk
 include mk/checks.mk
+include mk/handoff.mk
 include tools/equivalence.mk
 
 # ----------------------------------------------------------------------------
@@ -59,26 +60,3 @@ signoff: gds
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tsu || failed=1; \
 	$(MAKE) --no-print-directory own-checks || failed=1; \
 	exit $$failed
-
-# ----------------------------------------------------------------------------
-# Hand-off views
-# ----------------------------------------------------------------------------
-
-HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
-
-.PHONY: handoff handoff-gds
-
-# The flow draws the block's pins on datatype 16 only, where the top's wires
-# can stop short of them. The hand-off GDS has them on datatype 20 as well.
-handoff-gds: private STAMPS := $(HANDOFF_STAMPS)
-handoff-gds: gds
-	@mkdir -p $(HANDOFF)
-	$(call staged,gds,$(FINAL_STAMP) $(HANDOFF_SCRIPTS)/gds_pins.py,,$(HANDOFF)/tsu.gds,\
-	  $(HANDOFF_PYTHON) $(HANDOFF_SCRIPTS)/gds_pins.py --top tsu \
-	    $(ORFS_RESULT)/6_final.gds $(HANDOFF)/tsu.gds > $(HANDOFF)/gds.log 2>&1)
-
-# The flow extracts one set of parasitics, which serves every corner.
-handoff: handoff-gds handoff-lef handoff-liberty
-	cp $(ORFS_RESULT)/6_final.v $(HANDOFF)/tsu.v
-	cp $(ORFS_RESULT)/6_final.spef $(HANDOFF)/tsu.spef
-	cp $(FUNC_SDC) $(ROOT)/constraints/tsu_shift.sdc $(HANDOFF)/

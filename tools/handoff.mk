@@ -1,55 +1,95 @@
 # ----------------------------------------------------------------------------
-# handoff.mk               Abstract and timing views of the routed block
+# handoff.mk               Abstract, netlist, parasitics and timing views
 # ----------------------------------------------------------------------------
 
-HANDOFF         := $(TSU_ROOT)/build/handoff
-HANDOFF_STAMPS  := $(HANDOFF)/stamps
-HANDOFF_SCRIPTS := $(TSU_ROOT)/scripts/handoff
-HANDOFF_SDC     := $(HANDOFF)/tsu_timing.sdc
+# The router's database is read only by the router, so every view that
+# comes from it is written here. Paths, corners and the read-back are in
+# mk/handoff.mk.
 
-# The views are staged on the final layout's stamp, with stamps of their
-# own under build/handoff.
-FINAL_STAMP := $(STAMPS)/gds
+LAYPNR_VIEW = $(LAYPNR) -exit -no_splash -threads $(HANDOFF_THREADS)
 
-.PHONY: handoff-lef handoff-liberty
+.PHONY: handoff-lef handoff-netlist handoff-spef handoff-liberty
 
 # ----------------------------------------------------------------------------
 # LEF abstract
 # ----------------------------------------------------------------------------
+
+# laypnr blocks each used layer over the whole die, pins included. The
+# obstructions are then cut back from the pins, so that the top's grid can
+# lie on the met5 supply straps.
 handoff-lef: private STAMPS := $(HANDOFF_STAMPS)
 handoff-lef: gds
-	@mkdir -p $(HANDOFF)
-	$(call staged,lef,$(FINAL_STAMP) $(HANDOFF_SCRIPTS)/abstract.tcl,,$(HANDOFF)/tsu.lef,\
-	  env DATABASE=$(ORFS_RESULT)/6_final.odb LEF_FILE=$(HANDOFF)/tsu.lef \
-	  $(LAYPNR) -exit -no_splash -threads $(THREADS) $(HANDOFF_SCRIPTS)/abstract.tcl \
-	  > $(HANDOFF)/lef.log 2>&1)
+	@mkdir -p $(HANDOFF_WORK)
+	$(call staged,lef,$(FINAL_STAMP) $(TECH_LEF) $(HANDOFF_SCRIPTS)/abstract.tcl \
+	  $(HANDOFF_SCRIPTS)/abstract_obstructions.py,,$(HANDOFF_LEF),\
+	  env DATABASE=$(ORFS_RESULT)/6_final.odb LEF_FILE=$(HANDOFF_WORK)/$(BLOCK).abstract.lef \
+	    $(LAYPNR_VIEW) $(HANDOFF_SCRIPTS)/abstract.tcl > $(HANDOFF_WORK)/lef.log 2>&1 && \
+	  $(HANDOFF_PYTHON) $(HANDOFF_SCRIPTS)/abstract_obstructions.py --tech-lef $(TECH_LEF) \
+	    $(HANDOFF_WORK)/$(BLOCK).abstract.lef $(HANDOFF_LEF) >> $(HANDOFF_WORK)/lef.log 2>&1)
+
+# ----------------------------------------------------------------------------
+# Netlists
+# ----------------------------------------------------------------------------
+handoff-netlist: private STAMPS := $(HANDOFF_STAMPS)
+handoff-netlist: gds
+	@mkdir -p $(HANDOFF_WORK)
+	$(call staged,netlist,$(FINAL_STAMP) $(HANDOFF_SCRIPTS)/netlist.tcl,,$(HANDOFF_SUPPLY_NETLIST),\
+	  env DATABASE=$(ORFS_RESULT)/6_final.odb NETLIST_FILE=$(HANDOFF_NETLIST) \
+	    SUPPLY_NETLIST_FILE=$(HANDOFF_SUPPLY_NETLIST) \
+	  $(LAYPNR_VIEW) $(HANDOFF_SCRIPTS)/netlist.tcl > $(HANDOFF_WORK)/netlist.log 2>&1)
+
+# ----------------------------------------------------------------------------
+# Parasitics at each corner
+# ----------------------------------------------------------------------------
+
+# The flow extracts once, with the platform's rules. The hand-off extracts
+# each corner with the kit's rules for its RC corner, and keeps the result
+# where the unclosed route leaves shorts, as the final report does.
+# $(1) corner
+define corner_extraction
+	$(call staged,spef-$(1),$(FINAL_STAMP) $(call corner_rules,$(1)) $(HANDOFF_SCRIPTS)/extract.tcl \
+	  $(TSU_ROOT)/tools/final_extract.tcl,,$(call corner_spef,$(1)),\
+	  env DATABASE=$(ORFS_RESULT)/6_final.odb RULES_FILE=$(call corner_rules,$(1)) \
+	    EXTRACT_HOOK=$(TSU_ROOT)/tools/final_extract.tcl SPEF_FILE=$(call corner_spef,$(1)) \
+	  $(LAYPNR_VIEW) $(HANDOFF_SCRIPTS)/extract.tcl > $(HANDOFF_WORK)/spef_$(1).log 2>&1)
+endef
+
+handoff-spef: private STAMPS := $(HANDOFF_STAMPS)
+handoff-spef: gds
+	@mkdir -p $(HANDOFF_WORK)
+	$(call corner_extraction,ss)
+	$(call corner_extraction,tt)
+	$(call corner_extraction,ff)
 
 # ----------------------------------------------------------------------------
 # Liberty views
 # ----------------------------------------------------------------------------
 
-# Each corner is written in a session of its own, with only that corner's
-# libraries loaded, because a session with several corners gives every view
-# the slow clock-to-output, which hides hold misses at the top. The SRAMs have a
-# typical view only, which serves all three.
-# $(1) corner
+# Each view is written in a session of its own, with only its corner's
+# libraries and parasitics loaded, because a session with several corners
+# gives every view the slow clock-to-output, which hides hold misses at the
+# top. The SDC is the mode's hand-off copy without its driving cells, which
+# a timing model would count into every arc; the top sets its own drivers.
+# $(1) mode, $(2) corner
 define timing_view
-	$(call staged,liberty-$(1),$(FINAL_STAMP) $(HANDOFF_SDC) $(HANDOFF_SCRIPTS)/timing_model.tcl \
-	  $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib $(SRAM_LIBS),,$(HANDOFF)/tsu_$(1).lib,\
-	  env DATABASE=$(ORFS_RESULT)/6_final.odb SDC_FILE=$(HANDOFF_SDC) \
-	    SPEF_FILE=$(ORFS_RESULT)/6_final.spef LIBRARY_NAME=tsu_$(1) LIBERTY_FILE=$(HANDOFF)/tsu_$(1).lib \
-	    LIB_FILES="$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib $(SRAM_LIBS)" \
-	  $(LAYPNR) -exit -no_splash -threads $(THREADS) $(HANDOFF_SCRIPTS)/timing_model.tcl \
-	  > $(HANDOFF)/liberty_$(1).log 2>&1)
+	$(call staged,liberty-$(1)-$(2),$(FINAL_STAMP) $(call mode_sdc,$(1)) $(call corner_spef,$(2)) \
+	  $(HANDOFF_SCRIPTS)/timing_model.tcl $(HANDOFF_SCRIPTS)/strip_driving_cells.py \
+	  $(call corner_library,$(2)) $(SRAM_LIBS),,$(HANDOFF)/$(call liberty_name,$(1),$(2)).lib,\
+	  python3 $(HANDOFF_SCRIPTS)/strip_driving_cells.py $(call mode_sdc,$(1)) \
+	    $(HANDOFF_WORK)/$(BLOCK)_$(1)_$(2).timing.sdc > $(HANDOFF_WORK)/liberty_$(1)_$(2).log 2>&1 && \
+	  env DATABASE=$(ORFS_RESULT)/6_final.odb SDC_FILE=$(HANDOFF_WORK)/$(BLOCK)_$(1)_$(2).timing.sdc \
+	    SPEF_FILE=$(call corner_spef,$(2)) LIBRARY_NAME=$(call liberty_name,$(1),$(2)) \
+	    LIBERTY_FILE=$(HANDOFF)/$(call liberty_name,$(1),$(2)).lib \
+	    LIB_FILES="$(call corner_library,$(2)) $(SRAM_LIBS)" \
+	  $(LAYPNR_VIEW) $(HANDOFF_SCRIPTS)/timing_model.tcl >> $(HANDOFF_WORK)/liberty_$(1)_$(2).log 2>&1)
 endef
 
-# The router's written SDC names the slow library in its set_driving_cell
-# lines, and a timing model would count the clock port's driver into every
-# arc. The views are written from a copy without them.
 handoff-liberty: private STAMPS := $(HANDOFF_STAMPS)
-handoff-liberty: gds $(SRAM_LIBS)
-	@mkdir -p $(HANDOFF)
-	python3 $(HANDOFF_SCRIPTS)/strip_driving_cells.py $(ORFS_RESULT)/6_final.sdc $(HANDOFF_SDC)
-	$(call timing_view,ss_100C_1v60)
-	$(call timing_view,tt_025C_1v80)
-	$(call timing_view,ff_n40C_1v95)
+handoff-liberty: handoff-sdc handoff-spef $(SRAM_LIBS)
+	@mkdir -p $(HANDOFF_WORK)
+	$(call timing_view,func,ss)
+	$(call timing_view,func,tt)
+	$(call timing_view,func,ff)
+	$(call timing_view,shift,ss)
+	$(call timing_view,shift,tt)
+	$(call timing_view,shift,ff)

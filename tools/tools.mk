@@ -166,8 +166,3 @@ define gate_layout
 	  $(LAYPNR) -exit -no_splash -threads $(THREADS) $(TSU_ROOT)/scripts/flow_gate.tcl \
 	  > $(2)/layout.log 2>&1
 endef
-
-# ----------------------------------------------------------------------------
-# Hand-off views
-# ----------------------------------------------------------------------------
-include $(TSU_ROOT)/tools/handoff.mk

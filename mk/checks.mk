@@ -115,6 +115,61 @@ check-gray-buses: $(CHECK_DEF) $(SRAM_LIBS)
 	$(call passed,$(CHECK_BUILD)/gray_buses.txt)
 
 # ----------------------------------------------------------------------------
+# Gray pointer report for the hand-off
+# ----------------------------------------------------------------------------
+
+# Per-bit delays and spread of the eight pointer buses at ss and ff, on the
+# final layout with the hand-off's extraction at each corner. RUN=NNN (and
+# LAYOUT_COMMIT, the commit that built the layout) copies the report to
+# runs/ for the record.
+GRAY_BUILD  := $(CHECK_BUILD)/gray_report
+GRAY_REPORT := $(CHECK_BUILD)/gray_skew.txt
+GRAY_LAYOUT  = $(notdir $(FINAL_DEF)) (6_final)$(if $(RUN), of run $(RUN))$(if $(LAYOUT_COMMIT), built at commit $(LAYOUT_COMMIT))
+GRAY_RC      = $(foreach corner,$(HANDOFF_CORNERS),$(corner) $(notdir $(call corner_spef,$(corner))) ($(corner_rc_$(corner)) RC))
+
+.PHONY: gray-report
+gray-report: handoff-spef $(SRAM_LIBS)
+	@mkdir -p $(GRAY_BUILD)
+	@rm -f $(GRAY_REPORT) $(GRAY_BUILD)/gray_buses.txt
+	-env $(LAYOUT_ENV) CORNER_SPEFS="$(HANDOFF_SPEF_FILES)" REPORT_MODE=1 LAYOUT_STAGE=6_final \
+	  DEF_FILE=$(FINAL_DEF) RESULT_FILE=$(GRAY_BUILD)/gray_buses.txt \
+	  $(OPENROAD_CHECK) $(CHECK_SCRIPTS)/gray_buses.tcl > $(GRAY_BUILD)/gray_buses.log 2>&1
+	@made_by=$$(git -C $(TSU_ROOT) rev-parse --short HEAD); \
+	git -C $(TSU_ROOT) diff --quiet HEAD -- scripts mk tools || made_by="$$made_by with local changes"; \
+	status=0; \
+	python3 $(CHECK_SCRIPTS)/gray_report.py --log $(GRAY_BUILD)/gray_buses.log --report $(GRAY_REPORT) \
+	  --layout "$(GRAY_LAYOUT)" --parasitics "extracted with the kit's rules, $(GRAY_RC)" \
+	  --made-by "$$made_by" --check-result $(GRAY_BUILD)/gray_buses.txt || status=$$?; \
+	if [ -n "$(RUN)" ] && ! grep -q 'could not be made' $(GRAY_REPORT); then \
+	  cp $(GRAY_REPORT) $(TSU_ROOT)/runs/$(RUN)-gray-skew.txt; echo "copied to runs/$(RUN)-gray-skew.txt"; fi; \
+	exit $$status
+
+# The report must not be made from a session without the ff parasitics,
+# from a log with a line that it does not know, or from a log that lacks a
+# bit. The last two start from the log of the last good report.
+GRAY_FAULTS := $(CHECK_BUILD)/faults/gray_report
+gray_report_fault = python3 $(CHECK_SCRIPTS)/gray_report.py --log $(1) --report $(2) --layout fault \
+                      --parasitics fault --made-by fault
+
+.PHONY: gray-report-faults
+gray-report-faults: $(SRAM_LIBS)
+	@test -s $(GRAY_BUILD)/gray_buses.log || { echo "gray-report-faults: run make gray-report first"; exit 1; }
+	@mkdir -p $(GRAY_FAULTS)
+	-env $(LAYOUT_ENV) CORNER_SPEFS="ss=$(call corner_spef,ss) ff=$(GRAY_FAULTS)/missing.spef" \
+	  REPORT_MODE=1 LAYOUT_STAGE=6_final DEF_FILE=$(FINAL_DEF) RESULT_FILE=$(GRAY_FAULTS)/gray_buses.txt \
+	  $(OPENROAD_CHECK) $(CHECK_SCRIPTS)/gray_buses.tcl > $(GRAY_FAULTS)/missing_spef.log 2>&1
+	-$(call gray_report_fault,$(GRAY_FAULTS)/missing_spef.log,$(GRAY_FAULTS)/missing_spef.txt) \
+	  --check-result $(GRAY_FAULTS)/gray_buses.txt
+	$(call expect_failure,$(GRAY_FAULTS)/missing_spef.txt,could not be made)
+	{ cat $(GRAY_BUILD)/gray_buses.log; echo "[WARNING STA-1650] tsu_ff.spef line 12, net _00001_ not found."; } \
+	  > $(GRAY_FAULTS)/unread_line.log
+	-$(call gray_report_fault,$(GRAY_FAULTS)/unread_line.log,$(GRAY_FAULTS)/unread_line.txt)
+	$(call expect_failure,$(GRAY_FAULTS)/unread_line.txt,could not be made)
+	grep -v '^gray-bit ff 2 read 3 ' $(GRAY_BUILD)/gray_buses.log > $(GRAY_FAULTS)/missing_bit.log
+	-$(call gray_report_fault,$(GRAY_FAULTS)/missing_bit.log,$(GRAY_FAULTS)/missing_bit.txt)
+	$(call expect_failure,$(GRAY_FAULTS)/missing_bit.txt,could not be made)
+
+# ----------------------------------------------------------------------------
 # Utilization of the placed design. The placed DEF is written only on
 # demand, so a build that went straight to the GDS has none until then.
 # ----------------------------------------------------------------------------

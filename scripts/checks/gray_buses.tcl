@@ -8,6 +8,17 @@ set result_file $::env(RESULT_FILE)
 source [file join [file dirname [info script]] read_layout.tcl]
 sta::find_timing -full_update
 
+# The report for the hand-off stands only on extracted wires
+set report_mode [expr {[info exists ::env(REPORT_MODE)] && $::env(REPORT_MODE)}]
+if {$report_mode} {
+  set extracted [expr {[info exists ::env(CORNER_SPEFS)] ? $::env(CORNER_SPEFS) : ""}]
+  foreach corner {ss ff} {
+    if {![regexp "(^|\\s)$corner=" $extracted]} {
+      check_fail "the report needs extracted parasitics at $corner (CORNER_SPEFS)"
+    }
+  }
+}
+
 set delay_limit  4.5
 set spread_limit 1.0
 
@@ -97,6 +108,8 @@ foreach corner {ss ff} {
       }
       set late  [expr {max($rise, $fall)}]
       set early [expr {min($rise, $fall)}]
+      puts [format "gray-bit %s %s %s %s %s %.4f %.4f %.4f" \
+        $corner $lane $pointer $bit $clock $launch $early $late]
       lappend delays [expr {$late - $launch}]
       if {$earliest eq "" || $early < $earliest} {
         set earliest $early

@@ -59,7 +59,22 @@ if {[info exists ::env(LAYOUT_STAGE)] && $::env(LAYOUT_STAGE) ne ""} {
 set clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
-if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
+# CORNER_SPEFS gives one extraction per corner (CORNER=PATH words), SPEF_FILE
+# one that serves all three, and without either the wires are estimated.
+if {[info exists ::env(CORNER_SPEFS)] && $::env(CORNER_SPEFS) ne ""} {
+  set parasitics {}
+  foreach word $::env(CORNER_SPEFS) {
+    if {![regexp {^([^=]+)=(.+)$} $word -> corner spef] || ![dict exists $corners $corner]} {
+      check_fail "CORNER_SPEFS holds '$word', not CORNER=PATH for one of [dict keys $corners]"
+    }
+    if {![file exists $spef]} {
+      check_fail "missing $spef"
+    }
+    read_spef -corner $corner $spef
+    lappend parasitics "$corner [file tail $spef]"
+  }
+  set parasitics "extracted, [join $parasitics {, }]"
+} elseif {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
   if {![file exists $::env(SPEF_FILE)]} {
     check_fail "missing $::env(SPEF_FILE)"
   }

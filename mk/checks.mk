@@ -125,7 +125,10 @@ check-gray-buses: $(CHECK_DEF) $(SRAM_LIBS)
 GRAY_BUILD  := $(CHECK_BUILD)/gray_report
 GRAY_REPORT := $(CHECK_BUILD)/gray_skew.txt
 GRAY_LAYOUT  = $(notdir $(FINAL_DEF)) (6_final)$(if $(RUN), of run $(RUN))$(if $(LAYOUT_COMMIT), built at commit $(LAYOUT_COMMIT))
-GRAY_RC      = $(foreach corner,$(HANDOFF_CORNERS),$(corner) $(notdir $(call corner_spef,$(corner))) ($(corner_rc_$(corner)) RC))
+comma       := ,
+rc_close    := RC)
+GRAY_RC      = $(strip $(subst $(rc_close) ,$(rc_close)$(comma) ,$(foreach corner,$(HANDOFF_CORNERS),\
+                 $(corner) $(notdir $(call corner_spef,$(corner))) ($(corner_rc_$(corner)) RC))))
 
 .PHONY: gray-report
 gray-report: handoff-spef $(SRAM_LIBS)

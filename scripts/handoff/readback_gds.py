@@ -2,9 +2,6 @@
 # readback_gds.py          Hand-off GDS read back in KLayout
 # ----------------------------------------------------------------------------
 
-# Run as klayout -b -r readback_gds.py -rd gds=FILE -rd lef=FILE
-#   -rd pins=FILE -rd top=NAME -rd check=NAME
-
 import re
 import sys
 

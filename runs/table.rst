@@ -91,6 +91,11 @@ global route                          record                         67.47%
 023 bank ports to A     sign-off      +0.53 / --    --      -0.203   62.72%, 94,796   293,170   6.47
 and C, fenced, whole                  (-0.893               (shift)
 sign-off                              routed)
+024 trials at the       global route  in the        --      --       55.80% to        --        6.36
+global route                          record                         72.94%                     to 6.50
+024 queues at the       sign-off      +0.92 / --    --      +0.082   55.80%, 51,428   154,548   6.50
+banks, whole sign-off                 (-0.571               (met)
+                                      routed)
 ======================= ============= ============= ======= ======== ================ ========= =========
 
 Runs 001 to 003 had no timing repair on the placement, so their placed WNS
@@ -117,11 +122,11 @@ sign-off figures. The trials of run 019 were judged at the global route;
 their figures are in its record. The routed setup and hold of run 019 are
 its sign-off figures (hold -0.073 ns in mode func at ff).
 
-The trials of runs 020 to 023 were judged at the global route, and
+The trials of runs 020 to 024 were judged at the global route, and
 their figures are in the records. The routed setup and hold of runs 020
-to 023 are their sign-off figures (hold at ff in mode shift for run 020,
+to 024 are their sign-off figures (hold at ff in mode shift for run 020,
 at tt for runs 021 and 022, at tt in mode shift for run 023, whose hold
-in mode func is met). The placed WNS of run 020 was not kept.
+in mode func is met, and the worst met hold for run 024). The placed WNS of run 020 was not kept.
 
-runs/signoff.csv holds the figures that run 023 recorded; the sign-off
+runs/signoff.csv holds the figures that run 024 recorded; the sign-off
 command writes it under ``make signoff SIGNOFF_FLAGS=--record``.

@@ -18,10 +18,13 @@ registers are specified in the interface document (Dewas-TSU interface).
 Figures in these notes name the run that measured them. Those of run 023
 come from its layout, which does not route clean and is **not signed off**
 (section 12). They are marked *(run 023)* and will be measured again on
-the final layout, whose views replace the ones described here. The outline
-of run 023 is 2,897.54 x 2,233.12 um (6.471 mm2), within the limit of
-6.5 mm2; the hand-off LEF gives the outline of the layout that is handed
-over.
+the final layout, whose views replace the ones described here. Run 024,
+the layout of revision 1 (replay queues in the banks), is newer and also
+not signed off. Its outline is 2,903.06 x 2,238.56 um (6.499 mm2, within
+the limit of 6.5 mm2), so pin positions move by up to 6 um against the
+tables of run 023; the figures that run 024 has measured again are marked
+*(run 024)*. The hand-off LEF gives the outline of the layout that is
+handed over.
 
 2 Pins
 ======
@@ -110,6 +113,10 @@ ss        3.436 to 4.416    3.93      0.980     insertion and skew over
 tt        1.967 to 2.534    2.25      0.567     met
 ff        1.341 to 1.739    1.54      0.399     met
 ========= ================= ========= ========= ===========================
+
+On the layout of run 024 the same check gives 3.469 to 4.519 ns (skew
+1.050 ns) at ss, 1.963 to 2.650 ns (0.687 ns) at tt and 1.331 to 1.823 ns
+(0.493 ns) at ff *(run 024)*, so the skew is over its limit at tt too.
 
 The middle of the range stands for the tree's arrival. The chip should balance beamsum's
 core_clk root to the block's mean insertion at each corner, which the
@@ -453,14 +460,16 @@ every timing figure on an SRAM path in these views is an estimate.
 12 Not signed off
 =================
 
-The block is not signed off. The layout of run 023 does not route clean,
-and the whole sign-off run on it is open on routing, DRC, LVS, antennas,
-the parasitics of one open net, slack, clock slew and electrical checks.
+The block is not signed off. The layouts of runs 023 and 024 do not
+route clean. The whole sign-off run on the newer one, run 024, is open on
+routing, DRC, LVS, antennas, slack, clock slew and electrical checks.
 Every miss is listed with its figure in the project's pending list. In
 particular:
 
-- setup at ss misses by 0.893 ns and output setup by 0.278 ns, recovery
-  by 0.585 ns, and hold in mode shift by 0.191 to 0.203 ns (run 023);
+- setup at ss misses by 0.571 ns on four ends inside a delay accumulator
+  (run 024); output setup, recovery and hold in both modes are met there,
+  while run 023 missed setup by 0.893 ns, output setup by 0.278 ns,
+  recovery by 0.585 ns and hold in mode shift by 0.191 to 0.203 ns;
 - the core_clk tree misses its insertion and skew limits at ss (section
   3.1);
 - the views of run 023 rest on parasitics extracted from a route with

@@ -211,6 +211,15 @@ check's item lines are left out::
     utilization: PASS growth 1.165 (recorded 1.170), aspect 1.299, die 6.499 mm2, as built 35.8%
     sram-ports: PASS 766 SRAM address, data, write-enable and mask bits of 14 macros, no reset in their cones
 
+After the run, one more trial was judged at the global route (6 threads,
+so not comparable exactly with the runs at 8): trial e, least channel
+heights of 40/155/115/155/40 um (built 44.5/172.3/127.9/172.3/44.5),
+because the nets that cross x = 2,000 um in channel B filled its tracks
+(319 against 318) while channels A and C used 82% and 67% of theirs. It
+overflowed on 62,095 tracks (hub column 10,945 horizontal and 14,477
+vertical; channels A, B and C 6,636, 1,506 and 7,034 horizontal) with WNS
+-0.67 ns, worse than trial d, and was not kept.
+
 4 Not checked
 =============
 

@@ -14,11 +14,19 @@ arguments = parser.parse_args()
 
 text = open(arguments.netlist).read()
 
-# The first copy's enable goes to the enable of a gate of another unit
+# The first copy's enable goes to the enable of a replay-queue gate of
+# another bank, whose entry loads on other requests. A gate of the copy's
+# own bank can share its enable logic, which the merge rightly proves equal.
 copy = re.search(r"sky130_fd_sc_hd__sdlclkp_\d+\s+(\\\S+_copy\d+)\s*\(\s*\.GATE\(([^()]*?)\)", text)
-other = re.search(r"sky130_fd_sc_hd__sdlclkp_\d+\s+\\gen_bank\S+\.u_replay_queue\.\S+\s*\(\s*\.GATE\(([^()]*?)\)", text)
-if not copy or not other or copy[2] == other[1]:
+bank = re.match(r"\\gen_bank\[(\d+)\]", copy[1]) if copy else None
+other = None
+for match in re.finditer(r"sky130_fd_sc_hd__sdlclkp_\d+\s+\\gen_bank\[(\d+)\]\.u_bank\.u_replay_queue\.\S+\s*\(\s*\.GATE\(([^()]*?)\)", text):
+    if (not bank or match[1] != bank[1]) and match[2] != copy[2]:
+        other = match
+        break
+if not copy or not other:
     sys.exit("gate_copy_rewired: no copy or no other enable found")
+other = (other[0], other[2])
 start, end = copy.span(2)
 text = text[:start] + other[1] + text[end:]
 open(arguments.output, "w").write(text)

@@ -218,7 +218,14 @@ because the nets that cross x = 2,000 um in channel B filled its tracks
 (319 against 318) while channels A and C used 82% and 67% of theirs. It
 overflowed on 62,095 tracks (hub column 10,945 horizontal and 14,477
 vertical; channels A, B and C 6,636, 1,506 and 7,034 horizontal) with WNS
--0.67 ns, worse than trial d, and was not kept.
+-0.67 ns, worse than trial d, and was not kept. Trial f kept the
+accumulators' U registers with their accumulators instead of in the hub,
+since each accumulator now sits at an end of the hub column and its
+32 channel values run to the U register in the middle. It overflowed on
+57,423 tracks (hub column 10,203 and 13,155; channels A, B and C 3,139,
+2,985 and 4,073) with WNS -0.18 ns, and was not kept either. Trial d built
+again at 6 threads gave the same 51,428 tracks, so trials e and f compare
+with it directly.
 
 4 Not checked
 =============

@@ -37,7 +37,7 @@ foreach line [split [read $channel] \n] {
   }
 }
 close $channel
-foreach name {TSU_GROWTH} {
+foreach name {TSU_GROWTH TSU_MIDDLE_MIRROR} {
   if {[info exists ::env($name)]} {
     dict set settings $name $::env($name)
   }
@@ -132,8 +132,12 @@ verdict [expr {[dict size $banks] == 12 && [dict size $tables] >= 1}] \
   "[dict size $banks] banks and [dict size $tables] tables found by name"
 
 # Rows 1 and 3 mirrored about x, rows 2 and 4 unmirrored, column 2 mirrored
-# about y, and no quarter turn anywhere.
-set expected {MX R180 MX R0 MY R0 MX R180 MX R0 MY R0}
+# about y if TSU_MIDDLE_MIRROR is 1, and no quarter turn anywhere.
+if {[dict get $settings TSU_MIDDLE_MIRROR]} {
+  set expected {MX R180 MX R0 MY R0 MX R180 MX R0 MY R0}
+} else {
+  set expected {MX MX MX R0 R0 R0 MX MX MX R0 R0 R0}
+}
 set wrong {}
 dict for {bank inst} $banks {
   if {[$inst getOrient] ne [lindex $expected $bank]} {

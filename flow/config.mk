@@ -62,6 +62,20 @@ export POST_FLOORPLAN_TCL            =  $(TSU_ROOT)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL           =  $(TSU_ROOT)/flow/macro_place.tcl
 export MACRO_PLACE_HALO              =  5 5
 
+# Fill of the west strip by the lanes, the deskew and the write swizzle,
+# which sets its width (flow/macro_place.tcl)
+export TSU_WEST_FILL                 ?= 0.60
+
+# Least heights of the south strip, channels A, B and C and the north
+# strip, in um, in whose proportion the height left by the banks is shared
+# out (flow/macro_place.tcl). Since run 025 channels A and C take 7 um of
+# the least height each from channel B, whose controllers and write path
+# went to the hub and the west strip (trial w2 of run 025).
+export TSU_CHANNEL_LEAST             ?= 40 172 81 172 40
+
+# Column 2 of the banks mirrored about y (1) or standing like the others (0)
+export TSU_MIDDLE_MIRROR             ?= 1
+
 export TAPCELL_TCL                   =  $(TSU_ROOT)/flow/tapcell.tcl
 export PDN_TCL                       =  $(TSU_ROOT)/flow/pdn.tcl
 export PRE_IO_PLACEMENT_TCL          =  $(TSU_ROOT)/flow/pins.tcl
@@ -73,6 +87,7 @@ export IO_PLACER_V                   =  met2
 # ----------------------------------------------------------------------------
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL  =  $(TSU_ROOT)/flow/regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL =  $(TSU_ROOT)/flow/scan_stitch.tcl
+export PRE_RESIZE_TCL                =  $(TSU_ROOT)/flow/fanout_tree.tcl
 export PRE_DETAIL_PLACE_TCL          =  $(TSU_ROOT)/flow/padding.tcl
 export POST_DETAIL_PLACE_TCL         =  $(TSU_ROOT)/flow/place_repair.tcl
 export GPL_TIMING_DRIVEN             =  1
@@ -82,17 +97,37 @@ export GPL_TIMING_DRIVEN             =  1
 # still bunched, and their trees more than doubled the wire length of the
 # placement (run 015). The repair after placement buffers the final places.
 export GPL_KEEP_OVERFLOW             =  0
+
 export GPL_ROUTABILITY_DRIVEN        =  1
 export PLACE_DENSITY                 =  0.68
+
+# The routability mode swells cells in congested bins and lets the others
+# fill up to 99%: in a trial of run 025 the assemblies, fenced at 50%, were
+# placed at 70 to 87% in the middle of their regions and at 20 to 40% at
+# their edges. The swelling stops at TSU_ROUTABILITY_DENSITY.
+export TSU_ROUTABILITY_DENSITY       ?= 0.75
+export GLOBAL_PLACEMENT_ARGS         =  -routability_max_density $(TSU_ROUTABILITY_DENSITY)
+
+# Buffer trees of the scan enable and the core reset, built before the
+# repair after global placement (fanout_tree.tcl): leaf groups of at most
+# TSU_TREE_FANOUT pins within TSU_TREE_SPAN um, then TSU_TREE_NODE_FANOUT a
+# buffer up to the root.
+export TSU_TREE_FANOUT               ?= 20
+export TSU_TREE_NODE_FANOUT          ?= 8
+export TSU_TREE_SPAN                 ?= 150
 
 # Densities of the hub regions: arbiter and crossbar, and each assembly.
 # At 0.60 instead of 0.66 and 0.65 they fill the hub column, and the hub
 # box's vertical overflow fell from 29,227 to 18,317 tracks at the global
 # route (run 020, with the accumulator fences). The hub takes 0.62 since
 # the address maps and U registers joined it (run 021), so that the three
-# regions still fit between the tables.
-export TSU_HUB_DENSITY               ?= 0.62
-export TSU_ASSEMBLY_DENSITY          ?= 0.60
+# regions still fit between the tables. In run 025 the assemblies went to
+# 0.53 and the hub to 0.56, once the line controllers and the register
+# file joined the hub (TSU_CTRL_SITE) and the accumulators took the strips
+# beyond their tables (TSU_ACCUM_OUTER): the hub column's share of the
+# first global route's overflow fell from 25,877 to 9,726 tracks.
+export TSU_HUB_DENSITY               ?= 0.56
+export TSU_ASSEMBLY_DENSITY          ?= 0.53
 
 # Site of the assemblies: across the hub column (column), beside the
 # tables (corner) or in the east ends of the read channels (mouth), with
@@ -113,7 +148,11 @@ export TSU_MOUTH_LENGTH              ?= 480
 # horizontal, while the hub column had room to spare.
 export TSU_ACCUM_FENCE               ?= 1
 export TSU_ACCUM_SITE                ?= column
-export TSU_ACCUM_DENSITY             ?= 0.70
+# Since run 025 they take 0.73 and, with TSU_ACCUM_OUTER 1, the strip
+# between their table and the core edge with the table's port logic, so
+# that the hub column keeps more room for the assemblies.
+export TSU_ACCUM_DENSITY             ?= 0.73
+export TSU_ACCUM_OUTER               ?= 1
 
 # Bank port fences (1) or none (0): each bank's write port, lane select,
 # replay queue and read-port registers in a strip along its port-0 edge,
@@ -129,6 +168,22 @@ export TSU_BANK_CLEAR                =  5
 
 # Density of each lane's band in the west strip.
 export TSU_LANE_DENSITY              ?= 0.60
+
+# Write path fence (1) or none (0): the deskew and the write swizzle at the
+# west edge between lanes 1 and 2 and in the west end of channel B, at
+# TSU_WRITE_DENSITY.
+export TSU_WRITE_FENCE               ?= 1
+export TSU_WRITE_DENSITY             ?= 0.55
+export TSU_WRITE_LENGTH              ?= 0
+
+# Site of the line controllers, register file and register port: with the
+# hub region (hub), fenced in the east end of channel B (channel), or
+# unfenced (none).
+# Fenced in channel B (trial y of run 025) they took the results' way into
+# the hub column, and channel B overflowed on 14,341 tracks.
+export TSU_CTRL_SITE                 ?= hub
+export TSU_CTRL_DENSITY              ?= 0.45
+export TSU_CTRL_CLEAR                ?= 0
 
 # ----------------------------------------------------------------------------
 # Clock tree

@@ -37,15 +37,15 @@ set table_height [expr {double([$table_master getHeight]) / $dbu}]
 # ----------------------------------------------------------------------------
 
 # Column gaps carry the vertical buses and the clock trunk. The west strip
-# holds the lane receivers, deskew and write swizzle at 60% and is at least
-# 90 um wide. The east column takes the rest of the width, because its hub
+# holds the lane receivers, deskew and write swizzle at TSU_WEST_FILL and
+# is at least 90 um wide. The east column takes the rest of the width, because its hub
 # holds the arbiter, the crossbar and both assemblies, which came out at
 # three times their planned cells. The tables keep a gap on their port-0
 # side and room for the port-1 address pins on their east edge.
 set gap         30.0
 set east_clear  20.0
 set west_least  90.0
-set west_fill   0.60
+set west_fill   $::env(TSU_WEST_FILL)
 set core_width  [expr {$core_x1 - $core_x0}]
 set core_height [expr {$core_y1 - $core_y0}]
 
@@ -67,7 +67,7 @@ set east_width [expr {$core_width - 3 * $bank_width - 2 * $gap - $west_width}]
 # bits) beside 8 um capture strips, channel B six banks' (162 bits), and
 # channels A and C two port-0 strips with the replay queues (about 41 um
 # each), the write broadcast (148 bits) and the offer broadcast (100).
-set channel_least {40.0 165.0 95.0 165.0 40.0}
+set channel_least $::env(TSU_CHANNEL_LEAST)
 set spare [expr {$core_height - 4 * $bank_height}]
 set least_sum [tcl::mathop::+ {*}$channel_least]
 set channels [lmap least $channel_least {expr {$spare * $least / $least_sum}}]
@@ -98,8 +98,14 @@ proc snap_top {y height} {
 # ----------------------------------------------------------------------------
 
 # Bank B sits in row B / 3 (south first) and column B mod 3 (west first).
-# Rows 1 and 3 are mirrored about x, and column 2 about y so that its side
-# pins face the gaps.
+# Rows 1 and 3 are mirrored about x. With TSU_MIDDLE_MIRROR 1, column 2 is
+# mirrored about y as well, so that its side pins face the gaps; with 0 it
+# stands like columns 1 and 3, so that in every bank the write port's pins
+# lie in its west half and the read port's address at its east end, and the
+# write broadcast from the west and the offers from the east reach their
+# ends of every strip without crossing (in column 2 mirrored, both ran the
+# whole strip, and its stretch of channel A overflowed on about 4,200
+# tracks in trial z of run 025).
 set row_orient {MX R0 MX R0}
 set row_y {}
 set nominal $core_y0
@@ -113,7 +119,7 @@ dict for {bank inst} $banks {
   set row    [expr {$bank / 3}]
   set column [expr {$bank % 3}]
   set orient [lindex $row_orient $row]
-  if {$column == 1} {
+  if {$column == 1 && $::env(TSU_MIDDLE_MIRROR)} {
     set orient [dict get {R0 MY MX R180} $orient]
   }
   set x [expr {$core_x0 + $west_width + $column * ($bank_width + $gap)}]

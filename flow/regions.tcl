@@ -61,7 +61,12 @@ foreach line {0 1} {
   }
   lappend patterns assembly$line $globs
 }
-lappend patterns hub {u_arbiter.* u_read_xbar.* gen_line?*?.u_addr_map.* gen_line?*?.u_delay_accum.u_*}
+set hub_globs {u_arbiter.* u_read_xbar.* gen_line?*?.u_addr_map.* gen_line?*?.u_delay_accum.u_*}
+set ctrl_globs {gen_line?*?.u_line_ctrl.* u_regs.* u_cfg_port.*}
+if {$::env(TSU_CTRL_SITE) eq "hub"} {
+  lappend hub_globs {*}$ctrl_globs
+}
+lappend patterns hub $hub_globs
 
 # The flow sources this script inside a procedure, so the patterns that
 # region_of reads are kept in a global variable.
@@ -275,6 +280,7 @@ proc fence {name boxes globs} {
     } else {
       set globs_here $globs
     }
+    if {[[$inst getMaster] isBlock]} continue
     foreach glob $globs_here {
       if {![string match $glob $inst_name]} continue
       set master [$inst getMaster]
@@ -433,6 +439,46 @@ if {$::env(TSU_BANK_FENCE)} {
 }
 
 # ----------------------------------------------------------------------------
+# Line controllers and register file
+# ----------------------------------------------------------------------------
+
+# Both line controllers, the register file and the register port share
+# about 480 nets among them. Unfenced, they filled whatever room the hub
+# column's regions left: the gaps between the accumulators and the
+# assemblies in run 024, and the mouth of channel B once the assemblies
+# took those gaps, where the results enter the hub column. With
+# TSU_CTRL_SITE hub they join the hub region; with channel they are
+# fenced in the east end of channel B, between the read strips of banks 5
+# and 8, at TSU_CTRL_DENSITY, starting TSU_CTRL_CLEAR um west of the bank
+# grid's east edge; with none they are not fenced.
+if {$::env(TSU_CTRL_SITE) eq "channel"} {
+  set ctrl_area 0.0
+  set ctrl_insts {}
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL"} continue
+    set inst_name [string map {\\ {}} [$inst getName]]
+    set member 0
+    foreach glob $ctrl_globs {
+      if {[string match $glob $inst_name]} {
+        set member 1
+        break
+      }
+    }
+    if {!$member} continue
+    lappend ctrl_insts $inst
+    set master [$inst getMaster]
+    set ctrl_area [expr {$ctrl_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  set cy0 [expr {[microns [$bank_box(5) yMax]] + $macro_halo_y + $::env(TSU_RESULT_STRIP)}]
+  set cy1 [expr {[microns [$bank_box(8) yMin]] - $macro_halo_y - $::env(TSU_RESULT_STRIP)}]
+  set cx1 [expr {$bank_east - $::env(TSU_CTRL_CLEAR)}]
+  set cx0 [expr {$cx1 - $ctrl_area / $::env(TSU_CTRL_DENSITY) / ($cy1 - $cy0)}]
+  fence_insts ctrl [list [list $cx0 $cy0 $cx1 $cy1]] $ctrl_insts
+} elseif {$::env(TSU_CTRL_SITE) ni {hub none}} {
+  utl::error FLW 24 "TSU_CTRL_SITE is $::env(TSU_CTRL_SITE), not hub, channel or none"
+}
+
+# ----------------------------------------------------------------------------
 # Delay accumulator fences
 # ----------------------------------------------------------------------------
 
@@ -454,6 +500,26 @@ if {$::env(TSU_ACCUM_FENCE)} {
       set table_strip [list $hub_west $hub_north $tx0 $core_y1]
     }
     lassign $table_strip sx0 sy0 sx1 sy1
+    set room [expr {($sx1 - $sx0) * ($sy1 - $sy0)}]
+    set accum_globs [list gen_line?${line}?.u_delay_accum.*]
+
+    # With TSU_ACCUM_OUTER 1 the strip between the table and the core edge
+    # joins the fence, with the table's own port logic, which has its pins
+    # there, so that less of the hub column goes to the accumulators.
+    set outer_boxes {}
+    if {$::env(TSU_ACCUM_OUTER)} {
+      if {$line == 0} {
+        set outer [list $tx0 $core_y0 $hub_east [expr {[microns [$table_box(0) yMin]] - $table_clear}]]
+      } else {
+        set outer [list $tx0 [expr {[microns [$table_box(1) yMax]] + $table_clear}] $hub_east $core_y1]
+      }
+      lassign $outer ox0 oy0 ox1 oy1
+      if {$oy1 - $oy0 >= 10.0} {
+        lappend outer_boxes $outer
+        set room [expr {$room + ($ox1 - $ox0) * ($oy1 - $oy0)}]
+        lappend accum_globs gen_line?${line}?.u_coef_table.*
+      }
+    }
 
     # Beyond the strip beside the table, the accumulators take as much as
     # they need at TSU_ACCUM_DENSITY either from the end of the hub column
@@ -463,11 +529,19 @@ if {$::env(TSU_ACCUM_FENCE)} {
     set accum_area 0.0
     foreach inst [$block getInsts] {
       if {[$inst getGroup] ne "NULL"} continue
-      if {![string match "gen_line?${line}?.u_delay_accum.*" [string map {\\ {}} [$inst getName]]]} continue
+      set inst_name [string map {\\ {}} [$inst getName]]
+      set member 0
+      foreach glob $accum_globs {
+        if {[string match $glob $inst_name]} {
+          set member 1
+          break
+        }
+      }
+      if {!$member || [[$inst getMaster] isBlock]} continue
       set master [$inst getMaster]
       set accum_area [expr {$accum_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     }
-    set rest [expr {max(0.0, $accum_area / $::env(TSU_ACCUM_DENSITY) - ($sx1 - $sx0) * ($sy1 - $sy0))}]
+    set rest [expr {max(0.0, $accum_area / $::env(TSU_ACCUM_DENSITY) - $room)}]
     if {$::env(TSU_ACCUM_SITE) eq "column"} {
       if {$site ne "column"} {
         utl::error FLW 23 "TSU_ACCUM_SITE column needs TSU_ASSEMBLY_SITE column"
@@ -486,14 +560,14 @@ if {$::env(TSU_ACCUM_FENCE)} {
         utl::error FLW 22 [format "accumulators of line %d need %.0f um of the hub column's end" \
           $line $height]
       }
-      set accum_boxes [list $table_strip $end_box]
+      set accum_boxes [concat [list $table_strip $end_box] $outer_boxes]
     } else {
       set height [expr {$cy1 - $cy0 - 2 * $inset}]
       set accum_west [expr {max($bank_west, $bank_east - $rest / $height)}]
       set accum_boxes [list [list $accum_west [expr {$cy0 + $inset}] $bank_east \
-        [expr {$cy1 - $inset}]] $table_strip]
+        [expr {$cy1 - $inset}]] $table_strip {*}$outer_boxes]
     }
-    fence accum$line $accum_boxes [list gen_line?${line}?.u_delay_accum.*]
+    fence accum$line $accum_boxes $accum_globs
   }
 }
 
@@ -521,4 +595,54 @@ for {set lane 0} {$lane < 4} {incr lane} {
   set y0 [expr {max($core_y0, $centre - $height / 2)}]
   set y1 [expr {min($core_y1, $centre + $height / 2)}]
   fence lane$lane [list [list $core_x0 $y0 $bank_west $y1]] [list gen_lane?${lane}?.*]
+  set lane_y0($lane) $y0
+  set lane_y1($lane) $y1
+}
+
+# ----------------------------------------------------------------------------
+# Write path
+# ----------------------------------------------------------------------------
+
+# With TSU_WRITE_FENCE 1, the deskew and the write swizzle, with the write
+# broadcast registers, are held at the west edge between the bands of
+# lanes 1 and 2 and in the west end of channel B, at TSU_WRITE_DENSITY.
+# Unfenced, the placer drew them to the centre of the twelve banks' port-0
+# strips: in run 024 the broadcast registers stood in gap 1 and channels A
+# to C around x = 700 um, so that the lanes' words ran along channel A to
+# them and the broadcast climbed gap 1 and crossed the bank rows above the
+# macros (about 12,500 tracks over in the gaps and over the banks at the
+# first global route). From the west end of channel B the broadcast takes
+# the west strip to channels A and C. With TSU_WRITE_LENGTH above 0 the
+# channel B part is that long instead, so that the broadcast can take gap 1
+# as well as the west strip: with the fence at the strip alone, 369 nets
+# crossed the strip at the height of lane 1 against 256 tracks (trial z of
+# run 025).
+if {$::env(TSU_WRITE_FENCE)} {
+  set write_area 0.0
+  foreach inst [$block getInsts] {
+    set inst_name [string map {\\ {}} [$inst getName]]
+    if {![string match "u_deskew.*" $inst_name] && ![string match "u_write_swizzle.*" $inst_name]} continue
+    set master [$inst getMaster]
+    set write_area [expr {$write_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  # The gap between the lane bands, and channel B between the read strips
+  # of banks 3 and 6 (rows 2 and 3 of column 1)
+  set gap_y0 $lane_y1(1)
+  set gap_y1 $lane_y0(2)
+  set channel_y0 [expr {[microns [$bank_box(3) yMax]] + $macro_halo_y + $::env(TSU_RESULT_STRIP)}]
+  set channel_y1 [expr {[microns [$bank_box(6) yMin]] - $macro_halo_y - $::env(TSU_RESULT_STRIP)}]
+  set room [expr {$write_area / $::env(TSU_WRITE_DENSITY)}]
+  set write_boxes {}
+  if {$gap_y1 - $gap_y0 >= 10.0} {
+    lappend write_boxes [list $core_x0 $gap_y0 $bank_west $gap_y1]
+    set room [expr {$room - ($bank_west - $core_x0) * ($gap_y1 - $gap_y0)}]
+  }
+  if {$::env(TSU_WRITE_LENGTH) > 0} {
+    set length $::env(TSU_WRITE_LENGTH)
+    lappend write_boxes [list $bank_west $channel_y0 [expr {$bank_west + $length}] $channel_y1]
+  } elseif {$room > 0.0} {
+    set length [expr {$room / ($channel_y1 - $channel_y0)}]
+    lappend write_boxes [list $bank_west $channel_y0 [expr {$bank_west + $length}] $channel_y1]
+  }
+  fence write $write_boxes [list u_deskew.* u_write_swizzle.*]
 }

@@ -71,12 +71,12 @@ layout-synth: synth $(SRAM_LAYOUT_LEFS)
 floorplan: layout-synth
 	$(call staged,floorplan,$(STAMPS)/layout-synth $(FLOW_CONFIG) \
 	  $(addprefix $(HOOKS)/,floorplan.tcl scan_swap.tcl macro_place.tcl tapcell.tcl pdn.tcl),\
-	  $(TSU_GROWTH),$(ORFS_RESULT)/2_floorplan.odb,$(ORFS) do-floorplan)
+	  $(TSU_GROWTH) $(TSU_MIDDLE_MIRROR) $(TSU_CHANNEL_LEAST) $(TSU_WEST_FILL),$(ORFS_RESULT)/2_floorplan.odb,$(ORFS) do-floorplan)
 
 place: floorplan
 	$(call staged,place,$(STAMPS)/floorplan $(FLOW_CONFIG) \
-	  $(addprefix $(HOOKS)/,regions.tcl pins.tcl scan_stitch.tcl padding.tcl place_repair.tcl),\
-	  $(TSU_HUB_DENSITY) $(TSU_ASSEMBLY_DENSITY) $(TSU_LANE_DENSITY) $(TSU_ASSEMBLY_SITE) $(TSU_MOUTH_LENGTH) $(TSU_ACCUM_FENCE) $(TSU_ACCUM_SITE) $(TSU_ACCUM_DENSITY) $(TSU_BANK_FENCE) $(TSU_BANK_DENSITY) $(TSU_RESULT_STRIP),\
+	  $(addprefix $(HOOKS)/,regions.tcl pins.tcl scan_stitch.tcl padding.tcl place_repair.tcl fanout_tree.tcl),\
+	  $(TSU_HUB_DENSITY) $(TSU_ASSEMBLY_DENSITY) $(TSU_LANE_DENSITY) $(TSU_ASSEMBLY_SITE) $(TSU_MOUTH_LENGTH) $(TSU_ACCUM_FENCE) $(TSU_ACCUM_SITE) $(TSU_ACCUM_DENSITY) $(TSU_BANK_FENCE) $(TSU_BANK_DENSITY) $(TSU_RESULT_STRIP) $(TSU_WRITE_FENCE) $(TSU_WRITE_DENSITY) $(TSU_CTRL_SITE) $(TSU_CTRL_DENSITY) $(TSU_CTRL_CLEAR) $(GLOBAL_PLACEMENT_ARGS) $(TSU_TREE_FANOUT) $(TSU_TREE_NODE_FANOUT) $(TSU_TREE_SPAN) $(TSU_ACCUM_OUTER) $(TSU_WRITE_LENGTH),\
 	  $(ORFS_RESULT)/3_place.odb,\
 	  $(ORFS) do-place)
 

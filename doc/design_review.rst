@@ -235,7 +235,8 @@ last result of each test or run.
        against run 023
      - passed for the densities (port-0 strips 54.7 to 56.4%,
        accumulators 70%, run 024); the route is open, 51,428 tracks over
-       at the first global route against 94,796 (run 024)
+       at the first global route against 94,796 (run 024), 27,200 in
+       trial w2 of run 025
    * - R20
      - A re-check at the bank against the write broadcast's frame sees F
        while X is already F + 1 in a cycle with no released word, so a

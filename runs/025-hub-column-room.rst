@@ -116,3 +116,53 @@ leaf groups of at most 20 pins within 150 um under buf_4, then at most 8 a
 buffer under buf_8, each buffer in the fence that holds most of its loads.
 Trial w2 built 1,533 buffers on 2 and 4 levels for the scan enable and
 292 on 3 levels for the reset, in place of 1 and 135 cells.
+
+4 Whole sign-off
+================
+
+The main configuration (trial w2) was built from the synthesized netlist
+to the GDS and signed off by ``make signoff SIGNOFF_FLAGS=--record JOBS=8
+THREADS=8`` at commit 986c2d7, in 78 minutes 49 seconds; the build of
+this layout repeated trial w2's first global route exactly.
+
+- Global route: 27,200 tracks over at the first pass (run 024: 51,428),
+  58.7% of the tracks asked for, 11.35 m of wire.
+- Detailed route: no violation and no open net, in 24 minutes 48 seconds
+  (run 024: 154,548 violations and 33 open nets). The router's own
+  antenna check lists 72 nets.
+- Sign-off: routing, DRC (kit deck with the fill; the deck reports that
+  density was not checked) and LVS pass, as do rtl, equiv, structure,
+  crossings, power (320 mW), IR drop, parasitics, gate-level bench,
+  mutants and coverage. Open:
+
+  ============ ==================================================================
+  Group        Figure
+  ============ ==================================================================
+  antenna      72 nets; lane3_data[2] at 1950 against 400 on met4 at its input
+               buffer, lane2_data[8] at 544 on met3
+  slack        setup at ss -1.796 ns on 108 ends (lane 3, head_gap into
+               read_pointer[3]); removal -0.890/-0.592/-0.394 ns at ss/tt/ff
+               (lane 3's core reset into read_gray); hold in mode func
+               -0.829/-0.545/-0.384 ns (scan inputs of lane 3's head_data); hold
+               in mode shift -0.952/-0.721/-0.501 ns (lane 3's write_gray into
+               its first synchronizer stage); output setup -0.354 ns on
+               cfg_rdata[19]
+  clocks       clock-pin slew at tt up to 210.2 ps on 805 of 17,868 pins
+  electrical   6,439 pins over the slew limit at ss (rebuffer170938/A at 4.95 ns,
+               on the upper levels of the scan-enable tree) and 14 over
+               capacitance
+  ============ ==================================================================
+
+- Own checks: scan shift, reset state, utilization (growth 1.165, aspect
+  1.299, 6.499 mm2, 36.1% as built) and SRAM ports pass; the clock-tree
+  check fails on core_clk at ss, tt and ff, and the Gray check on lane
+  3's read pointer at ss.
+- The flow's own timing agrees on the cause: setup WNS -1.239 ns and TNS
+  -14.57 ns at ss, hold -0.452 ns at ss and -0.284 ns at ff, all in lane
+  3's core side, where the core_clk tree reaches neighbouring flops 3.5
+  and 5.1 ns after the root.
+
+The route closed with the congestion of section 2 left at the first
+global route: the router's later passes and the detailed router resolved
+it. Lane 3's misses are new: run 024, whose hold was met, had its lane 3
+flops within about 0.4 ns of each other.

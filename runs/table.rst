@@ -96,6 +96,11 @@ global route                          record                         72.94%     
 024 queues at the       sign-off      +0.92 / --    --      +0.082   55.80%, 51,428   154,548   6.50
 banks, whole sign-off                 (-0.571               (met)
                                       routed)
+025 trials at the       global route  in the        --      --       55.30% to        --        6.50
+global route                          record                         60.00%
+025 hub column room,    sign-off      +0.62 / --    --      -0.952   58.70%, 27,200   0         6.50
+whole sign-off                        (-1.796               (shift)
+                                      routed)
 ======================= ============= ============= ======= ======== ================ ========= =========
 
 Runs 001 to 003 had no timing repair on the placement, so their placed WNS
@@ -126,7 +131,9 @@ The trials of runs 020 to 024 were judged at the global route, and
 their figures are in the records. The routed setup and hold of runs 020
 to 024 are their sign-off figures (hold at ff in mode shift for run 020,
 at tt for runs 021 and 022, at tt in mode shift for run 023, whose hold
-in mode func is met, and the worst met hold for run 024). The placed WNS of run 020 was not kept.
+in mode func is met, and the worst met hold for run 024). The routed
+setup and hold of run 025 are its sign-off figures (hold at ss in mode
+shift), and its DRC column is the router's count. The placed WNS of run 020 was not kept.
 
-runs/signoff.csv holds the figures that run 024 recorded; the sign-off
+runs/signoff.csv holds the figures that run 025 recorded; the sign-off
 command writes it under ``make signoff SIGNOFF_FLAGS=--record``.

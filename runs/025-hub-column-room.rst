@@ -164,5 +164,5 @@ this layout repeated trial w2's first global route exactly.
 
 The route closed with the congestion of section 2 left at the first
 global route: the router's later passes and the detailed router resolved
-it. Lane 3's misses are new: run 024, whose hold was met, had its lane 3
-flops within about 0.4 ns of each other.
+it. Lane 3's misses are new: in run 024 hold was met in both modes, and
+setup missed by 0.571 ns inside line 1's delay accumulator.

@@ -46,12 +46,14 @@ set root_net [[$root findITerm X] getNet]
 $root setLocation [expr {round($gap2_x * $dbu)}] [expr {round($north_y * $dbu)}]
 $root setPlacementStatus PLACED
 
-# A clock gate is copied, at its largest size, for every 16 of its flops
-# within a 50 um square, and each copy drives its group straight. The
+# A clock gate is copied, at its largest size, for every 8 of its flops
+# within a 50 um square, and each copy drives its group straight. With 16
+# flops a copy, the copies in the delay accumulators drove up to 184 um of
+# wire, and 805 clock pins missed the slew limit at tt (run 025). The
 # copies become sinks of the taps, so the tree is balanced through them. A
 # gate that drove flops all over the die would need a tree of its own,
 # which the tree builder does not balance against the taps.
-set group_size 16
+set group_size 8
 set gate_master [$db findMaster sky130_fd_sc_hd__sdlclkp_4]
 set square [expr {50 * $dbu}]
 set gate_copies 0
@@ -269,7 +271,11 @@ utl::report "core_clk: [llength $sinks] sinks on [llength $taps] taps, $spine_co
 # The stock step builds the trees with these arguments right after this
 # hook. The leaf trees are built for skew alone, and the timing repair
 # after the tree works on the data paths.
+# Leaf clusters are held to 16 sinks within 60 um, since a tap that
+# drove its flops straight over 370 um of wire missed the clock-pin slew
+# limit at tt (run 025).
 set ::env(CTS_ARGS) [list \
   -clk_nets $tree_nets \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+  -sink_clustering_size 16 -sink_clustering_max_diameter 60 \
   -max_skew 0.3 -no_timing]

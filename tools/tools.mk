@@ -95,10 +95,15 @@ cts: place
 	  $(LAYPNR) -exit -no_splash -threads $(THREADS) $(HOOKS)/shift_hold.tcl \
 	    > $(FLOW_BUILD)/shift_hold.log 2>&1)
 
+# The route stages bound the length of core_clk's long nets
+# (tools/clock_routes.tcl) after the stage's own hook.
+CLOCK_ROUTES := $(TSU_ROOT)/tools/clock_routes.tcl
+
 global-route: cts
-	$(call staged,global-route,$(STAMPS)/cts $(FLOW_CONFIG) \
+	$(call staged,global-route,$(STAMPS)/cts $(FLOW_CONFIG) $(CLOCK_ROUTES) \
 	  $(addprefix $(HOOKS)/,global_route.tcl antennas.tcl),,$(ORFS_RESULT)/5_1_grt.odb,\
-	  $(ORFS) do-5_1_grt)
+	  env TSU_STAGE_HOOK=$(HOOKS)/global_route.tcl \
+	  $(ORFS) PRE_GLOBAL_ROUTE_TCL=$(CLOCK_ROUTES) do-5_1_grt)
 
 # Detailed route and filler cells, then metal fill, the final reports and
 # the GDS merge. Sign-off reads the final layout as DEF, because OpenROAD
@@ -111,14 +116,45 @@ global-route: cts
 ROUTE_TIME_LIMIT ?= 2700
 ROUTE_ARGS = -droute_time_limit $(ROUTE_TIME_LIMIT) -drc_report_iter_step 5 -verbose 1
 
-.PHONY: route gds
-route: global-route
-	$(call staged,route,$(STAMPS)/global-route $(FLOW_CONFIG) $(HOOKS)/route_open.tcl,$(ROUTE_ARGS),$(ORFS_RESULT)/5_route.odb,\
-	  $(ORFS) DETAILED_ROUTE_ARGS="$(ROUTE_ARGS)" SKIP_ANTENNA_REPAIR_POST_DRT=1 \
-	    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+# After the stock detailed route, tools/route_finish.tcl carries the route
+# on to its end and then runs flow/route_open.tcl.
+ROUTE_FINISH := $(TSU_ROOT)/tools/route_finish.tcl
 
-gds: route $(STREAM_TECH)
-	$(call staged,gds,$(STAMPS)/route $(FLOW_CONFIG) $(TSU_ROOT)/tools/final_extract.tcl $(STREAM_TECH),,$(FINAL_GDS),\
+.PHONY: route eco gds
+route: global-route
+	$(call staged,route,$(STAMPS)/global-route $(FLOW_CONFIG) $(HOOKS)/route_open.tcl $(CLOCK_ROUTES) $(ROUTE_FINISH),$(ROUTE_ARGS),$(ORFS_RESULT)/5_route_dr.odb,\
+	  env TSU_STAGE_HOOK= TSU_ROOT=$(TSU_ROOT) \
+	  $(ORFS) DETAILED_ROUTE_ARGS="$(ROUTE_ARGS)" SKIP_ANTENNA_REPAIR_POST_DRT=1 \
+	    PRE_DETAIL_ROUTE_TCL=$(CLOCK_ROUTES) POST_DETAIL_ROUTE_TCL=$(ROUTE_FINISH) \
+	    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+	  && cp $(ORFS_RESULT)/5_route.odb $(ORFS_RESULT)/5_route_dr.odb)
+
+# The ECO stage repairs the routed database and routes the changed nets
+# again (tools/eco.tcl, which loads and reports by flow/eco.tcl). It reads
+# the router's own result, kept as 5_route_dr.odb, and writes 5_route.odb,
+# which the finish reads.
+ECO_ROUTE_ARGS = -verbose 1
+config_value   = $(strip $(shell sed -n 's/^export $(1) *?*= *//p' $(FLOW_CONFIG)))
+ECO_SETTINGS   = HOLD_MARGIN=$(call config_value,TSU_ECO_HOLD_MARGIN) \
+                 SETUP_MARGIN=$(call config_value,TSU_ECO_SETUP_MARGIN) \
+                 ROUNDS=$(call config_value,TSU_ECO_ROUNDS)
+FILL_CELL_LIST = $(strip $(shell sed -n 's/^export FILL_CELLS *?*= *//p' $(FLOW_HOME)/platforms/sky130hd/config.mk))
+
+eco: route
+	$(call staged,eco,$(STAMPS)/route $(FLOW_CONFIG) $(HOOKS)/eco.tcl $(TSU_ROOT)/tools/eco.tcl,\
+	  $(ECO_ROUTE_ARGS) $(ECO_SETTINGS),$(ORFS_RESULT)/5_route.odb,\
+	  env TSU_ROOT=$(TSU_ROOT) DATABASE_IN=$(ORFS_RESULT)/5_route_dr.odb \
+	    DATABASE_OUT=$(ORFS_RESULT)/5_route.odb SDC_FILE=$(ORFS_RESULT)/5_route.sdc \
+	    SLOW_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" FAST_LIBS="$(FAST_LIB) $(SRAM_LIBS)" \
+	    RC_FILE=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl \
+	    RCX_RULES=$(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules \
+	    FILL_CELLS="$(FILL_CELL_LIST)" ROUTE_ARGS="$(ECO_ROUTE_ARGS)" \
+	    REPORT_DIR=$(FLOW_BUILD)/eco $(ECO_SETTINGS) \
+	  $(LAYPNR) -exit -no_splash -threads $(THREADS) $(TSU_ROOT)/tools/eco.tcl \
+	    > $(FLOW_BUILD)/eco.log 2>&1)
+
+gds: eco $(STREAM_TECH)
+	$(call staged,gds,$(STAMPS)/eco $(FLOW_CONFIG) $(TSU_ROOT)/tools/final_extract.tcl $(STREAM_TECH),,$(FINAL_GDS),\
 	  $(ORFS) PRE_FINAL_REPORT_TCL=$(TSU_ROOT)/tools/final_extract.tcl KLAYOUT_TECH_FILE=$(STREAM_TECH) \
 	    do-finish do-gds \
 	  && cp $(ORFS_RESULT)/6_final.def $(FINAL_DEF) \

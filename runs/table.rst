@@ -101,6 +101,11 @@ global route                          record                         60.00%
 025 hub column room,    sign-off      +0.62 / --    --      -0.952   58.70%, 27,200   0         6.50
 whole sign-off                        (-1.796               (shift)
                                       routed)
+026 trials             detailed      in the        --      --       in the           in the    6.50
+                        route         record                         record           record
+026 clock net lengths,  sign-off      +0.62 / --    --      +0.031   58.62%, 15,826   0         6.50
+route end, ECO stage,                 (-0.299               (met)
+whole sign-off                        routed)
 ======================= ============= ============= ======= ======== ================ ========= =========
 
 Runs 001 to 003 had no timing repair on the placement, so their placed WNS
@@ -133,7 +138,8 @@ to 024 are their sign-off figures (hold at ff in mode shift for run 020,
 at tt for runs 021 and 022, at tt in mode shift for run 023, whose hold
 in mode func is met, and the worst met hold for run 024). The routed
 setup and hold of run 025 are its sign-off figures (hold at ss in mode
-shift), and its DRC column is the router's count. The placed WNS of run 020 was not kept.
+shift), and its DRC column is the router's count. The DRC column of run 026 is the
+router's count after the route end and the ECO stage. The placed WNS of run 020 was not kept.
 
-runs/signoff.csv holds the figures that run 025 recorded; the sign-off
+runs/signoff.csv holds the figures that run 026 recorded; the sign-off
 command writes it under ``make signoff SIGNOFF_FLAGS=--record``.

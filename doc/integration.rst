@@ -15,16 +15,13 @@ between the lane PHYs and the beamsum block. The block is timed at
 ss_100C_1v60 with 5% OCV, and hold also at ff_n40C_1v95. Ports and
 registers are specified in the interface document (Dewas-TSU interface).
 
-Figures in these notes name the run that measured them. Those of run 023
-come from its layout, which does not route clean and is **not signed off**
-(section 12). They are marked *(run 023)* and will be measured again on
-the final layout, whose views replace the ones described here. Run 024,
-the layout of revision 1 (replay queues in the banks), is newer and also
-not signed off. Its outline is 2,903.06 x 2,238.56 um (6.499 mm2, within
-the limit of 6.5 mm2), so pin positions move by up to 6 um against the
-tables of run 023; the figures that run 024 has measured again are marked
-*(run 024)*. The hand-off LEF gives the outline of the layout that is
-handed over.
+Figures in these notes name the run that measured them. The final layout
+is that of run 026, which routes clean but is **not signed off**
+(section 12). Its outline is 2,903.06 x 2,238.56 um (6.499 mm2, within
+the specification's limit of 6.5 mm2). Figures measured on it are marked
+*(run 026)*. The few that were not measured again keep the mark of the
+older layout of run 023. The hand-off LEF gives the outline of the layout
+that is handed over.
 
 2 Pins
 ======
@@ -33,7 +30,7 @@ handed over.
 -----------
 
 Signal pins lie on three edges, each on one metal, as listed in the
-following table *(run 023)*. Positions are in um along the edge from the
+following table *(run 026)*. Positions are in um along the edge from the
 south-west corner of the block, so west and east pins count upwards and
 north pins to the east. West and east pins are met3 rectangles of 0.8 x
 0.3 um, north pins met2 rectangles of 0.14 x 0.485 um, each touching the
@@ -42,20 +39,20 @@ outline.
 ====== ===== ====================================== ======= ===============
 Edge   Layer Pins                                   Count   Span (um)
 ====== ===== ====================================== ======= ===============
-West   met3  lane0_data, lane0_marker,              35      58.8 - 515.8
+West   met3  lane0_data, lane0_marker,              35      60.2 - 513.1
              lane0_valid, rx_clk0
-West   met3  lane1_*, rx_clk1                       35      606.9 - 1,051.6
-West   met3  lane2_*, rx_clk2                       35      1,186.3 - 1,621.5
-West   met3  lane3_*, rx_clk3                       35      1,718.0 - 2,176.3
-East   met3  fp_data[255:0], fp_last[0],            259     460.0 - 810.9
+West   met3  lane1_*, rx_clk1                       35      616.4 - 1,044.8
+West   met3  lane2_*, rx_clk2                       35      1,180.8 - 1,624.2
+West   met3  lane3_*, rx_clk3                       35      1,722.1 - 2,183.1
+East   met3  fp_data[255:0], fp_last[0],            259     645.0 - 1,008.1
              fp_ready[0], fp_valid[0]
-East   met3  fp_valid[1], fp_ready[1], fp_last[1],  259     1,416.1 - 1,767.0
+East   met3  fp_valid[1], fp_ready[1], fp_last[1],  259     1,235.2 - 1,586.1
              fp_data[511:256]
-North  met2  rx_rst0_n to rx_rst3_n, core_rst_n     5       5.8 - 68.3
+North  met2  rx_rst0_n to rx_rst3_n, core_rst_n     5       5.8 - 411.5
 North  met2  core_clk, scan_clk                     2       1,509.0 - 1,513.6
 North  met2  scan_en                                1       1,837.5
-North  met2  cfg_*                                  77      2,238.6 - 2,895.5
-North  met2  scan_in[15:0], scan_out[15:0],         33      27.8 - 2,833.8
+North  met2  cfg_*                                  77      2,679.3 - 2,888.1
+North  met2  scan_in[15:0], scan_out[15:0],         33      28.8 - 2,809.0
              test_mode                                      (spread)
 ====== ===== ====================================== ======= ===============
 
@@ -103,26 +100,23 @@ core_clk comes from the chip clock spine, on the same root as beamsum, at
 105 MHz (9.523 ns). Its root mux sits at the north pin. The specification
 limits the insertion delay to 4.0 ns to every flop and SRAM clock pin,
 so that beamsum can be matched, and the skew to 0.6 ns. The insertion at
-each corner is listed in the following table *(run 023)*, measured by the
+each corner is listed in the following table *(run 026)*, measured by the
 clock-tree check on the routed layout without the OCV derates.
 
 ========= ================= ========= ========= ===========================
 Corner    Insertion (ns)    Middle    Skew (ns) Against the limits
 ========= ================= ========= ========= ===========================
-ss        3.436 to 4.416    3.93      0.980     insertion and skew over
-tt        1.967 to 2.534    2.25      0.567     met
-ff        1.341 to 1.739    1.54      0.399     met
+ss        3.468 to 4.114    3.79      0.646     insertion and skew over
+tt        1.954 to 2.367    2.16      0.413     met
+ff        1.324 to 1.621    1.47      0.297     met
 ========= ================= ========= ========= ===========================
 
-On the layout of run 024 the same check gives 3.469 to 4.519 ns (skew
-1.050 ns) at ss, 1.963 to 2.650 ns (0.687 ns) at tt and 1.331 to 1.823 ns
-(0.493 ns) at ff *(run 024)*, so the skew is over its limit at tt too.
-
-The middle of the range stands for the tree's arrival. The chip should balance beamsum's
-core_clk root to the block's mean insertion at each corner, which the
-hand-off Liberty views carry as the clock-tree arcs of core_clk. At ss the
-tree of run 023 misses both limits on wires of the unclosed route; the
-placed tree met them (3.32 to 3.71 ns, skew 0.40 ns, run 005).
+The middle of the range stands for the tree's arrival. The chip should
+balance beamsum's core_clk root to the block's mean insertion at each
+corner, which the hand-off Liberty views carry as the clock-tree arcs of
+core_clk. At ss the routed tree of run 026 misses both limits, and its
+latest sink is a register of line 0's delay accumulator. The placed tree
+met them (3.32 to 3.71 ns, skew 0.40 ns, run 005).
 
 3.2 rx_clk0 to rx_clk3
 ----------------------
@@ -133,15 +127,15 @@ balancing between them and core_clk. The lane inputs are timed against
 rx_clkL at the block's pin, so the PHY must deliver data 1.2 to 4.8 ns
 after the rising edge there, whatever the clock's insertion inside the
 block. The specification limits the rx skew to 0.5 ns. The insertion and
-skew at ss are listed in the following table *(run 023)*.
+skew at ss are listed in the following table *(run 026)*.
 
 ========= ================= =========
 Clock     Insertion (ns)    Skew (ns)
 ========= ================= =========
-rx_clk0   1.718 to 1.737    0.019
-rx_clk1   1.654 to 1.669    0.015
-rx_clk2   1.628 to 1.647    0.019
-rx_clk3   3.063 to 3.098    0.035
+rx_clk0   1.745 to 1.771    0.026
+rx_clk1   1.660 to 1.804    0.144
+rx_clk2   1.846 to 1.887    0.041
+rx_clk3   2.043 to 2.111    0.069
 ========= ================= =========
 
 A lane's clock must run while its reset is released, because the reset
@@ -240,7 +234,7 @@ shift  1         1       scan_clk at 25 MHz, every reset pin high
 ====== ========= ======= ======================================================
 
 There are 16 balanced chains from scan_in[15:0] to scan_out[15:0], of
-1,110 or 1,111 flops each *(run 023)*, with a lockup latch where a chain
+1,116 or 1,117 flops each *(run 026)*, with a lockup latch where a chain
 passes from one clock root to another. With test_mode high scan_clk drives
 all five roots, and the reset synchronizers pass the raw reset pins, so
 the tester must hold core_rst_n and rx_rst0_n to rx_rst3_n high to avoid
@@ -264,21 +258,26 @@ The supply pins are the block's met5 straps, which belong to the chip's
 grid. They run east to west across the whole block and are fed where they
 leave it on the west and east edges, so the chip's met5 straps must meet
 them there at the same pitch and offset. Their positions are listed in
-the following table *(run 023)*, as the centre of each strap above the
+the following table *(run 026)*, as the centre of each strap above the
 block's south edge.
 
-====== ====== ============ ============== =========================
+====== ====== ============ ============== ===============================
 Net    Width  Pitch        Centres        Count
-====== ====== ============ ============== =========================
+====== ====== ============ ============== ===============================
 VGND   3.2 um 54.4 um      32.64 um +     41, k = 0 to 40
                            54.4 k
-VPWR   3.2 um 54.4 um      59.84 um +     40, k = 0 to 39, and one
-                           54.4 k         at 15.30 um from x = 71.8
-                                          to 2,892.94 um
-====== ====== ============ ============== =========================
+VPWR   3.2 um 54.4 um      59.84 um +     40, k = 0 to 39
+                           54.4 k
+VPWR   3.2 um                             three short straps, at
+                                          2,198.10 um from x = 71.80 to
+                                          2,898.46 um, at 25.50 um from
+                                          x = 71.80 to 2,249.40 um and at
+                                          22.10 um from x = 2,356.60 to
+                                          2,898.46 um
+====== ====== ============ ============== ===============================
 
-The VPWR strap at 15.30 um stops short of both edges and is fed through
-the grid below it.
+The three short VPWR straps stop short of the edges and are fed through
+the grid below them.
 
 7.2 IR drop
 -----------
@@ -295,28 +294,29 @@ measured the drop with every met5 strap held at the supply along its whole
 length, which covers the met4 straps, the vias and the rails but not the
 met5 straps themselves. Their drop from the edges is estimated with the
 formula of the specification (section 8.5), I x R x L / (8 H), with the
-block's power of 315.4 mW (175 mA), 0.48 ohm per square for the straps
-(3.2 um at 54.4 um), L = 2.90 mm and H = 2.23 mm.
+block's power of run 023, 315.4 mW (175 mA), 0.48 ohm per square for the
+straps (3.2 um at 54.4 um), L = 2.90 mm and H = 2.23 mm. The power of
+run 026 is slightly higher (section 7.3) and is not yet in the estimate.
 
 =============================================== ============ ============
 Part                                            Drop         Source
 =============================================== ============ ============
-met4, vias and rails (met5 held), VGND          0.17%        run 023
-met4, vias and rails (met5 held), VPWR          0.15%        run 023
+met4, vias and rails (met5 held), VGND          0.12%        run 026
+met4, vias and rails (met5 held), VPWR          0.11%        run 026
 met5 straps from the west and east feeds        about 0.77%  estimate
-Block, worse rail                               about 0.94%  estimate
+Block, worse rail                               about 0.89%  estimate
 Share stated above                              1.0%
 =============================================== ============ ============
 
-The drop with the feeds at the edges alone has not been measured, and the
-estimate leaves little margin. The share is checked again on the final
-layout with the supplies placed on the strap ends.
+The sign-off run of the final layout also held the whole straps, so the
+drop with the feeds at the edges alone has not been measured. The share
+rests on the estimate, which leaves little margin.
 
 7.3 Power
 ---------
 
 The power of the workload run (the sustained bench run, with activity
-from simulation, at tt) is listed in the following table *(run 023)*.
+from simulation, at tt) is listed in the following table.
 The SRAMs have no power view that the flow can trust, so their figures
 and the total are estimates. For the IR analysis the specification takes
 6 mW a bank and 2 mW a table, 76 mW in all.
@@ -324,11 +324,12 @@ and the total are estimates. For the IR analysis the specification takes
 ============================= ============ ================================
 Part                          Power        Note
 ============================= ============ ================================
-Block                         315.4 mW     sign-off figure at tt
+Block                         323.2 mW     sign-off figure at tt
+                                           (run 026)
 Each bank (12)                5.84 mW      from the power report by
-                                           instance
+                                           instance (run 023)
 Each coefficient table (2)    4.04 mW      from the power report by
-                                           instance
+                                           instance (run 023)
 ============================= ============ ================================
 
 8 Blockages
@@ -403,19 +404,22 @@ into rx_clkL, five bits each, into the first stage (sync_meta) of a
 two-flop synchronizer. The specification allows 4.5 ns from launch to that
 stage and 1.0 ns of arrival spread across a bus, at ss and ff. The worst
 figures over the eight buses are listed in the following table *(run
-023)*, from ``make gray-report`` with the hand-off's extraction at each
-corner.
+026)*, from the Gray check of the sign-off run, on the flow's own
+extraction with the OCV derates.
 
 ====== ================= ============ =========================
 Corner Worst delay (ns)  Worst        Against the limits
                          spread (ns)
 ====== ================= ============ =========================
-ss     2.820             0.113        met
-ff     0.978             0.065        met
+ss     1.906             0.290        met
+ff     0.614             0.120        met
 ====== ================= ============ =========================
 
-The worst delay and spread are those of lane 0's read pointer at ss. The
-report by bus and bit is kept with the run records of run 023.
+At both corners the worst delay is that of lane 0's read pointer and the
+worst spread that of lane 1's read pointer. The report by bus and bit
+with the hand-off's extraction at each corner (``make gray-report``) is
+kept with the run records of run 023, and is made again with the hand-off
+views of run 026.
 
 11 Hand-off views
 =================
@@ -460,21 +464,34 @@ every timing figure on an SRAM path in these views is an estimate.
 12 Not signed off
 =================
 
-The block is not signed off. The layouts of runs 023 and 024 do not
-route clean. The whole sign-off run on the newer one, run 024, is open on
-routing, DRC, LVS, antennas, slack, clock slew and electrical checks.
-Every miss is listed with its figure in the project's pending list. In
-particular:
+The block is not signed off. The final layout, that of run 026, passes
+routing and LVS, and no net is over the antenna ratio. Its whole sign-off
+run leaves open the items listed in the following table *(run 026)*.
 
-- setup at ss misses by 0.571 ns on four ends inside a delay accumulator
-  (run 024); output setup, recovery and hold in both modes are met there,
-  while run 023 missed setup by 0.893 ns, output setup by 0.278 ns,
-  recovery by 0.585 ns and hold in mode shift by 0.191 to 0.203 ns;
-- the core_clk tree misses its insertion and skew limits at ss (section
-  3.1);
-- the views of run 023 rest on parasitics extracted from a route with
-  shorts and one open net, so every timing figure in them is an estimate;
-- the IR share of section 7.2 rests on an estimate of the met5 drop.
+======================== ===================== ================================
+Check                    Figure                Where
+======================== ===================== ================================
+Setup at ss              -0.299 ns on 32 ends  worst lane 3's head data into
+                                               the deskew's release registers
+Output setup at ss       -0.014 ns on one end  cfg_rdata[11]
+Slew, limit 0.75 ns      6,107 pins at ss,     the scan-enable tree, 5,604 of
+                         1,713 at tt, 1,131    the pins at ss being scan-enable
+                         at ff                 pins of flops, worst 3.297 ns
+                                               at ss
+DRC                      two markers           m3.7 (metal-3 hole area) at
+                                               (1,207.40, 488.34) um, npc.2
+                                               (npc spacing) at (189.19,
+                                               1,757.96) um
+core_clk insertion at ss 3.468 to 4.114 ns     clock-tree check, section 3.1
+                         against 4.0 ns
+core_clk skew at ss      0.646 ns against      clock-tree check, section 3.1
+                         0.6 ns
+======================== ===================== ================================
 
-The views, the Gray report and the figures of these notes are made again
-on the final layout.
+Every other timing check of the run is met, hold in both modes included
+(worst +0.031 ns), and the antenna and clock groups pass. The IR share of section 7.2 rests on an
+estimate of the met5 drop, and the power of the banks and tables in
+section 7.3 is still that of run 023.
+
+The hand-off views and the Gray report by bus and bit are made from the
+layout of run 026.

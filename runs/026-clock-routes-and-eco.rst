@@ -153,8 +153,10 @@ Gray buses (own check)       lane 3 read over at ss     pass
 Power, workload at tt        320 mW                     323 mW
 ============================ ========================== ==========================
 
-- Setup: the 32 ends are lane 3's head_data into the deskew's release
-  registers, on which the ECO's own timing read +0.007 ns. The ECO aims at
+- Setup: the worst of the 32 ends are lane 3's head_data into the
+  deskew's release registers (-0.299 ns), then the register port's
+  access_wdata (-0.153 ns) and lane 0's head_data (-0.067 ns); the ECO's
+  own timing read +0.007 ns at worst. The ECO aims at
   no margin, so the step from its extraction to sign-off's is left as a
   miss.
 - Slew: 5,604 of the pins are scan-enable pins of flops; mode func holds

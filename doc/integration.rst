@@ -404,22 +404,21 @@ into rx_clkL, five bits each, into the first stage (sync_meta) of a
 two-flop synchronizer. The specification allows 4.5 ns from launch to that
 stage and 1.0 ns of arrival spread across a bus, at ss and ff. The worst
 figures over the eight buses are listed in the following table *(run
-026)*, from the Gray check of the sign-off run, on the flow's own
-extraction with the OCV derates.
+026)*, from the Gray report on the hand-off's extraction at each corner
+with the OCV derates (``make gray-report``, every bit in the run records).
 
 ====== ================= ============ =========================
 Corner Worst delay (ns)  Worst        Against the limits
                          spread (ns)
 ====== ================= ============ =========================
-ss     1.906             0.290        met
-ff     0.614             0.120        met
+ss     1.908             0.296        met
+ff     0.602             0.123        met
 ====== ================= ============ =========================
 
 At both corners the worst delay is that of lane 0's read pointer and the
-worst spread that of lane 1's read pointer. The report by bus and bit
-with the hand-off's extraction at each corner (``make gray-report``) is
-kept with the run records of run 023, and is made again with the hand-off
-views of run 026.
+worst spread that of lane 1's read pointer. The own Gray check of the
+sign-off run, on the flow's single extraction, gives 1.906 ns and 0.290 ns
+at ss.
 
 11 Hand-off views
 =================

@@ -97,6 +97,30 @@ tree of a                  route        over; the router ended its call
                                         violations
 ========================== ============ ====================================
 
+Two changes for the scan-enable slew of section 5 were tried after the
+whole sign-off, each built from the floorplan at 8 threads:
+
+========================== ============ ====================================
+Trial                      Built to     Result
+========================== ============ ====================================
+e: scan-enable tree        detailed     the tree's 1,616 cells repaired
+repaired with scan_en's    route        with scan_en's case analysis lifted
+case analysis lifted and                and then held from later repairs;
+held, ECO setup margin                  first global route 23,816 tracks
+0.35 ns                                 over; the router's call ended with
+                                        1,175 violations, and three more
+                                        calls left 936, 844 and 808
+                                        markers; stopped
+f: run 026 with scan_en's  ECO stage    route as in run 026; the ECO's own
+case analysis lifted in                 timing saw 7,365 pins over their
+the ECO stage, setup                    limits; every round was taken back
+margin 0.35 ns                          (the first reached 325 pins but lost
+                                        setup to -2.172 ns), and the
+                                        database left as routed (setup
+                                        -0.012 ns, 7,028 slew pins);
+                                        dropped
+========================== ============ ====================================
+
 The router's own end of a call is the same at 6 and 8 threads (trial c
 and the build of run 026 both ended at 442 violations). The scan-enable
 tree of trial a was not kept: both builds with it ended their first call

@@ -97,8 +97,8 @@ tree of a                  route        over; the router ended its call
                                         violations
 ========================== ============ ====================================
 
-Two changes for the scan-enable slew of section 5 were tried after the
-whole sign-off, each built from the floorplan at 8 threads:
+Changes for the misses of section 5 were tried after the whole
+sign-off at 8 threads, e from the floorplan, f and g on run 026's route:
 
 ========================== ============ ====================================
 Trial                      Built to     Result
@@ -119,6 +119,13 @@ margin 0.35 ns                          (the first reached 325 pins but lost
                                         database left as routed (setup
                                         -0.012 ns, 7,028 slew pins);
                                         dropped
+g: run 026's route, ECO    ECO stage    one round of eleven kept (the
+setup margin 0.35 ns and                others lost up to 2.0 ns of setup
+conb_1 padding                          or left violations); setup -0.012
+                                        ns and 368 slew pins on the ECO's
+                                        own timing against +0.007 ns and
+                                        24 in run 026; dropped without a
+                                        sign-off run
 ========================== ============ ====================================
 
 The router's own end of a call is the same at 6 and 8 threads (trial c

@@ -22,7 +22,6 @@ foreach name {HOLD_MARGIN SETUP_MARGIN ROUNDS ROUTE_ARGS} {
 eco_load
 eco_report before
 remove_fillers
-eco_tie_padding
 set_extraction_rules_file $::env(RCX_RULES)
 repair_routed_timing -rounds $::env(ROUNDS) -more_rounds \
   -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \

@@ -105,10 +105,12 @@ proc eco_finish {} {
 # A tie cell (conb_1) that abuts some cells, o21ai_0 among them, breaks the
 # kit's npc.2 rule, which the router does not check: run 026 kept one such
 # pair at (189.19, 1757.96) um, and the repair adds tie cells of its own.
-# Tie cells get a site of padding on each side, which later legalizations
-# keep; with the fillers out, every tie cell that abuts another cell is
-# placed again while all other cells are locked, so that only those tie
-# cells move. Returns the tie cells that abutted.
+# After the repair, with the fillers out, tie cells get a site of padding
+# on each side, and every tie cell that abuts another cell is placed again
+# while all other cells are locked, so that only those tie cells move.
+# Returns the tie cells that abutted. The padding is not set before the
+# repair: on the route of run 026 every round of the repair was then taken
+# back (run 027 record, trial g).
 proc eco_crowded_ties {} {
   set block [ord::get_db_block]
   set ends   [dict create]

@@ -2,7 +2,7 @@
 # clock_delays.tcl         Trial: clock delay cells made faster on routed wires
 # ----------------------------------------------------------------------------
 
-# Procedures of a trial of run 027 (the run 027 record, trial h), not part
+# Procedures of a trial of run 027 (the run 027 record, trial f), not part
 # of the flow: the delay cells ahead of late taps made faster on a routed
 # database loaded as the ECO stage does (flow/eco.tcl). The make include of
 # the tools holds the driver that routes the changed pins again

@@ -213,6 +213,15 @@ export GLOBAL_ROUTE_ARGS             =  -congestion_iterations 30 -congestion_re
 export HOLD_SLACK_MARGIN             =  0.15
 
 # ----------------------------------------------------------------------------
+# ECO on the routed database (flow/eco.tcl)
+# ----------------------------------------------------------------------------
+# Margins of the repair on the extracted wires, in ns, and its most rounds
+# of repair, routing and extraction.
+export TSU_ECO_HOLD_MARGIN           =  0.02
+export TSU_ECO_SETUP_MARGIN          =  0.0
+export TSU_ECO_ROUNDS                =  3
+
+# ----------------------------------------------------------------------------
 # Finish
 # ----------------------------------------------------------------------------
 export USE_FILL                      =  1

@@ -2,16 +2,15 @@
 # clock_paths.tcl          Clock arrival of a unit's flops, tree cell by cell
 # ----------------------------------------------------------------------------
 
-# Reads a routed database, extracts its wires as the ECO stage does (the
-# kit's worst-case rules and cut resistances, flow/extraction.tcl) and
-# writes, for every flop whose name matches PATTERN, the late rising
+# Reads a routed database, extracts its wires with the platform's rules
+# and writes, for every flop whose name matches PATTERN, the late rising
 # arrival at its clock pin at ss and the chain of clock cells above it:
 # each cell with the arrival at its input, its place in um and the wire
 # length of the net that it drives. Run it in the router's own shell, which
 # reads the database:
 #   DATABASE=5_route.odb SDC_FILE=5_route.sdc SLOW_LIBS="..." FLOW_HOME=...
-#   RCX_RULES=... CUT_LEF=... TSU_ROOT=... PATTERN='gen_lane\[3\]*' RESULT_FILE=out.txt
-foreach name {DATABASE SDC_FILE SLOW_LIBS FLOW_HOME RCX_RULES CUT_LEF TSU_ROOT PATTERN RESULT_FILE} {
+#   PATTERN='gen_lane\[3\]*' RESULT_FILE=out.txt
+foreach name {DATABASE SDC_FILE SLOW_LIBS FLOW_HOME PATTERN RESULT_FILE} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "clock_paths: $name is not set"
     exit 1
@@ -21,13 +20,11 @@ foreach lib $::env(SLOW_LIBS) {
   read_liberty $lib
 }
 read_db  $::env(DATABASE)
-source $::env(TSU_ROOT)/flow/extraction.tcl
-tsu_cut_resistance $::env(CUT_LEF)
 read_sdc $::env(SDC_FILE)
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
 set spef [file rootname $::env(RESULT_FILE)].spef
 write_spef $spef
 read_spef $spef

@@ -159,11 +159,11 @@ Slew pins at ss              6,107                      6,440
 DRC markers                  2 (m3.7, npc.2)            1 (m3.7)
 ============================ ========================== ==========================
 
-The build is worse than run 026 on setup, capacitance and slew, and
-trial a's sign-off groups on the same route read -0.124 ns without the
-port misses, so the step from trial a to the build (the tie-cell step
-after the repair) changed lane 2's port nets; its cause was not found in
-the time left. The flow was reverted to run 026's, whose whole sign-off
+The build is worse than run 026 on setup, capacitance and slew. Trial
+a's sign-off groups on the same route read -0.124 ns and no capacitance
+miss; the only step that the build adds to trial a is the tie-cell step
+after the repair, which is therefore the likely cause of lane 2's port
+misses. That was not traced. The flow was reverted to run 026's, whose whole sign-off
 run stays the project's figure. Kept from this run: the measured cause
 of the setup gap between the ECO and sign-off (the extraction rules and
 the cut resistances), the tie-cell analysis of the npc.2 marker, and the

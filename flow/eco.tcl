@@ -20,12 +20,14 @@
 # routed-design repair does.
 
 foreach name {DATABASE_IN DATABASE_OUT SDC_FILE SLOW_LIBS FAST_LIBS RC_FILE RCX_RULES
-              FILL_CELLS REPORT_DIR} {
+              CUT_LEF FILL_CELLS REPORT_DIR} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "eco: $name is not set"
     exit 1
   }
 }
+
+source $::env(TSU_ROOT)/flow/extraction.tcl
 
 proc eco_load {} {
   file mkdir $::env(REPORT_DIR)
@@ -37,6 +39,7 @@ proc eco_load {} {
     read_liberty -corner fast $library
   }
   read_db $::env(DATABASE_IN)
+  tsu_cut_resistance $::env(CUT_LEF)
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
   source $::env(RC_FILE)

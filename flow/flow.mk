@@ -29,6 +29,11 @@ SRAM_LIBS := $(foreach sram,$(SRAMS),$(FLOW_BUILD)/lib/$(sram)_TT_1p8V_25C.lib)
 SRAM_LEFS := $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
 TECH_LEF  := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 CELL_LEF  := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+# Extraction of the routed wires, in the ECO and the final report: the
+# kit's worst-case rules, and the cut resistances of its nominal technology
+# LEF, since the flow's technology LEF gives the cuts none (flow/extraction.tcl).
+RCX_SLOW_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+CUT_LEF        := $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 
 # The SRAM Liberty asks for 0.04 ns on address and mask pins, which no cell
 # meets and which stops repair at the slow corner. The flow reads a copy

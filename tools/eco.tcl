@@ -5,7 +5,8 @@
 # The ECO stage of the make include (target eco). flow/eco.tcl loads the
 # routed database and reports before and after; laypnr's own
 # repair_routed_timing repairs slew, capacitance, setup, hold and
-# antennas on extracted parasitics, routes the changed nets again and
+# antennas on parasitics extracted with the kit's worst-case rules and cut
+# resistances (flow/extraction.tcl), routes the changed nets again and
 # extracts again after each round, and takes back a round that costs more
 # than it gains, in design-rule violations, antennas or open nets
 # included. Its margins come from flow/config.mk.

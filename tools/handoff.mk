@@ -42,15 +42,17 @@ handoff-netlist: gds
 # Parasitics at each corner
 # ----------------------------------------------------------------------------
 
-# The flow extracts once, with the platform's rules. The hand-off extracts
-# each corner with the kit's rules for its RC corner, and keeps the result
-# where the unclosed route leaves shorts, as the final report does.
+# The flow extracts once, with the kit's worst-case rules. The hand-off
+# extracts each corner with the kit's rules for its RC corner and the cut
+# resistances of flow/extraction.tcl, and keeps the result where the
+# unclosed route leaves shorts, as the final report does.
 # $(1) corner
 define corner_extraction
 	$(call staged,spef-$(1),$(FINAL_STAMP) $(call corner_rules,$(1)) $(HANDOFF_SCRIPTS)/extract.tcl \
-	  $(TSU_ROOT)/tools/final_extract.tcl,,$(call corner_spef,$(1)),\
+	  $(TSU_ROOT)/tools/final_extract.tcl $(HOOKS)/extraction.tcl,$(CUT_LEF),$(call corner_spef,$(1)),\
 	  env DATABASE=$(ORFS_RESULT)/6_final.odb RULES_FILE=$(call corner_rules,$(1)) \
 	    EXTRACT_HOOK=$(TSU_ROOT)/tools/final_extract.tcl SPEF_FILE=$(call corner_spef,$(1)) \
+	    TSU_ROOT=$(TSU_ROOT) CUT_LEF=$(CUT_LEF) \
 	  $(LAYPNR_VIEW) $(HANDOFF_SCRIPTS)/extract.tcl > $(HANDOFF_WORK)/spef_$(1).log 2>&1)
 endef
 

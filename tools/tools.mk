@@ -138,24 +138,26 @@ config_value   = $(strip $(shell sed -n 's/^export $(1) *?*= *//p' $(FLOW_CONFIG
 ECO_SETTINGS   = HOLD_MARGIN=$(call config_value,TSU_ECO_HOLD_MARGIN) \
                  SETUP_MARGIN=$(call config_value,TSU_ECO_SETUP_MARGIN) \
                  ROUNDS=$(call config_value,TSU_ECO_ROUNDS)
+EXTRACTION     = RCX_RULES=$(RCX_SLOW_RULES) CUT_LEF=$(CUT_LEF)
 FILL_CELL_LIST = $(strip $(shell sed -n 's/^export FILL_CELLS *?*= *//p' $(FLOW_HOME)/platforms/sky130hd/config.mk))
 
 eco: route
-	$(call staged,eco,$(STAMPS)/route $(FLOW_CONFIG) $(HOOKS)/eco.tcl $(TSU_ROOT)/tools/eco.tcl,\
-	  $(ECO_ROUTE_ARGS) $(ECO_SETTINGS),$(ORFS_RESULT)/5_route.odb,\
+	$(call staged,eco,$(STAMPS)/route $(FLOW_CONFIG) $(HOOKS)/eco.tcl $(HOOKS)/extraction.tcl $(TSU_ROOT)/tools/eco.tcl,\
+	  $(ECO_ROUTE_ARGS) $(ECO_SETTINGS) $(EXTRACTION),$(ORFS_RESULT)/5_route.odb,\
 	  env TSU_ROOT=$(TSU_ROOT) DATABASE_IN=$(ORFS_RESULT)/5_route_dr.odb \
 	    DATABASE_OUT=$(ORFS_RESULT)/5_route.odb SDC_FILE=$(ORFS_RESULT)/5_route.sdc \
 	    SLOW_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" FAST_LIBS="$(FAST_LIB) $(SRAM_LIBS)" \
 	    RC_FILE=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl \
-	    RCX_RULES=$(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules \
+	    $(EXTRACTION) \
 	    FILL_CELLS="$(FILL_CELL_LIST)" ROUTE_ARGS="$(ECO_ROUTE_ARGS)" \
 	    REPORT_DIR=$(FLOW_BUILD)/eco $(ECO_SETTINGS) \
 	  $(LAYPNR) -exit -no_splash -threads $(THREADS) $(TSU_ROOT)/tools/eco.tcl \
 	    > $(FLOW_BUILD)/eco.log 2>&1)
 
 gds: eco $(STREAM_TECH)
-	$(call staged,gds,$(STAMPS)/eco $(FLOW_CONFIG) $(TSU_ROOT)/tools/final_extract.tcl $(STREAM_TECH),,$(FINAL_GDS),\
+	$(call staged,gds,$(STAMPS)/eco $(FLOW_CONFIG) $(TSU_ROOT)/tools/final_extract.tcl $(HOOKS)/extraction.tcl $(STREAM_TECH),$(EXTRACTION),$(FINAL_GDS),\
 	  $(ORFS) PRE_FINAL_REPORT_TCL=$(TSU_ROOT)/tools/final_extract.tcl KLAYOUT_TECH_FILE=$(STREAM_TECH) \
+	    $(EXTRACTION) TSU_ROOT=$(TSU_ROOT) \
 	    do-finish do-gds \
 	  && cp $(ORFS_RESULT)/6_final.def $(FINAL_DEF) \
 	  && cp $(ORFS_RESULT)/6_final.gds $(FINAL_GDS))

@@ -120,7 +120,7 @@ ROUTE_ARGS = -droute_time_limit $(ROUTE_TIME_LIMIT) -drc_report_iter_step 5 -ver
 # on to its end and then runs flow/route_open.tcl.
 ROUTE_FINISH := $(TSU_ROOT)/tools/route_finish.tcl
 
-.PHONY: route eco gds
+.PHONY: route eco ties gds
 route: global-route
 	$(call staged,route,$(STAMPS)/global-route $(FLOW_CONFIG) $(HOOKS)/route_open.tcl $(CLOCK_ROUTES) $(ROUTE_FINISH),$(ROUTE_ARGS),$(ORFS_RESULT)/5_route_dr.odb,\
 	  env TSU_STAGE_HOOK= TSU_ROOT=$(TSU_ROOT) \
@@ -131,8 +131,9 @@ route: global-route
 
 # The ECO stage repairs the routed database and routes the changed nets
 # again (tools/eco.tcl, which loads and reports by flow/eco.tcl). It reads
-# the router's own result, kept as 5_route_dr.odb, and writes 5_route.odb,
-# which the finish reads.
+# the router's own result, kept as 5_route_dr.odb, and writes
+# 5_route_eco.odb. The tie stage (tools/ties.tcl with flow/ties.tcl) gives
+# the tie cells room on it and writes 5_route.odb, which the finish reads.
 ECO_ROUTE_ARGS = -verbose 1
 config_value   = $(strip $(shell sed -n 's/^export $(1) *?*= *//p' $(FLOW_CONFIG)))
 ECO_SETTINGS   = HOLD_MARGIN=$(call config_value,TSU_ECO_HOLD_MARGIN) \
@@ -143,9 +144,9 @@ FILL_CELL_LIST = $(strip $(shell sed -n 's/^export FILL_CELLS *?*= *//p' $(FLOW_
 
 eco: route
 	$(call staged,eco,$(STAMPS)/route $(FLOW_CONFIG) $(HOOKS)/eco.tcl $(HOOKS)/extraction.tcl $(TSU_ROOT)/tools/eco.tcl,\
-	  $(ECO_ROUTE_ARGS) $(ECO_SETTINGS) $(EXTRACTION),$(ORFS_RESULT)/5_route.odb,\
+	  $(ECO_ROUTE_ARGS) $(ECO_SETTINGS) $(EXTRACTION),$(ORFS_RESULT)/5_route_eco.odb,\
 	  env TSU_ROOT=$(TSU_ROOT) DATABASE_IN=$(ORFS_RESULT)/5_route_dr.odb \
-	    DATABASE_OUT=$(ORFS_RESULT)/5_route.odb SDC_FILE=$(ORFS_RESULT)/5_route.sdc \
+	    DATABASE_OUT=$(ORFS_RESULT)/5_route_eco.odb SDC_FILE=$(ORFS_RESULT)/5_route.sdc \
 	    SLOW_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" FAST_LIBS="$(FAST_LIB) $(SRAM_LIBS)" \
 	    RC_FILE=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl \
 	    $(EXTRACTION) \
@@ -154,8 +155,21 @@ eco: route
 	  $(LAYPNR) -exit -no_splash -threads $(THREADS) $(TSU_ROOT)/tools/eco.tcl \
 	    > $(FLOW_BUILD)/eco.log 2>&1)
 
-gds: eco $(STREAM_TECH)
-	$(call staged,gds,$(STAMPS)/eco $(FLOW_CONFIG) $(TSU_ROOT)/tools/final_extract.tcl $(HOOKS)/extraction.tcl $(STREAM_TECH),$(EXTRACTION),$(FINAL_GDS),\
+ties: eco
+	$(call staged,ties,$(STAMPS)/eco $(HOOKS)/eco.tcl $(HOOKS)/ties.tcl $(HOOKS)/extraction.tcl $(TSU_ROOT)/tools/ties.tcl,\
+	  $(ECO_ROUTE_ARGS) $(EXTRACTION),$(ORFS_RESULT)/5_route.odb,\
+	  env TSU_ROOT=$(TSU_ROOT) DATABASE_IN=$(ORFS_RESULT)/5_route_eco.odb \
+	    DATABASE_OUT=$(ORFS_RESULT)/5_route.odb SDC_FILE=$(ORFS_RESULT)/5_route.sdc \
+	    SLOW_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" FAST_LIBS="$(FAST_LIB) $(SRAM_LIBS)" \
+	    RC_FILE=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl \
+	    $(EXTRACTION) \
+	    FILL_CELLS="$(FILL_CELL_LIST)" ROUTE_ARGS="$(ECO_ROUTE_ARGS)" \
+	    REPORT_DIR=$(FLOW_BUILD)/ties \
+	  $(LAYPNR) -exit -no_splash -threads $(THREADS) $(TSU_ROOT)/tools/ties.tcl \
+	    > $(FLOW_BUILD)/ties.log 2>&1)
+
+gds: ties $(STREAM_TECH)
+	$(call staged,gds,$(STAMPS)/ties $(FLOW_CONFIG) $(TSU_ROOT)/tools/final_extract.tcl $(HOOKS)/extraction.tcl $(STREAM_TECH),$(EXTRACTION),$(FINAL_GDS),\
 	  $(ORFS) PRE_FINAL_REPORT_TCL=$(TSU_ROOT)/tools/final_extract.tcl KLAYOUT_TECH_FILE=$(STREAM_TECH) \
 	    $(EXTRACTION) TSU_ROOT=$(TSU_ROOT) \
 	    do-finish do-gds \

@@ -52,6 +52,20 @@ $(FLOW_BUILD)/lef/%.lef: $(SRAM_DIR)/lef/%.lef
 	@mkdir -p $(dir $@)
 	awk '{ print } /DIRECTION INPUT *;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
 
+# The platform's technology LEF leaves out the kit's least hole areas of
+# met3 to met5 (rules m3.7, m4.7 and m5.7 of its deck), which it gives for
+# met1 and met2, so the router could close one net's wire round a smaller
+# hole: the layouts of runs 026 to 028 kept one in met3 at (1207.40,
+# 488.34) um. The layout reads a copy that adds them as MINENCLOSEDAREA.
+LAYOUT_TECH_LEF := $(FLOW_BUILD)/lef/sky130_fd_sc_hd.tlef
+
+$(LAYOUT_TECH_LEF): $(TECH_LEF)
+	@mkdir -p $(dir $@)
+	awk '/^LAYER met[345]/ { layer = $$2 } \
+	     layer != "" && $$0 ~ "^END " layer { print "  MINENCLOSEDAREA " (layer == "met5" ? "0.14" : "0.2") " ;"; layer = "" } \
+	     { print }' $< > $@
+	test $$(grep -c MINENCLOSEDAREA $@) -eq 5
+
 # The kit's stream-out technology names no layer for the fill that the flow
 # adds, so its shapes land on datatype 28 of unrelated layer numbers, which
 # neither DRC nor LVS reads. The GDS merge takes a copy that maps the fill

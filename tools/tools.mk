@@ -60,12 +60,12 @@ ORFS_RESULT := $(ORFS_WORK)/results/sky130hd/tsu/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(ORFS_WORK) FLOW_BUILD=$(FLOW_BUILD) \
        SDC_FILE=$(FUNC_SDC) TSU_SDC=$(FUNC_SDC) SYNTH_NETLIST_FILES=$(NETLIST) \
-       OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS)
+       OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) TECH_LEF=$(LAYOUT_TECH_LEF)
 HOOKS := $(TSU_ROOT)/flow
 
 .PHONY: layout-synth floorplan place cts global-route
-layout-synth: synth $(SRAM_LAYOUT_LEFS)
-	$(call staged,layout-synth,$(NETLIST) $(FUNC_SDC) $(FLOW_CONFIG) $(SRAM_LIBS),,\
+layout-synth: synth $(SRAM_LAYOUT_LEFS) $(LAYOUT_TECH_LEF)
+	$(call staged,layout-synth,$(NETLIST) $(FUNC_SDC) $(FLOW_CONFIG) $(SRAM_LIBS) $(LAYOUT_TECH_LEF),,\
 	  $(ORFS_RESULT)/1_synth.odb,$(ORFS) do-yosys do-1_synth)
 
 floorplan: layout-synth
@@ -120,7 +120,7 @@ ROUTE_ARGS = -droute_time_limit $(ROUTE_TIME_LIMIT) -drc_report_iter_step 5 -ver
 # on to its end and then runs flow/route_open.tcl.
 ROUTE_FINISH := $(TSU_ROOT)/tools/route_finish.tcl
 
-.PHONY: route eco ties gds
+.PHONY: route eco edits gds
 route: global-route
 	$(call staged,route,$(STAMPS)/global-route $(FLOW_CONFIG) $(HOOKS)/route_open.tcl $(CLOCK_ROUTES) $(ROUTE_FINISH),$(ROUTE_ARGS),$(ORFS_RESULT)/5_route_dr.odb,\
 	  env TSU_STAGE_HOOK= TSU_ROOT=$(TSU_ROOT) \
@@ -132,8 +132,11 @@ route: global-route
 # The ECO stage repairs the routed database and routes the changed nets
 # again (tools/eco.tcl, which loads and reports by flow/eco.tcl). It reads
 # the router's own result, kept as 5_route_dr.odb, and writes
-# 5_route_eco.odb. The tie stage (tools/ties.tcl with flow/ties.tcl) gives
-# the tie cells room on it and writes 5_route.odb, which the finish reads.
+# 5_route_eco.odb. The edit stage (tools/edits.tcl with flow/port_chains.tcl
+# and flow/ties.tcl) places the input ports' stray buffer chains beside their
+# logic and gives the tie cells room on it, and writes 5_route.odb, which
+# the finish reads.
+CHAIN_DISTANCE = 150
 ECO_ROUTE_ARGS = -verbose 1
 config_value   = $(strip $(shell sed -n 's/^export $(1) *?*= *//p' $(FLOW_CONFIG)))
 ECO_SETTINGS   = HOLD_MARGIN=$(call config_value,TSU_ECO_HOLD_MARGIN) \
@@ -155,21 +158,21 @@ eco: route
 	  $(LAYPNR) -exit -no_splash -threads $(THREADS) $(TSU_ROOT)/tools/eco.tcl \
 	    > $(FLOW_BUILD)/eco.log 2>&1)
 
-ties: eco
-	$(call staged,ties,$(STAMPS)/eco $(HOOKS)/eco.tcl $(HOOKS)/ties.tcl $(HOOKS)/extraction.tcl $(TSU_ROOT)/tools/ties.tcl,\
-	  $(ECO_ROUTE_ARGS) $(EXTRACTION),$(ORFS_RESULT)/5_route.odb,\
+edits: eco
+	$(call staged,edits,$(STAMPS)/eco $(addprefix $(HOOKS)/,eco.tcl ties.tcl port_chains.tcl extraction.tcl) $(TSU_ROOT)/tools/edits.tcl,\
+	  $(ECO_ROUTE_ARGS) $(EXTRACTION) $(ECO_SETTINGS) CHAIN_DISTANCE=$(CHAIN_DISTANCE),$(ORFS_RESULT)/5_route.odb,\
 	  env TSU_ROOT=$(TSU_ROOT) DATABASE_IN=$(ORFS_RESULT)/5_route_eco.odb \
 	    DATABASE_OUT=$(ORFS_RESULT)/5_route.odb SDC_FILE=$(ORFS_RESULT)/5_route.sdc \
 	    SLOW_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" FAST_LIBS="$(FAST_LIB) $(SRAM_LIBS)" \
 	    RC_FILE=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl \
 	    $(EXTRACTION) \
 	    FILL_CELLS="$(FILL_CELL_LIST)" ROUTE_ARGS="$(ECO_ROUTE_ARGS)" \
-	    REPORT_DIR=$(FLOW_BUILD)/ties \
-	  $(LAYPNR) -exit -no_splash -threads $(THREADS) $(TSU_ROOT)/tools/ties.tcl \
-	    > $(FLOW_BUILD)/ties.log 2>&1)
+	    REPORT_DIR=$(FLOW_BUILD)/edits $(ECO_SETTINGS) CHAIN_DISTANCE=$(CHAIN_DISTANCE) \
+	  $(LAYPNR) -exit -no_splash -threads $(THREADS) $(TSU_ROOT)/tools/edits.tcl \
+	    > $(FLOW_BUILD)/edits.log 2>&1)
 
-gds: ties $(STREAM_TECH)
-	$(call staged,gds,$(STAMPS)/ties $(FLOW_CONFIG) $(TSU_ROOT)/tools/final_extract.tcl $(HOOKS)/extraction.tcl $(STREAM_TECH),$(EXTRACTION),$(FINAL_GDS),\
+gds: edits $(STREAM_TECH)
+	$(call staged,gds,$(STAMPS)/edits $(FLOW_CONFIG) $(TSU_ROOT)/tools/final_extract.tcl $(HOOKS)/extraction.tcl $(STREAM_TECH),$(EXTRACTION),$(FINAL_GDS),\
 	  $(ORFS) PRE_FINAL_REPORT_TCL=$(TSU_ROOT)/tools/final_extract.tcl KLAYOUT_TECH_FILE=$(STREAM_TECH) \
 	    $(EXTRACTION) TSU_ROOT=$(TSU_ROOT) \
 	    do-finish do-gds \

@@ -19,14 +19,21 @@
 # repairs hold, which the shorter wires can lose.
 
 # Buffers between a net and its first logic (chain), and that logic
-# (leaves); antenna diodes are neither.
+# (leaves). The router's antenna cure hangs diodes and dummy loads
+# (antload*) on long nets, up to 1,500 um from the port on the layout of
+# run 028 (lane2_data[22], whose port then drove 0.81 pF); they count as
+# part of the chain and move with it, which also shortens the wire that
+# they were put on for.
 proc tsu_port_chain {net chain_var leaves_var} {
   upvar $chain_var chain $leaves_var leaves
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[string match *diode* $master]} continue
+    if {[string match *diode* $master] || [string match antload* [$inst getName]]} {
+      lappend chain $inst
+      continue
+    }
     if {[regexp {__(buf|clkbuf|dlygate\w*|clkdlybuf\w*)_\d+$} $master]} {
       lappend chain $inst
       foreach out [$inst getITerms] {

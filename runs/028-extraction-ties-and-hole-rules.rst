@@ -2,9 +2,9 @@
 .. 028-extraction-ties-and-hole-rules.rst  ECO extraction, tie stage, holes
 .. ---------------------------------------------------------------------------
 
-=====================================================================
+=======================================================================
 Run 028: the ECO's extraction, a tie stage, and the router's hole rules
-=====================================================================
+=======================================================================
 
 All builds of this run were made on a new machine of the same kind, with
 the tool versions of tools/README.rst, at 8 threads. The first build

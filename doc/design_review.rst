@@ -221,7 +221,8 @@ last result of each test or run.
        model), setup at ss after the tree on placement parasitics 3.74 to
        5.16 ns on stage B and 1.71 to 2.73 ns on stage Q (run 024); in the
        whole sign-off run 026 the worst setup misses in its report lie in
-       the deskew, the register port and lane 0
+       the deskew, the register port and lane 0; in run 028 one end misses,
+       the register port's input cfg_wdata[18] (-0.019 ns)
    * - R19
      - The queue with its grant logic adds 14,000 to 16,000 um2 to each
        bank's port-0 strip, which is 14 um high and already holds the
@@ -237,7 +238,8 @@ last result of each test or run.
      - passed: densities (port-0 strips 54.7 to 56.4%, accumulators
        70%, run 024); first global route 51,428 tracks over against
        94,796 (run 024), 15,826 in run 026, whose detailed route ends with
-       no violation and no open net and passes sign-off's routing and LVS
+       no violation and no open net and passes sign-off's routing and LVS;
+       run 028 repeats that global route and passes DRC as well
    * - R20
      - A re-check at the bank against the write broadcast's frame sees F
        while X is already F + 1 in a cycle with no released word, so a

@@ -16,11 +16,14 @@ ss_100C_1v60 with 5% OCV, and hold also at ff_n40C_1v95. Ports and
 registers are specified in the interface document (Dewas-TSU interface).
 
 Figures in these notes name the run that measured them. The final layout
-is that of run 026, which routes clean but is **not signed off**
-(section 12). Its outline is 2,903.06 x 2,238.56 um (6.499 mm2, within
+is that of run 028, which routes clean and passes DRC and LVS but is
+**not signed off** (section 12). Its outline is 2,903.06 x 2,238.56 um (6.499 mm2, within
 the specification's limit of 6.5 mm2). Figures measured on it are marked
-*(run 026)*. The few that were not measured again keep the mark of the
-older layout of run 023. The hand-off LEF gives the outline of the layout
+*(run 028)*. Run 028 repeats the floorplan, placement and first global
+route of run 026 exactly (the same pins, straps, scan chains and global
+route figures) and differs from the detailed route on, so the pin map,
+supply straps and scan chains keep the mark *(run 026)*. The few that were
+not measured again keep the mark of the older layout of run 023. The hand-off LEF gives the outline of the layout
 that is handed over.
 
 2 Pins
@@ -100,22 +103,25 @@ core_clk comes from the chip clock spine, on the same root as beamsum, at
 105 MHz (9.523 ns). Its root mux sits at the north pin. The specification
 limits the insertion delay to 4.0 ns to every flop and SRAM clock pin,
 so that beamsum can be matched, and the skew to 0.6 ns. The insertion at
-each corner is listed in the following table *(run 026)*, measured by the
-clock-tree check on the routed layout without the OCV derates.
+each corner is listed in the following table *(run 028)*, measured by the
+clock-tree check on the routed layout without the OCV derates, on the
+flow's final extraction (the kit's worst-case rules with cut resistances,
+metal fill counted, at every corner).
 
 ========= ================= ========= ========= ===========================
 Corner    Insertion (ns)    Middle    Skew (ns) Against the limits
 ========= ================= ========= ========= ===========================
-ss        3.468 to 4.114    3.79      0.646     insertion and skew over
-tt        1.954 to 2.367    2.16      0.413     met
-ff        1.324 to 1.621    1.47      0.297     met
+ss        3.574 to 4.311    3.94      0.737     insertion and skew over
+tt        2.045 to 2.501    2.27      0.456     met
+ff        1.386 to 1.725    1.56      0.339     met
 ========= ================= ========= ========= ===========================
 
 The middle of the range stands for the tree's arrival. The chip should
 balance beamsum's core_clk root to the block's mean insertion at each
 corner, which the hand-off Liberty views carry as the clock-tree arcs of
-core_clk. At ss the routed tree of run 026 misses both limits, and its
-latest sink is a register of line 0's delay accumulator. The placed tree
+core_clk. At ss the routed tree of run 028 misses both limits, and its
+latest sink is a register of line 0's delay accumulator. Run 026, on the
+platform's extraction rules, read 3.468 to 4.114 ns at ss. The placed tree
 met them (3.32 to 3.71 ns, skew 0.40 ns, run 005).
 
 3.2 rx_clk0 to rx_clk3
@@ -127,15 +133,15 @@ balancing between them and core_clk. The lane inputs are timed against
 rx_clkL at the block's pin, so the PHY must deliver data 1.2 to 4.8 ns
 after the rising edge there, whatever the clock's insertion inside the
 block. The specification limits the rx skew to 0.5 ns. The insertion and
-skew at ss are listed in the following table *(run 026)*.
+skew at ss are listed in the following table *(run 028)*.
 
 ========= ================= =========
 Clock     Insertion (ns)    Skew (ns)
 ========= ================= =========
-rx_clk0   1.745 to 1.771    0.026
-rx_clk1   1.660 to 1.804    0.144
-rx_clk2   1.846 to 1.887    0.041
-rx_clk3   2.043 to 2.111    0.069
+rx_clk0   1.809 to 1.838    0.030
+rx_clk1   1.730 to 1.844    0.114
+rx_clk2   1.877 to 1.924    0.047
+rx_clk3   2.103 to 2.166    0.063
 ========= ================= =========
 
 A lane's clock must run while its reset is released, because the reset
@@ -296,13 +302,13 @@ met5 straps themselves. Their drop from the edges is estimated with the
 formula of the specification (section 8.5), I x R x L / (8 H), with the
 block's power of run 023, 315.4 mW (175 mA), 0.48 ohm per square for the
 straps (3.2 um at 54.4 um), L = 2.90 mm and H = 2.23 mm. The power of
-run 026 is slightly higher (section 7.3) and is not yet in the estimate.
+run 028 is slightly higher (section 7.3) and is not yet in the estimate.
 
 =============================================== ============ ============
 Part                                            Drop         Source
 =============================================== ============ ============
-met4, vias and rails (met5 held), VGND          0.12%        run 026
-met4, vias and rails (met5 held), VPWR          0.11%        run 026
+met4, vias and rails (met5 held), VGND          0.12%        run 028
+met4, vias and rails (met5 held), VPWR          0.12%        run 028
 met5 straps from the west and east feeds        about 0.77%  estimate
 Block, worse rail                               about 0.89%  estimate
 Share stated above                              1.0%
@@ -324,8 +330,8 @@ and the total are estimates. For the IR analysis the specification takes
 ============================= ============ ================================
 Part                          Power        Note
 ============================= ============ ================================
-Block                         323.2 mW     sign-off figure at tt
-                                           (run 026)
+Block                         322.0 mW     sign-off figure at tt
+                                           (run 028)
 Each bank (12)                5.84 mW      from the power report by
                                            instance (run 023)
 Each coefficient table (2)    4.04 mW      from the power report by
@@ -404,15 +410,15 @@ into rx_clkL, five bits each, into the first stage (sync_meta) of a
 two-flop synchronizer. The specification allows 4.5 ns from launch to that
 stage and 1.0 ns of arrival spread across a bus, at ss and ff. The worst
 figures over the eight buses are listed in the following table *(run
-026)*, from the Gray report on the hand-off's extraction at each corner
+028)*, from the Gray report on the hand-off's extraction at each corner
 with the OCV derates (``make gray-report``, every bit in the run records).
 
 ====== ================= ============ =========================
 Corner Worst delay (ns)  Worst        Against the limits
                          spread (ns)
 ====== ================= ============ =========================
-ss     1.908             0.296        met
-ff     0.602             0.123        met
+ss     1.908             0.306        met
+ff     0.602             0.126        met
 ====== ================= ============ =========================
 
 At both corners the worst delay is that of lane 0's read pointer and the
@@ -463,34 +469,37 @@ every timing figure on an SRAM path in these views is an estimate.
 12 Not signed off
 =================
 
-The block is not signed off. The final layout, that of run 026, passes
-routing and LVS, and no net is over the antenna ratio. Its whole sign-off
-run leaves open the items listed in the following table *(run 026)*.
+The block is not signed off. The final layout, that of run 028, passes
+routing, DRC (the kit's deck, metal fill included), LVS and antennas. Its
+whole sign-off run leaves open the items listed in the following table
+*(run 028)*.
 
 ======================== ===================== ================================
 Check                    Figure                Where
 ======================== ===================== ================================
-Setup at ss              -0.299 ns on 32 ends  worst lane 3's head data into
-                                               the deskew's release registers
-Output setup at ss       -0.014 ns on one end  cfg_rdata[11]
-Slew, limit 0.75 ns      6,107 pins at ss,     the scan-enable tree, 5,604 of
-                         1,713 at tt, 1,131    the pins at ss being scan-enable
-                         at ff                 pins of flops, worst 3.297 ns
-                                               at ss
-DRC                      two markers           m3.7 (metal-3 hole area) at
-                                               (1,207.40, 488.34) um, npc.2
-                                               (npc spacing) at (189.19,
-                                               1,757.96) um
-core_clk insertion at ss 3.468 to 4.114 ns     clock-tree check, section 3.1
+Setup at ss              -0.019 ns on one end  the register port's input
+                                               cfg_wdata[18] into
+                                               u_cfg_port.access_wdata[18]
+Slew, limit 0.75 ns      6,321 pins at ss,     5,593 of the pins at ss are
+                         1,845 at tt, 1,180    scan-enable pins of flops
+                         at ff                 behind the scan-enable tree
+Capacitance              17 driver pins at ss  long nets of the ECO's repair,
+                         (21 in mode shift)    up to 812 fF
+core_clk insertion at ss 3.574 to 4.311 ns     clock-tree check, section 3.1
                          against 4.0 ns
-core_clk skew at ss      0.646 ns against      clock-tree check, section 3.1
+core_clk skew at ss      0.737 ns against      clock-tree check, section 3.1
                          0.6 ns
 ======================== ===================== ================================
 
-Every other timing check of the run is met, hold in both modes included
-(worst +0.031 ns), and the antenna and clock groups pass. The IR share of section 7.2 rests on an
-estimate of the met5 drop, and the power of the banks and tables in
-section 7.3 is still that of run 023.
+Every other timing check of the run is met, output setup and hold in both
+modes included (worst hold +0.052 ns), and the antenna and clock groups
+pass. cfg_wdata[18] is timed as one core_clk cycle from its pin with no
+input delay, and misses it by 0.019 ns at ss; no margin from the
+four-phase protocol of section 5 is claimed for it here, so the chip
+should deliver that field 0.02 ns earlier than the other fields, or
+accept the miss. The IR share of section
+7.2 rests on an estimate of the met5 drop, and the power of the banks and
+tables in section 7.3 is still that of run 023.
 
 The hand-off views and the Gray report by bus and bit are made from the
-layout of run 026.
+layout of run 028.

@@ -58,9 +58,9 @@ m3.7. The marker at (1207.40, 488.34) um is a hole of 0.315 by 0.305 um
 closes a loop round it. The platform's technology LEF gives a least
 enclosed area (MINENCLOSEDAREA) for met1 and met2 only, so the router
 never checked met3 to met5 for the kit's rules m3.7, m4.7 and m5.7.
-laypnr's rule file (read_drc_rules) takes the rule but its checker
-reports that it does not check it, so the rule goes into the technology
-LEF that the layout reads.
+The layout tool's file of extra design rules takes the rule, but its
+checker reports that it does not check it (tools/README.rst), so the
+rule goes into the technology LEF that the layout reads.
 
 2 Builds and trials
 ===================
@@ -121,11 +121,11 @@ before the repair                       routed with no violation; then
                                         every round of the repair taken
                                         back: -0.072 ns and 420 slew pins
                                         left; dropped
-laypnr's sign-off aim set  ECO stage    its model read setup at -10.6 ns
-during the repair                       before the repair; after it, with
-(set_signoff_aim)                       the aim taken off, -1.700 ns;
-                                        dropped, and the same with
-                                        -all_gains stopped
+the layout tool's own       ECO stage    its model read setup at -10.6 ns
+sign-off model set during               before the repair; after it, with
+the repair                              the model taken off, -1.700 ns;
+                                        dropped, and the same with the
+                                        repair's widest gains stopped
 input port chains moved    sign-off     on A's ECO result: 50 ports and
 after the ECO, with the    (slack,      128 buffers moved, hold lost
 tie cells, hold repaired   electrical)  (-0.044 ns), then 97 hold buffers;

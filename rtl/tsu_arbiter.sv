@@ -17,6 +17,10 @@ module tsu_arbiter
   input  logic [2:0]  offer_count [2][NUM_BANKS],
   input  logic [1:0]  next_ready,
   input  logic [2:0]  next_count [2][NUM_BANKS],
+  input  logic [2:0]  next_group [2],
+  input  logic [3:0]  next_bank  [2][GROUP_SIZE],
+  input  logic [3:0]  next_block [2][GROUP_SIZE],
+  input  logic [3:0]  next_half  [2],
   output logic [1:0]  accept,
 
   // Accepted offers to banks 0 to 5 (channel A) and 6 to 11 (channel C)
@@ -40,6 +44,49 @@ module tsu_arbiter
   logic        turn_used;
 
   // --------------------------------------------------------------------------
+  // Pairs and shared reads
+  // --------------------------------------------------------------------------
+
+  // The two offers form a pair when both M registers hold the same group,
+  // so that member m of each line asks for the same channel. A member whose
+  // bank, row (block mod 16) and half are equal on both lines reads the same
+  // half-word: line 1's request rides on line 0's, which takes one grant and
+  // returns its result to both lines. Line 1's counts then leave the shared
+  // members out. A pair is accepted whole or not at all, so lines that run
+  // in step stay in step and keep sharing their reads.
+
+  logic                  paired;
+  logic [GROUP_SIZE-1:0] share_now;
+  logic [2:0]            share_now_count [NUM_BANKS];
+  logic [2:0]            count_line1 [NUM_BANKS];
+  logic                  paired_next;
+  logic [GROUP_SIZE-1:0] share_next;
+  logic [2:0]            share_next_count [NUM_BANKS];
+
+  assign paired = offer_valid[0] & offer_valid[1] & (offer_group[0] == offer_group[1]);
+  assign paired_next = next_ready[0] & next_ready[1] & (next_group[0] == next_group[1]);
+
+  always_comb begin
+    for (int member = 0; member < GROUP_SIZE; member++) begin
+      share_now[member]  = paired & (offer_bank[0][member] == offer_bank[1][member])
+                         & (offer_member[0][member].frame.block[3:0] == offer_member[1][member].frame.block[3:0])
+                         & (offer_member[0][member].half == offer_member[1][member].half);
+      share_next[member] = paired_next & (next_bank[0][member] == next_bank[1][member])
+                         & (next_block[0][member] == next_block[1][member])
+                         & (next_half[0][member] == next_half[1][member]);
+    end
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      share_now_count[bank]  = 3'd0;
+      share_next_count[bank] = 3'd0;
+      for (int member = 0; member < GROUP_SIZE; member++) begin
+        share_now_count[bank]  = share_now_count[bank]  + 3'(share_now[member]  & (offer_bank[1][member] == 4'(bank)));
+        share_next_count[bank] = share_next_count[bank] + 3'(share_next[member] & (next_bank[1][member] == 4'(bank)));
+      end
+      count_line1[bank] = offer_count[1][bank] - share_now_count[bank];
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Joint accept
   // --------------------------------------------------------------------------
 
@@ -59,9 +106,9 @@ module tsu_arbiter
 
   // A line that offers alone sees room_both equal to its own room, so the
   // turn only decides between two offers
-  assign accept[0] = offer_valid[0] & (all_fit_both | (~turn & all_fit_line[0]));
-  assign accept[1] = offer_valid[1] & (all_fit_both | (turn & all_fit_line[1]));
-  assign turn_used = offer_valid[0] & offer_valid[1] & ~all_fit_both;
+  assign accept[0] = offer_valid[0] & (all_fit_both | (~paired & ~turn & all_fit_line[0]));
+  assign accept[1] = offer_valid[1] & (all_fit_both | (~paired & turn & all_fit_line[1]));
+  assign turn_used = offer_valid[0] & offer_valid[1] & ~all_fit_both & ~paired;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -100,12 +147,22 @@ module tsu_arbiter
       end
     end
     else begin
+      // The shared members of the offers that M will hold, for each value of
+      // accept: the present pair when both are kept, the U registers' pair
+      // when both M registers load, and none when one loads and one is kept,
+      // which leaves that room short by the shared count for one cycle.
       for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        logic [2:0] credit [4];
+        credit[0] = (offer_valid[0] & offer_valid[1]) ? share_now_count[bank]
+                  : (~offer_valid[0] & ~offer_valid[1]) ? share_next_count[bank] : 3'd0;
+        credit[1] = ~offer_valid[1] ? share_next_count[bank] : 3'd0;
+        credit[2] = ~offer_valid[0] ? share_next_count[bank] : 3'd0;
+        credit[3] = share_next_count[bank];
         case (accept)
-          2'b00:   room_both[bank] <= DEPTH - 4'(count_kept[0][bank]) - 4'(count_kept[1][bank]);
-          2'b01:   room_both[bank] <= DEPTH - 4'(count_taken[0][bank]) - 4'(count_kept[1][bank]);
-          2'b10:   room_both[bank] <= DEPTH - 4'(count_kept[0][bank]) - 4'(count_taken[1][bank]);
-          default: room_both[bank] <= DEPTH - 4'(count_taken[0][bank]) - 4'(count_taken[1][bank]);
+          2'b00:   room_both[bank] <= DEPTH - 4'(count_kept[0][bank]) - 4'(count_kept[1][bank]) + 4'(credit[0]);
+          2'b01:   room_both[bank] <= DEPTH - 4'(count_taken[0][bank]) - 4'(count_kept[1][bank]) + 4'(credit[1]);
+          2'b10:   room_both[bank] <= DEPTH - 4'(count_kept[0][bank]) - 4'(count_taken[1][bank]) + 4'(credit[2]);
+          default: room_both[bank] <= DEPTH - 4'(count_taken[0][bank]) - 4'(count_taken[1][bank]) + 4'(credit[3]);
         endcase
 
         for (int line = 0; line < 2; line++) begin
@@ -130,15 +187,15 @@ module tsu_arbiter
 
     assign held   = occupancy[bank] != 4'd0;
     assign hit[0] = offer_count[0][bank] != 3'd0;
-    assign hit[1] = offer_count[1][bank] != 3'd0;
+    assign hit[1] = count_line1[bank] != 3'd0;
 
     // Occupancy after the grant, for each value of accept
-    assign count_both = 4'(offer_count[0][bank]) + 4'(offer_count[1][bank]);
+    assign count_both = 4'(offer_count[0][bank]) + 4'(count_line1[bank]);
 
     always_comb begin
       next_occupancy[0] = occupancy[bank] - {3'd0, held};
       next_occupancy[1] = occupancy[bank] + 4'(offer_count[0][bank]) - {3'd0, held | hit[0]};
-      next_occupancy[2] = occupancy[bank] + 4'(offer_count[1][bank]) - {3'd0, held | hit[1]};
+      next_occupancy[2] = occupancy[bank] + 4'(count_line1[bank]) - {3'd0, held | hit[1]};
       next_occupancy[3] = occupancy[bank] + count_both - {3'd0, held | hit[0] | hit[1]};
     end
 
@@ -173,6 +230,7 @@ module tsu_arbiter
   always_comb begin
     for (int line = 0; line < 2; line++) begin
       for (int member = 0; member < GROUP_SIZE; member++) begin
+        member_next[line][member].shared = share_now[member];
         member_next[line][member].bank  = offer_bank[line][member];
         member_next[line][member].half  = offer_member[line][member].half;
         member_next[line][member].zero  = offer_member[line][member].zero;

@@ -146,6 +146,7 @@ module tsu_bank
       offer_group[line] <= offer_bus[line].group;
 
       for (int member = 0; member < GROUP_SIZE; member++) begin
+        offer_member[line][member].shared <= offer_bus[line].member[member].shared;
         offer_member[line][member].match <= offer_bus[line].member[member].bank == 4'(BANK);
         offer_member[line][member].half  <= offer_bus[line].member[member].half;
         offer_member[line][member].zero  <= offer_bus[line].member[member].zero;
@@ -161,7 +162,8 @@ module tsu_bank
 
   // Requests of the registered offers, line 0 in channel order and then
   // line 1. Each rank is a one-hot count of the matching members ahead of
-  // it in its own offer.
+  // it in its own offer. A shared member of line 1 is not pushed: line 0's
+  // request carries its slot and flags, and one grant serves both lines.
   always_comb begin
     first_count = 3'd0;
 
@@ -175,7 +177,7 @@ module tsu_bank
 
         port = GROUP_SIZE * line + member;
 
-        match[line][member]         = offer_member[line][member].match;
+        match[line][member]         = offer_member[line][member].match & ~(line == 1 && offer_member[line][member].shared);
         push_valid[port]            = offer_valid[line] & match[line][member];
         push_rank[port]             = rank;
         push_req[port].tag.zero     = offer_member[line][member].zero;
@@ -185,6 +187,10 @@ module tsu_bank
         push_req[port].tag.channel  = {offer_group[line], 2'(member)};
         push_req[port].half         = offer_member[line][member].half;
         push_req[port].block        = offer_member[line][member].block;
+        push_req[port].tag.shared      = line == 0 && offer_member[0][member].shared;
+        push_req[port].tag.shared_zero = line == 0 && offer_member[1][member].zero;
+        push_req[port].tag.shared_late = line == 0 && offer_member[1][member].late;
+        push_req[port].tag.shared_slot = line == 0 ? offer_slot[1] : 2'd0;
 
         if (match[line][member]) begin
           rank = rank << 1;
@@ -256,8 +262,9 @@ module tsu_bank
     end
   end
 
-  // Zero reads, late ones included, get no chip select
-  assign grant_select = grant_valid & ~grant_req.tag.zero;
+  // Zero reads, late ones included, get no chip select. A shared read is a
+  // zero read only when it is one for both lines.
+  assign grant_select = grant_valid & ~(grant_req.tag.zero & (~grant_req.tag.shared | grant_req.tag.shared_zero));
 
   // Read port register
   always_ff @(posedge clk) begin
@@ -300,7 +307,7 @@ module tsu_bank
   // period and sits beside the macro. A zero read leaves it as it was, and
   // its tag keeps the stale word out of the crossbar.
   always_ff @(posedge clk) begin
-    if (data_valid && !data_tag.zero) begin
+    if (data_valid && !(data_tag.zero & (~data_tag.shared | data_tag.shared_zero))) begin
       result <= data_half ? read_data[31:16] : read_data[15:0];
     end
   end

@@ -77,7 +77,6 @@ module tsu_line_ctrl
     REASON_ENDED      = 2'd2
   } limit_reason_t;
 
-  localparam int                START_OFFSET  = 4 * LINE;
   localparam int                EXPIRE_LIMIT  = EXPIRE_AGE - 1;
   localparam int                EXPIRE_BLOCKS = EXPIRE_LIMIT / 12;
   localparam logic signed [4:0] EXPIRE_FAR    = 5'(EXPIRE_LIMIT - 12 * EXPIRE_BLOCKS);
@@ -134,7 +133,6 @@ module tsu_line_ctrl
   logic          abort_pending_q;
   logic [6:0]    seed_count_q;
   logic          seed_wait_q;
-  logic [2:0]    offset_q;
   frame_t        bound_frame_q;
   logic          limit_valid_q;
   frame_t        limit_frame_q;
@@ -156,7 +154,7 @@ module tsu_line_ctrl
   assign bound        = (state_q == SEEDING) | (state_q == RUNNING) | (state_q == DRAINING);
   assign start_accept = start_request & (state_q == IDLE) & (config_count != 16'd0);
   assign binding      = marker_event_q & (state_q == ARMED);
-  assign seed_finish  = (state_q == SEEDING) & seed_wait_q & (offset_q == 3'd0);
+  assign seed_finish  = (state_q == SEEDING) & seed_wait_q;
   assign issue_finish = (state_q == RUNNING) & (group_q == 3'd0) & ((issued_q == count_q) | abort_pending_q);
   assign drain_finish = (state_q == DRAINING) & (done_count == issued_q);
   assign first_group  = group_taken & (group_q == 3'd0);
@@ -220,12 +218,12 @@ module tsu_line_ctrl
     end
   end
 
-  // Seed reads, then the start offset of this line
+  // Seed reads. Lines started by one write finish seeding in one cycle and
+  // run in step from then on (the arbiter's pair rule keeps them so).
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       seed_count_q <= 7'd0;
       seed_wait_q  <= 1'b0;
-      offset_q     <= 3'd0;
     end else if (binding) begin
       seed_count_q <= 7'd0;
       seed_wait_q  <= 1'b0;
@@ -235,9 +233,6 @@ module tsu_line_ctrl
       end
       if (seed_done) begin
         seed_wait_q <= 1'b1;
-        offset_q    <= 3'(START_OFFSET);
-      end else if (seed_wait_q && offset_q != 3'd0) begin
-        offset_q <= offset_q - 3'd1;
       end
     end
   end

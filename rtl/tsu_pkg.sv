@@ -30,8 +30,14 @@ package tsu_pkg;
     frame_t     frame;
   } member_req_t;
 
-  // Read tag, carried with the request through the bank to the crossbar
+  // Read tag, carried with the request through the bank to the crossbar.
+  // A line 0 request that line 1 shares (shared set) also carries line 1's
+  // slot and flags; the channel and half are the same for both lines.
   typedef struct packed {
+    logic       shared;
+    logic       shared_zero;
+    logic       shared_late;
+    logic [1:0] shared_slot;
     logic       zero;
     logic       late;
     logic       line;
@@ -51,8 +57,10 @@ package tsu_pkg;
   // Offer broadcast
   // --------------------------------------------------------------------------
 
-  // One member of an accepted offer, as it leaves the hub
+  // One member of an accepted offer, as it leaves the hub. shared is set on
+  // both lines' member when line 1's request rides on line 0's.
   typedef struct packed {
+    logic       shared;
     logic [3:0] bank;
     logic       half;
     logic       zero;
@@ -70,6 +78,7 @@ package tsu_pkg;
 
   // One member of an offer as a bank keeps it, with its bank compared
   typedef struct packed {
+    logic       shared;
     logic       match;
     logic       half;
     logic       zero;

@@ -31,7 +31,8 @@ module tsu_read_xbar
   // --------------------------------------------------------------------------
 
   // The bank results and their tags cross the die into this register, so
-  // only the split by line stands in front of it. A zero or late read leaves
+  // only the split by line stands in front of it. A shared result goes to
+  // line 1's copy too, with line 1's slot and flags from the tag. A zero or late read leaves
   // the bank's capture register as it was, and line_read keeps that stale
   // word out of the data selects.
   //
@@ -50,9 +51,10 @@ module tsu_read_xbar
     else begin
       for (int bank = 0; bank < NUM_BANKS; bank++) begin
         line_valid[0][bank] <= result_valid[bank] & ~result_tag[bank].line;
-        line_valid[1][bank] <= result_valid[bank] & result_tag[bank].line;
+        line_valid[1][bank] <= result_valid[bank] & (result_tag[bank].line | result_tag[bank].shared);
         line_read[0][bank]  <= result_valid[bank] & ~result_tag[bank].line & ~(result_tag[bank].zero | result_tag[bank].late);
-        line_read[1][bank]  <= result_valid[bank] & result_tag[bank].line & ~(result_tag[bank].zero | result_tag[bank].late);
+        line_read[1][bank]  <= result_valid[bank] & ((result_tag[bank].line & ~(result_tag[bank].zero | result_tag[bank].late))
+                                                   | (result_tag[bank].shared & ~(result_tag[bank].shared_zero | result_tag[bank].shared_late)));
       end
     end
   end
@@ -60,10 +62,10 @@ module tsu_read_xbar
   always_ff @(posedge clk) begin
     for (int line = 0; line < 2; line++) begin
       for (int bank = 0; bank < NUM_BANKS; bank++) begin
-        line_slot[line][bank]    <= result_tag[bank].slot;
+        line_slot[line][bank]    <= (line == 1 && result_tag[bank].shared) ? result_tag[bank].shared_slot : result_tag[bank].slot;
         line_channel[line][bank] <= result_tag[bank].channel;
         line_data[line][bank]    <= result[bank];
-        line_late[line][bank]    <= result_tag[bank].late;
+        line_late[line][bank]    <= (line == 1 && result_tag[bank].shared) ? result_tag[bank].shared_late : result_tag[bank].late;
       end
     end
   end

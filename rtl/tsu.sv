@@ -109,7 +109,7 @@ module tsu
   logic [3:0]   head_marker;
   logic [127:0] head_data;
   logic [3:0]   head_pop;
-  logic [3:0]   lane_core_rst_n;
+  logic [3:0]   lane_up;
 
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : gen_lane
     logic rx_clk_root;
@@ -129,13 +129,14 @@ module tsu
       .lane_valid      (lane_valid_pin[lane]),
       .core_clk        (core_clk_root),
       .core_rst_n      (core_rst_n),
+      .core_rst_sync_n (rst_n),
       .test_mode       (test_mode),
       .pop             (head_pop[lane]),
       .head_valid      (head_valid[lane]),
       .head_gap        (head_gap[lane]),
       .head_marker     (head_marker[lane]),
       .head_data       (head_data[32*lane +: 32]),
-      .core_side_rst_n (lane_core_rst_n[lane])
+      .lane_up         (lane_up[lane])
     );
   end
 
@@ -161,7 +162,7 @@ module tsu
     .head_gap            (head_gap),
     .head_marker         (head_marker),
     .head_data           (head_data),
-    .lane_reset_n        (lane_core_rst_n),
+    .lane_up             (lane_up),
     .pop                 (head_pop),
     .release_valid       (release_valid),
     .release_word        (release_word),

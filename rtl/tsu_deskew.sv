@@ -11,7 +11,7 @@ module tsu_deskew (
   input  logic [3:0]   head_gap,
   input  logic [3:0]   head_marker,
   input  logic [127:0] head_data,
-  input  logic [3:0]   lane_reset_n,
+  input  logic [3:0]   lane_up,
   output logic [3:0]   pop,
 
   // Released words, one per lane
@@ -35,7 +35,6 @@ module tsu_deskew (
   // every skew of up to eight words aligns.
   localparam logic [3:0] DISCARD_LIMIT = 4'd9;
 
-  logic [3:0] lane_up;
   logic [3:0] lane_up_previous;
 
   logic [3:0] lane_ready;
@@ -61,17 +60,9 @@ module tsu_deskew (
   // Lane state
   // --------------------------------------------------------------------------
 
-  // The lane resets are asserted asynchronously, so they are synchronized
-  // before they are used as data here.
-  tsu_sync #(
-    .WIDTH (4)
-  ) u_lane_reset_sync (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (lane_reset_n),
-    .q     (lane_up)
-  );
-
+  // lane_up comes from each lane's own synchronizer, which also clears that
+  // lane's core side synchronously, so a lane reset reaches this unit only
+  // on clock edges.
   assign lane_ready  = head_valid & lane_up;
   assign lane_marker = lane_ready & head_marker;
   assign all_ready   = &lane_ready;

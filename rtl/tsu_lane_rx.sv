@@ -13,19 +13,21 @@ module tsu_lane_rx (
   // Core side
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        core_rst_sync_n,
   input  logic        test_mode,
   input  logic        pop,
   output logic        head_valid,
   output logic        head_gap,
   output logic        head_marker,
   output logic [31:0] head_data,
-  output logic        core_side_rst_n
+  output logic        lane_up
 );
 
   localparam int DEPTH = 16;
 
   logic        lane_rst_n;
   logic        rx_side_rst_n;
+  logic        lane_catch_n;
 
   logic [31:0] input_data;
   logic        input_marker;
@@ -52,7 +54,14 @@ module tsu_lane_rx (
   // Resets
   // --------------------------------------------------------------------------
 
-  // Either pin resets both sides of the lane
+  // Either pin resets both sides of the lane. The rx side takes the reset
+  // through its own reset synchronizer. The core side catches it in
+  // u_core_reset_sync, which is asserted asynchronously, so that a pulse of
+  // any width is seen, and released two core edges after the pins. The
+  // 2-flop synchronizer u_lane_up_sync turns that into lane_up, and the core
+  // side's registers are cleared synchronously while lane_up is low. Their
+  // only asynchronous reset is the core's own, so no register of the core
+  // domain sees an edge of a lane reset inside a cycle.
   assign lane_rst_n = rx_rst_n & core_rst_n;
 
   tsu_reset_sync u_rx_reset_sync (
@@ -66,7 +75,16 @@ module tsu_lane_rx (
     .clk       (core_clk),
     .rst_in_n  (lane_rst_n),
     .test_mode (test_mode),
-    .rst_out_n (core_side_rst_n)
+    .rst_out_n (lane_catch_n)
+  );
+
+  tsu_sync #(
+    .WIDTH (1)
+  ) u_lane_up_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_sync_n),
+    .d     (lane_catch_n),
+    .q     (lane_up)
   );
 
   // --------------------------------------------------------------------------
@@ -136,16 +154,19 @@ module tsu_lane_rx (
     .WIDTH (5)
   ) u_write_pointer_sync (
     .clk   (core_clk),
-    .rst_n (core_side_rst_n),
+    .rst_n (core_rst_sync_n),
     .d     (write_gray),
     .q     (write_gray_sync)
   );
 
   // The head register is refilled in the cycle it is popped. Buffer words are
   // read across the clock boundary only once the synchronized write pointer
-  // shows them, two core edges after they were written.
+  // shows them, two core edges after they were written. While lane_up is low
+  // nothing is taken. The rx side's pointer returns to 0 at the lane reset,
+  // after the pins, so the synchronized pointer can show that jump no
+  // earlier than lane_up falls.
   assign empty             = read_gray == write_gray_sync;
-  assign take              = ~empty & (~head_valid | pop);
+  assign take              = lane_up & ~empty & (~head_valid | pop);
   assign read_pointer_next = read_pointer + 5'd1;
 
   always_ff @(posedge core_clk) begin
@@ -154,8 +175,13 @@ module tsu_lane_rx (
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_side_rst_n) begin
-    if (!core_side_rst_n) begin
+  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      read_pointer <= '0;
+      read_gray    <= '0;
+      head_valid   <= 1'b0;
+    end
+    else if (!lane_up) begin
       read_pointer <= '0;
       read_gray    <= '0;
       head_valid   <= 1'b0;

@@ -932,19 +932,100 @@ module tsu_tb;
       end
   endtask
 
+  // Cycles per focal point from beat 1 of focal point first to that of last,
+  // or -1 if the line did not send them
+  function automatic real rate_of(focal_t seen [$], int first, int last);
+    if (seen.size() <= last)
+      return -1.0;
+    return real'(seen[last].cycle1 - seen[first].cycle1) / (last - first);
+  endfunction
+
+  // Lines started by one write run in step: beat 1 of every focal point in
+  // the same cycle on both lines
+  function automatic void check_in_step(string what, focal_t seen0 [$], focal_t seen1 [$]);
+    int reports;
+    reports = 0;
+    if (seen0.size() != seen1.size())
+      fail($sformatf("%s: %0d focal points on line 0 and %0d on line 1", what, seen0.size(), seen1.size()));
+    for (int k = 0; k < seen0.size() && k < seen1.size(); k++)
+      if (seen1[k].cycle1 != seen0[k].cycle1) begin
+        reports++;
+        if (reports <= 3)
+          fail($sformatf("%s: focal point %0d, beat 1 of line 1 %0d cycles after that of line 0, expected 0",
+                         what, k, seen1[k].cycle1 - seen0[k].cycle1));
+      end
+    if (reports > 3)
+      fail($sformatf("%s: beat 1 of line 1 off that of line 0 in %0d more focal points", what, reports - 3));
+  endfunction
+
+  // One acquisition on both lines for the sustained rate: profile 0 of each
+  // table, one CONTROL write with both START bits, a marker and the frames
+  // that the lines read, fp_ready high. Checks the data and the line
+  // registers, prints each line's rate over focal points first to count - 1
+  // and returns them. With one profile on both lines, the lines must also
+  // run in step and have their offers refused in the same cycles.
+  task automatic rate_case(string name, profile_t words0, profile_t words1, bit one_profile,
+                           int count, int first,
+                           output real rate [NUM_LINES], output bit [31:0] conflict [NUM_LINES]);
+    focal_t     seen [NUM_LINES][$];
+    tsu_ref_run run;
+    int         frames;
+    int         latency;
+
+    load_profile(0, 0, words0);
+    load_profile(1, 0, words1);
+    configure_line(0, 0, count);
+    configure_line(1, 0, count);
+    frames = tsu_tb_profiles::frames_read(words0, count);
+    if (tsu_tb_profiles::frames_read(words1, count) > frames)
+      frames = tsu_tb_profiles::frames_read(words1, count);
+
+    start_lines(2'b11);
+    queue_marker_frames(frames + 4);
+    wait_line_done(0, 200000.0);
+    wait_line_done(1, 200000.0);
+    wait_lanes_idle();
+
+    for (int line = 0; line < NUM_LINES; line++) begin
+      run = model.newest(line);
+      seen[line] = focal_seen[line];
+      check_run(line, run, count);
+      check_line_registers(line, run, count);
+      check_line_timing(line, seen[line], latency);
+      reg_read(ADDR_CONFLICT + 8 * line, conflict[line]);
+      rate[line] = rate_of(seen[line], first, count - 1);
+      $display("%s: line %0d: %0.3f cycles per focal point over focal points %0d to %0d, LINE_CONFLICT %0d",
+               name, line, rate[line], first, count - 1, conflict[line]);
+    end
+    if (one_profile) begin
+      check_in_step(name, seen[0], seen[1]);
+      if (conflict[0] != conflict[1])
+        fail($sformatf("%s: LINE_CONFLICT %0d and %0d on one profile, where only pairs are offered",
+                       name, conflict[0], conflict[1]));
+    end
+    check_status(name);
+  endtask
+
   // ==========================================================================
   // Tests
   // ==========================================================================
 
   // Sustained traffic at the ends of the gradient range, for throughput and
-  // for the activity of the power analysis
+  // for the activity of the power analysis. Then steep gradients of both
+  // signs with one profile on both lines, and nearby profiles, for the rate
+  // alone.
   task automatic test_workload();
     localparam int COUNT = 640;
     localparam int FIRST = 128;
+    localparam real RATE_LIMIT = 8.4;
     profile_t  profile_a;
     profile_t  profile_b;
+    profile_t  steep_n;
+    profile_t  steep_p;
     real       worst;
     real       rate;
+    real       rates [NUM_LINES];
+    bit [31:0] conflicts [NUM_LINES];
     focal_t    seen [NUM_LINES][$];
     tsu_ref_run run;
     int        latency;
@@ -981,8 +1062,47 @@ module tsu_tb;
       end
     end
     check_status("workload");
+    $display("FIGURE activity_end_ns %0d", longint'($realtime));
+    if (worst > RATE_LIMIT)
+      fail($sformatf("workload: %0.3f cycles per focal point on the worse line, the limit is %0.1f",
+                     worst, RATE_LIMIT));
+    wait_lanes_idle();
+
+    // N: steep negative gradient, one profile on both lines
+    steep_n = tsu_tb_profiles::ramp(-181, 31, 0.75, 32'h11F9_0000);
+    steep_p = tsu_tb_profiles::ramp(182, 0, 7.375, 32'h1695_0000);
+    rate_case("case N", steep_n, steep_n, 1, 300, 100, rates, conflicts);
+    check_rate("case N", rates, RATE_LIMIT, worst);
+
+    // P: steep positive gradient, one profile on both lines
+    rate_case("case P", steep_p, steep_p, 1, 300, 100, rates, conflicts);
+    check_rate("case P", rates, RATE_LIMIT, worst);
+
+    // G: gradients one 1/64 step apart
+    rate_case("case G", steep_n, tsu_tb_profiles::ramp(-182, 31, 0.75, 32'h11F9_0000), 0, 200, 60,
+              rates, conflicts);
+    check_rate("case G", rates, RATE_LIMIT, worst);
+
+    // H: start phases half a sample apart
+    rate_case("case H", steep_p, tsu_tb_profiles::ramp(182, 0, 7.875, 32'h1695_0000), 0, 200, 60,
+              rates, conflicts);
+    check_rate("case H", rates, RATE_LIMIT, worst);
+
     $display("FIGURE focal_cycles %0.3f", worst);
   endtask
+
+  // The worse line of an acquisition against the limit, and the worst so far
+  function automatic void check_rate(string name, real rate [NUM_LINES], real limit, ref real worst);
+    real worse;
+    worse = rate[0] > rate[1] ? rate[0] : rate[1];
+    if (rate[0] < 0.0 || rate[1] < 0.0)
+      fail($sformatf("%s: a line did not send the focal points of its rate", name));
+    else if (worse > limit)
+      fail($sformatf("%s: %0.3f cycles per focal point on the worse line, the limit is %0.1f",
+                     name, worse, limit));
+    if (worse > worst)
+      worst = worse;
+  endfunction
 
   task automatic check_conflict_free(int line, tsu_ref_run run, focal_t seen [$], output int latency);
     bit [31:0] conflict;
@@ -1002,12 +1122,16 @@ module tsu_tb;
   endtask
 
   // Conflict-free focal points on each line alone, then on both lines
-  // started by one write, where line 1 runs four cycles behind line 0
+  // started by one write, which run in step: first on one profile, where
+  // line 1 shares every read of line 0, then on profiles of their own whose
+  // groups g take eight banks together
   task automatic test_latency();
     int        offset [NUM_CHANNELS];
+    int        offset1 [NUM_CHANNELS];
     int        latency;
     int        worst;
     focal_t    seen [NUM_LINES][$];
+    string     what;
 
     worst = 0;
     for (int line = 0; line < NUM_LINES; line++) begin
@@ -1025,27 +1149,35 @@ module tsu_tb;
         worst = latency;
     end
 
-    if (!tsu_tb_profiles::paired(next_marker_number(), offset))
-      fail("no offsets put the paired groups of both lines in eight banks");
-    for (int line = 0; line < NUM_LINES; line++) begin
-      load_profile(line, 1, tsu_tb_profiles::frames(offset, 0.0));
-      configure_line(line, 1, 12);
+    for (int part = 0; part < 2; part++) begin
+      if (part == 0) begin
+        what = "both lines on one profile";
+        if (!tsu_tb_profiles::spread(next_marker_number(), offset))
+          fail("no offsets put every group in four banks");
+        offset1 = offset;
+      end
+      else begin
+        what = "both lines on profiles of their own";
+        if (!tsu_tb_profiles::in_step(next_marker_number(), offset, offset1))
+          fail("no offsets put group g of both lines in eight banks");
+      end
+      load_profile(0, 1, tsu_tb_profiles::frames(offset, 0.0));
+      load_profile(1, 1, tsu_tb_profiles::frames(offset1, 0.0));
+      for (int line = 0; line < NUM_LINES; line++)
+        configure_line(line, 1, 12);
+      start_lines(2'b11);
+      queue_marker_frames(16);
+      wait_line_done(0, 50000.0);
+      wait_line_done(1, 50000.0);
+      wait_lanes_idle();
+      for (int line = 0; line < NUM_LINES; line++) begin
+        seen[line] = focal_seen[line];
+        check_conflict_free(line, model.newest(line), seen[line], latency);
+        if (latency > worst)
+          worst = latency;
+      end
+      check_in_step(what, seen[0], seen[1]);
     end
-    start_lines(2'b11);
-    queue_marker_frames(16);
-    wait_line_done(0, 50000.0);
-    wait_line_done(1, 50000.0);
-    wait_lanes_idle();
-    for (int line = 0; line < NUM_LINES; line++) begin
-      seen[line] = focal_seen[line];
-      check_conflict_free(line, model.newest(line), seen[line], latency);
-      if (latency > worst)
-        worst = latency;
-    end
-    for (int k = 0; k < seen[0].size() && k < seen[1].size(); k++)
-      if (seen[1][k].cycle1 - seen[0][k].cycle1 != 4)
-        fail($sformatf("focal point %0d: line 1 %0d cycles after line 0, expected 4",
-                       k, seen[1][k].cycle1 - seen[0][k].cycle1));
 
     check_status("latency");
     $display("FIGURE latency_cycles %0d", worst);
@@ -1112,9 +1244,20 @@ module tsu_tb;
     reset_block();
   endtask
 
-  // Both lines on one profile
+  // Both lines on one profile. Then one profile whose first focal point
+  // waits for its frames, where the lines must stay in step after the
+  // window hold, and a record of two nearby profiles at a low slope.
   task automatic test_same_profile();
-    profile_t words;
+    profile_t   words;
+    int         offset [NUM_CHANNELS];
+    focal_t     seen [NUM_LINES][$];
+    tsu_ref_run run;
+    int         latency;
+    bit [31:0]  hold;
+    bit [31:0]  conflict;
+    real        rates [NUM_LINES];
+    bit [31:0]  conflicts [NUM_LINES];
+
     words = tsu_tb_profiles::steered(2.5, 6.0, 6.0, 1.8, 30);
     load_profile(0, 2, words);
     load_profile(1, 2, words);
@@ -1122,6 +1265,51 @@ module tsu_tb;
     configure_line(1, 2, 240);
     run_lines(2'b11, 320, 100000.0);
     check_status("same profile");
+    wait_lanes_idle();
+
+    // INITIAL_DELAY of 40 to 70 samples, SLOPE 1.0, CURVE 0. The channels of
+    // a group read four different banks, so that one line alone has no
+    // conflict, and every read of line 1 is shared with line 0.
+    if (!tsu_tb_profiles::spread(next_marker_number(), offset))
+      fail("no offsets put every group in four banks");
+    for (int c = 0; c < NUM_CHANNELS; c++)
+      offset[c] += 20 + 12 * ((c / 3) % 2);
+    words = tsu_tb_profiles::frames(offset, 1.0);
+    load_profile(0, 3, words);
+    load_profile(1, 3, words);
+    configure_line(0, 3, 48);
+    configure_line(1, 3, 48);
+    start_lines(2'b11);
+    queue_marker_frames(tsu_tb_profiles::frames_read(words, 48) + 4);
+    wait_line_done(0, 100000.0);
+    wait_line_done(1, 100000.0);
+    wait_lanes_idle();
+    for (int line = 0; line < NUM_LINES; line++) begin
+      run = model.newest(line);
+      seen[line] = focal_seen[line];
+      check_run(line, run, 48);
+      check_line_registers(line, run, 48);
+      check_line_timing(line, seen[line], latency);
+      reg_read(ADDR_HOLD + 8 * line, hold);
+      reg_read(ADDR_CONFLICT + 8 * line, conflict);
+      $display("line offset after a hold: line %0d: LINE_HOLD %0d, LINE_CONFLICT %0d, LATENCY %0d",
+               line, hold, conflict, latency);
+      if (hold == 0)
+        fail($sformatf("line %0d: LINE_HOLD is 0, but focal point 0 waits for its frames", line));
+      if (conflict != 0)
+        fail($sformatf("line %0d: LINE_CONFLICT %0d on one profile that one line reads without conflicts",
+                       line, conflict));
+    end
+    check_in_step("line offset after a hold", seen[0], seen[1]);
+    check_status("line offset after a hold");
+
+    // Gradients of 46/64 and 45/64 at SLOPE 0.484, a known limit: recorded,
+    // not judged
+    rate_case("nearby low slope",
+              tsu_tb_profiles::ramp(46, 0, 8.8125, 32'h07BE_0000),
+              tsu_tb_profiles::ramp(45, 0, 8.8125, 32'h07BE_0000), 0, 200, 60, rates, conflicts);
+    $display("RECORD nearby_low_slope rate0=%0.3f rate1=%0.3f conflict0=%0d conflict1=%0d first=60 last=199",
+             rates[0], rates[1], conflicts[0], conflicts[1]);
   endtask
 
   // Every read of both lines in one bank

@@ -103,17 +103,62 @@ package tsu_tb_pkg;
       return 1;
     endfunction
 
-    // One profile on both lines: line 1 group g meets line 0 group g + 4, so
-    // channels c and c + 16 of groups g and g + 4 take eight banks
-    static function bit paired(int marker_number, ref int offset [NUM_CHANNELS]);
-      int channel [$];
-      for (int g = 0; g < 4; g++) begin
-        channel = '{4 * g, 4 * g + 1, 4 * g + 2, 4 * g + 3,
-                    4 * g + 16, 4 * g + 17, 4 * g + 18, 4 * g + 19};
-        if (!distinct(marker_number, channel, offset))
+    // Two lines that run in step, on profiles of their own: group g of both
+    // lines, eight requests in one cycle, in eight different banks. Both
+    // lines read a channel in different frames, so no member is shared.
+    static function bit in_step(int marker_number, ref int offset0 [NUM_CHANNELS],
+                                ref int offset1 [NUM_CHANNELS]);
+      bit used [NUM_BANKS];
+      bit clash;
+      bit found;
+      int bank;
+      for (int g = 0; g < NUM_CHANNELS / 4; g++) begin
+        found = 0;
+        for (int code = 0; code < (1 << 16) && !found; code++) begin
+          used  = '{default: 0};
+          clash = 0;
+          for (int i = 0; i < 8 && !clash; i++) begin
+            bank = bank_of(4 * g + i % 4, marker_number + ((code >> (2 * i)) & 3));
+            clash = used[bank];
+            used[bank] = 1;
+          end
+          if (!clash) begin
+            for (int i = 0; i < 4; i++) begin
+              offset0[4 * g + i] = (code >> (2 * i)) & 3;
+              offset1[4 * g + i] = (code >> (2 * i + 8)) & 3;
+            end
+            found = 1;
+          end
+        end
+        if (!found)
           return 0;
       end
       return 1;
+    endfunction
+
+    // Delays on a straight line across the channels, n(c) = gradient / 64
+    // x (c - pivot) + base samples, as floor(n x 2^15), and one SLOPE and
+    // CURVE word for every channel
+    static function profile_t ramp(int gradient, int pivot, real base, bit [31:0] step);
+      profile_t words;
+      for (int c = 0; c < NUM_CHANNELS; c++) begin
+        words[2 * c]     = 32'($rtoi($floor((real'(gradient * (c - pivot)) / 64.0 + base) * 32768.0)));
+        words[2 * c + 1] = step;
+      end
+      return words;
+    endfunction
+
+    // Frames from the marker frame on that count focal points of a profile
+    // read, the newest included
+    static function int frames_read(profile_t words, int count);
+      int samples [];
+      int frames;
+      frames = 0;
+      sample_indices(words, count, samples);
+      foreach (samples[i])
+        if (samples[i] / 2 + 1 > frames)
+          frames = samples[i] / 2 + 1;
+      return frames;
     endfunction
 
     // Offsets of 0 to 11 frames that send every channel to one bank

@@ -33,14 +33,14 @@ endef
 
 .PHONY: own-checks own-checks-faults
 .PHONY: check-scan-shift check-reset-state check-clock-tree check-gray-buses check-utilization
-.PHONY: check-sram-ports
+.PHONY: check-sram-ports check-lane-resets
 
 # ----------------------------------------------------------------------------
 # All checks
 # ----------------------------------------------------------------------------
 
 # Every check runs, and each one's line is printed, before the verdict
-OWN_CHECKS := scan-shift reset-state clock-tree gray-buses utilization sram-ports
+OWN_CHECKS := scan-shift reset-state clock-tree gray-buses utilization sram-ports lane-resets
 
 own-checks:
 	@mkdir -p $(CHECK_BUILD); \
@@ -195,6 +195,15 @@ check-sram-ports: $(CHECK_NETLIST)
 	$(call no_result,$(CHECK_BUILD)/sram_ports.txt,sram-ports)
 	$(call passed,$(CHECK_BUILD)/sram_ports.txt)
 
+# No register that a lane reset clears asynchronously on core_clk in the
+# data cones of registers or SRAM pins that the lane reset does not clear
+check-lane-resets: $(CHECK_NETLIST)
+	@mkdir -p $(CHECK_BUILD)
+	@rm -f $(CHECK_BUILD)/lane_resets.txt
+	-python3 $(CHECK_SCRIPTS)/lane_resets.py $(CHECK_NETLIST) $(CHECK_BUILD)/lane_resets.txt
+	$(call no_result,$(CHECK_BUILD)/lane_resets.txt,lane-resets)
+	$(call passed,$(CHECK_BUILD)/lane_resets.txt)
+
 # ----------------------------------------------------------------------------
 # Fault runs, each of which must fail
 # ----------------------------------------------------------------------------
@@ -211,7 +220,7 @@ endef
 
 .PHONY: fault-clock-tree fault-gray-buses fault-utilization
 own-checks-faults: fault-scan-shift fault-reset-state fault-clock-tree fault-gray-buses \
-                   fault-utilization fault-sram-ports fault-hub-counter
+                   fault-utilization fault-sram-ports fault-lane-resets fault-hub-counter
 
 # A reset on the register behind bit 0 of bank 0's write address
 .PHONY: fault-sram-ports
@@ -220,6 +229,16 @@ fault-sram-ports: $(CHECK_NETLIST)
 	python3 $(CHECK_CASES)/sram_port_reset.py $(CHECK_NETLIST) $(FAULTS)/sram_port_reset.v
 	-python3 $(CHECK_SCRIPTS)/sram_ports.py $(FAULTS)/sram_port_reset.v $(FAULTS)/sram_ports.txt
 	$(call expect_failure,$(FAULTS)/sram_ports.txt,FAIL)
+
+# Lane 0's head_valid reset from the lane reset catcher instead of the core
+# reset, which must show in the deskew's cones
+.PHONY: fault-lane-resets
+fault-lane-resets: $(CHECK_NETLIST)
+	@mkdir -p $(FAULTS)
+	python3 $(CHECK_CASES)/lane_reset_cone.py $(CHECK_NETLIST) $(FAULTS)/lane_reset_cone.v
+	-python3 $(CHECK_SCRIPTS)/lane_resets.py $(FAULTS)/lane_reset_cone.v $(FAULTS)/lane_resets.txt
+	$(call expect_failure,$(FAULTS)/lane_resets.txt,FAIL core registers on a lane reset)
+	grep -q '^  u_deskew\..* <- gen_lane\[0\]\.u_lane_rx\.head_valid' $(FAULTS)/lane_resets.txt
 
 # One flop of lane 0 moved to the far corner of the die, which must show as
 # rx_clk0 skew. The core_clk tree of the routed layout misses its limits

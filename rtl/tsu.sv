@@ -359,10 +359,6 @@ module tsu
   logic [1:0]   next_ready;
   logic [2:0]   next_count   [2][NUM_BANKS];
   logic [1:0]   accept;
-  logic [2:0]   next_group   [2];
-  logic [3:0]   next_bank    [2][GROUP_SIZE];
-  logic [3:0]   next_block   [2][GROUP_SIZE];
-  logic [3:0]   next_half    [2];
   logic [31:0]  write_enable [2][NUM_SLOTS];
   logic [15:0]  write_data   [2][NUM_CHANNELS];
   logic [1:0]   write_late;
@@ -486,13 +482,6 @@ module tsu
       .u_bank      (u_bank)
     );
 
-    assign next_group[line] = u_group;
-    assign next_half[line]  = u_half;
-    for (genvar member = 0; member < GROUP_SIZE; member++) begin : gen_next
-      assign next_bank[line][member]  = u_bank[member];
-      assign next_block[line][member] = u_frame[member].block[3:0];
-    end
-
     tsu_addr_map #(
       .LINE (line)
     ) u_addr_map (
@@ -549,8 +538,6 @@ module tsu
     assign offer_slot[line]  = '0;
     assign offer_group[line] = '0;
     assign next_ready[line]  = 1'b0;
-    assign next_group[line]  = '0;
-    assign next_half[line]   = '0;
     assign fp_valid[line]    = 1'b0;
     assign fp_last[line]     = 1'b0;
     assign fp_data[256*line +: 256] = '0;
@@ -558,8 +545,6 @@ module tsu
     for (genvar index = 0; index < GROUP_SIZE; index++) begin : gen_request
       assign offer_member[line][index] = '0;
       assign offer_bank[line][index]   = '0;
-      assign next_bank[line][index]    = '0;
-      assign next_block[line][index]   = '0;
     end
 
     for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : gen_count
@@ -583,10 +568,6 @@ module tsu
     .offer_count  (offer_count),
     .next_ready   (next_ready),
     .next_count   (next_count),
-    .next_group   (next_group),
-    .next_bank    (next_bank),
-    .next_block   (next_block),
-    .next_half    (next_half),
     .accept       (accept),
     .offer_bus_a  (offer_bus_a),
     .offer_bus_c  (offer_bus_c),

@@ -17,10 +17,6 @@ module tsu_arbiter
   input  logic [2:0]  offer_count [2][NUM_BANKS],
   input  logic [1:0]  next_ready,
   input  logic [2:0]  next_count [2][NUM_BANKS],
-  input  logic [2:0]  next_group [2],
-  input  logic [3:0]  next_bank  [2][GROUP_SIZE],
-  input  logic [3:0]  next_block [2][GROUP_SIZE],
-  input  logic [3:0]  next_half  [2],
   output logic [1:0]  accept,
 
   // Accepted offers to banks 0 to 5 (channel A) and 6 to 11 (channel C)
@@ -49,9 +45,9 @@ module tsu_arbiter
 
   // The two offers form a pair when both M registers hold the same group,
   // so that member m of each line asks for the same channel. A member whose
-  // bank, row (block mod 16) and half are equal on both lines reads the same
-  // half-word: line 1's request rides on line 0's, which takes one grant and
-  // returns its result to both lines. Line 1's counts then leave the shared
+  // bank, row (block mod 16), half, zero and LATE flags are equal on both
+  // lines reads the same half-word: line 1's request rides on line 0's,
+  // which takes one grant and returns its result to both lines. Line 1's counts then leave the shared
   // members out. A pair is accepted whole or not at all, so lines that run
   // in step stay in step and keep sharing their reads.
 
@@ -59,28 +55,21 @@ module tsu_arbiter
   logic [GROUP_SIZE-1:0] share_now;
   logic [2:0]            share_now_count [NUM_BANKS];
   logic [2:0]            count_line1 [NUM_BANKS];
-  logic                  paired_next;
-  logic [GROUP_SIZE-1:0] share_next;
-  logic [2:0]            share_next_count [NUM_BANKS];
 
   assign paired = offer_valid[0] & offer_valid[1] & (offer_group[0] == offer_group[1]);
-  assign paired_next = next_ready[0] & next_ready[1] & (next_group[0] == next_group[1]);
 
   always_comb begin
     for (int member = 0; member < GROUP_SIZE; member++) begin
-      share_now[member]  = paired & (offer_bank[0][member] == offer_bank[1][member])
+      share_now[member]  = paired & (offer_member[0][member].zero == offer_member[1][member].zero)
+                         & (offer_member[0][member].late == offer_member[1][member].late)
+                         & (offer_bank[0][member] == offer_bank[1][member])
                          & (offer_member[0][member].frame.block[3:0] == offer_member[1][member].frame.block[3:0])
                          & (offer_member[0][member].half == offer_member[1][member].half);
-      share_next[member] = paired_next & (next_bank[0][member] == next_bank[1][member])
-                         & (next_block[0][member] == next_block[1][member])
-                         & (next_half[0][member] == next_half[1][member]);
     end
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
       share_now_count[bank]  = 3'd0;
-      share_next_count[bank] = 3'd0;
       for (int member = 0; member < GROUP_SIZE; member++) begin
         share_now_count[bank]  = share_now_count[bank]  + 3'(share_now[member]  & (offer_bank[1][member] == 4'(bank)));
-        share_next_count[bank] = share_next_count[bank] + 3'(share_next[member] & (next_bank[1][member] == 4'(bank)));
       end
       count_line1[bank] = offer_count[1][bank] - share_now_count[bank];
     end
@@ -147,22 +136,17 @@ module tsu_arbiter
       end
     end
     else begin
-      // The shared members of the offers that M will hold, for each value of
-      // accept: the present pair when both are kept, the U registers' pair
-      // when both M registers load, and none when one loads and one is kept,
-      // which leaves that room short by the shared count for one cycle.
+      // Shared members count only when a pair is kept, so a pair that has
+      // just loaded sees a room short by its shared count for one cycle. The
+      // room never exceeds the queue's, and the bench found no rate lost.
       for (int bank = 0; bank < NUM_BANKS; bank++) begin
-        logic [2:0] credit [4];
-        credit[0] = (offer_valid[0] & offer_valid[1]) ? share_now_count[bank]
-                  : (~offer_valid[0] & ~offer_valid[1]) ? share_next_count[bank] : 3'd0;
-        credit[1] = ~offer_valid[1] ? share_next_count[bank] : 3'd0;
-        credit[2] = ~offer_valid[0] ? share_next_count[bank] : 3'd0;
-        credit[3] = share_next_count[bank];
+        logic [2:0] kept_share;
+        kept_share = (offer_valid[0] & offer_valid[1]) ? share_now_count[bank] : 3'd0;
         case (accept)
-          2'b00:   room_both[bank] <= DEPTH - 4'(count_kept[0][bank]) - 4'(count_kept[1][bank]) + 4'(credit[0]);
-          2'b01:   room_both[bank] <= DEPTH - 4'(count_taken[0][bank]) - 4'(count_kept[1][bank]) + 4'(credit[1]);
-          2'b10:   room_both[bank] <= DEPTH - 4'(count_kept[0][bank]) - 4'(count_taken[1][bank]) + 4'(credit[2]);
-          default: room_both[bank] <= DEPTH - 4'(count_taken[0][bank]) - 4'(count_taken[1][bank]) + 4'(credit[3]);
+          2'b00:   room_both[bank] <= DEPTH - 4'(count_kept[0][bank]) - 4'(count_kept[1][bank]) + 4'(kept_share);
+          2'b01:   room_both[bank] <= DEPTH - 4'(count_taken[0][bank]) - 4'(count_kept[1][bank]);
+          2'b10:   room_both[bank] <= DEPTH - 4'(count_kept[0][bank]) - 4'(count_taken[1][bank]);
+          default: room_both[bank] <= DEPTH - 4'(count_taken[0][bank]) - 4'(count_taken[1][bank]);
         endcase
 
         for (int line = 0; line < 2; line++) begin

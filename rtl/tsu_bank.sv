@@ -188,8 +188,6 @@ module tsu_bank
         push_req[port].half         = offer_member[line][member].half;
         push_req[port].block        = offer_member[line][member].block;
         push_req[port].tag.shared      = line == 0 && offer_member[0][member].shared;
-        push_req[port].tag.shared_zero = line == 0 && offer_member[1][member].zero;
-        push_req[port].tag.shared_late = line == 0 && offer_member[1][member].late;
         push_req[port].tag.shared_slot = line == 0 ? offer_slot[1] : 2'd0;
 
         if (match[line][member]) begin
@@ -262,9 +260,8 @@ module tsu_bank
     end
   end
 
-  // Zero reads, late ones included, get no chip select. A shared read is a
-  // zero read only when it is one for both lines.
-  assign grant_select = grant_valid & ~(grant_req.tag.zero & (~grant_req.tag.shared | grant_req.tag.shared_zero));
+  // Zero reads, late ones included, get no chip select
+  assign grant_select = grant_valid & ~grant_req.tag.zero;
 
   // Read port register
   always_ff @(posedge clk) begin
@@ -307,7 +304,7 @@ module tsu_bank
   // period and sits beside the macro. A zero read leaves it as it was, and
   // its tag keeps the stale word out of the crossbar.
   always_ff @(posedge clk) begin
-    if (data_valid && !(data_tag.zero & (~data_tag.shared | data_tag.shared_zero))) begin
+    if (data_valid && !data_tag.zero) begin
       result <= data_half ? read_data[31:16] : read_data[15:0];
     end
   end

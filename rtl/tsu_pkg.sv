@@ -32,11 +32,9 @@ package tsu_pkg;
 
   // Read tag, carried with the request through the bank to the crossbar.
   // A line 0 request that line 1 shares (shared set) also carries line 1's
-  // slot and flags; the channel and half are the same for both lines.
+  // slot. Channel, half and flags are the same for both lines.
   typedef struct packed {
     logic       shared;
-    logic       shared_zero;
-    logic       shared_late;
     logic [1:0] shared_slot;
     logic       zero;
     logic       late;

@@ -53,8 +53,7 @@ module tsu_read_xbar
         line_valid[0][bank] <= result_valid[bank] & ~result_tag[bank].line;
         line_valid[1][bank] <= result_valid[bank] & (result_tag[bank].line | result_tag[bank].shared);
         line_read[0][bank]  <= result_valid[bank] & ~result_tag[bank].line & ~(result_tag[bank].zero | result_tag[bank].late);
-        line_read[1][bank]  <= result_valid[bank] & ((result_tag[bank].line & ~(result_tag[bank].zero | result_tag[bank].late))
-                                                   | (result_tag[bank].shared & ~(result_tag[bank].shared_zero | result_tag[bank].shared_late)));
+        line_read[1][bank]  <= result_valid[bank] & (result_tag[bank].line | result_tag[bank].shared) & ~(result_tag[bank].zero | result_tag[bank].late);
       end
     end
   end
@@ -65,7 +64,7 @@ module tsu_read_xbar
         line_slot[line][bank]    <= (line == 1 && result_tag[bank].shared) ? result_tag[bank].shared_slot : result_tag[bank].slot;
         line_channel[line][bank] <= result_tag[bank].channel;
         line_data[line][bank]    <= result[bank];
-        line_late[line][bank]    <= (line == 1 && result_tag[bank].shared) ? result_tag[bank].shared_late : result_tag[bank].late;
+        line_late[line][bank]    <= result_tag[bank].late;
       end
     end
   end

@@ -17,8 +17,10 @@ only, with nothing run. Cases R14 to R17 come from a review, by reading
 only, of the change that keeps the request tags in the hub (section 8.4),
 made before its RTL. Cases R18 to R20 come from a review, by reading only,
 of revision 1, which moves the replay queues into their banks (section 11
-of the specification), made before its RTL. Every fault was fixed in the
-specification.
+of the specification), made before its RTL. Cases R21 and R22 were found
+in the RTL of revision 1, the first with a cycle model of the arbitration
+rules and the second by reading the reset paths of the lanes. Every fault
+was fixed in the specification.
 
 The faults are listed in the following table, with the test or run that
 covers each. Bench runs are named by their ``+test`` plusarg. The status gives the
@@ -84,10 +86,10 @@ last result of each test or run.
      - Line 1 starting at group 4 has a latency of 17 cycles with no spare,
        and two slots limit a line to 8.5 cycles a focal point.
      - medium
-     - Line 1 runs four cycles behind line 0 with group 0 first. Three slots
-       a line.
+     - Three slots a line. Lines started by one write run in step
+       (section 3.3 since R21).
      - latency, workload
-     - passed: latency run (16 cycles), workload run
+     - passed: latency run (17 cycles), workload run
    * - R6
      - From the Liberty the clock insertion reaches 3.8 to 4.0 ns instead of
        3.6 ns, and a centred trunk would cross banks that block met1 to
@@ -258,3 +260,25 @@ last result of each test or run.
      - passed: all twelve bench runs on the RTL of revision 1, with 52
        reads at 186 frames read and 78 at 187 returned zero with LATE
        behind a full queue
+   * - R21
+     - Two lines on one steep profile read the same frames and channels,
+       so a bank takes up to twice one line's load, and the four-cycle
+       start offset of line 1 is lost at the first window hold. The worse
+       line takes 8.8 to 9.3 cycles a focal point.
+     - high
+     - Lines started by one write run in step. Offers of the same group
+       form a pair that is accepted whole, and a read of the same
+       half-word is made once for both lines (section 4.6).
+     - workload (both lines on one profile at both signs of gradient, and
+       on nearby profiles), same_profile (line offset after a window hold)
+     - open until the next bench and sign-off run
+   * - R22
+     - A lane reset cleared the lane's core-side registers asynchronously,
+       and head_valid reached the deskew's release and the other lanes'
+       pointers unsynchronized, so a reset inside a cycle could leave them
+       with values that never belong together.
+     - high
+     - The lane reset enters the core domain through a 2-flop synchronizer
+       and clears the core side synchronously (section 7.2).
+     - lane-resets structural check of the layout netlist, resets run
+     - open until the next sign-off run

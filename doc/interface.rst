@@ -131,11 +131,13 @@ unchanged, or zero where the read was not made (specification, section
 The order between the two lines is free.
 
 Without conflicts and with fp_ready high, beat 0 of a focal point is
-presented in cycle 11 and beat 1 in cycle 15, counting the first delay
+presented in cycle 12 and beat 1 in cycle 16, counting the first delay
 update of that focal point as cycle 0, and a line presents two beats every
-eight cycles. With
-LINES = 2 and both lines started by one write, line 1 runs four cycles
-behind line 0.
+eight cycles. With LINES = 2, two lines started by one write run in step:
+both update their first group in the same cycle, and the arbiter keeps them
+in step while both offer the same group (specification, section 4.6). Two
+such lines on one profile, with fp_ready high on both, therefore present
+each beat in the same cycle, also after a window hold.
 
 3 Lanes
 =======
@@ -160,8 +162,8 @@ because the lane clocks are asynchronous to the core clock.
 The lanes may send at any rate up to one word a cycle. The TSU drains up to
 105 Mwords/s a lane while aligned, and the buffer of a lane holds 16 words.
 A word that meets a full buffer is dropped, and the next stored word is
-marked, which sets LANE_OVERFLOW[L] and drops alignment when it reaches the
-deskew. Words received while the lanes are unaligned are discarded until a
+marked. When that word reaches the deskew, it sets LANE_OVERFLOW[L], also
+while the lanes are unaligned, and drops alignment if they are aligned. Words received while the lanes are unaligned are discarded until a
 marker is at the head of a lane.
 
 4 Register port
@@ -218,6 +220,7 @@ normally. A reset of a lane alone has no effect on the register port.
 cfg_addr is a word address. The registers are listed in the following
 table, where L is the line (0 or 1). Unmapped addresses read 0, and writes
 to them or to read-only registers are ignored. Every access is acknowledged.
+Bits not listed in sections 5.2 to 5.4 read 0 and are ignored when written.
 
 ============= ============= ====== =========================================
 Address       Name          Access Content
@@ -258,7 +261,8 @@ CONTROL  [5:4]   ABORT          Write 1 to abort line L
 STATUS   [3:0]   LANE_OVERFLOW  A word of lane L met a full buffer
 STATUS   [4]     SKEW_ERROR     Lanes skewed beyond the deskew's reach
 STATUS   [5]     MARKER_ERROR   Marker on some lanes only, or not at word 0
-STATUS   [6]     LANE_RESET     A lane was reset while the core ran
+STATUS   [6]     LANE_RESET     A lane that had left reset was reset while
+                                the core ran
 STATUS   [9:8]   LATE           Line L returned a zero for a late frame
 STATUS   [11:10] ALIGN_LOST     Line L returned a zero after alignment loss
 STATUS   [13:12] ENDED          Line L returned a zero after a new marker
@@ -270,7 +274,7 @@ STATUS   [16]    ALIGNED        The lanes are aligned (level, read only)
 The sticky bits of STATUS are cleared by writing 1 to them. An event that
 sets a bit in the cycle of a clearing write leaves the bit set. LATE,
 ALIGN_LOST and ENDED are set when a request meets the rule of the
-specification, section 4.1. LANE_OVERFLOW[L] is set whether or not the lanes are aligned.
+specification, section 4.1.
 
 5.3 FRAME and MARKER
 --------------------
@@ -326,7 +330,7 @@ The counters are cleared by START and count while the line runs. HOLD,
 CONFLICT and ELAPSED saturate at 2^32 - 1. Without conflicts and with fp_ready
 high, LATENCY reads 17. LIMIT and F0 keep the values of the last line in
 IDLE, and in IDLE and ARMED the LIMIT bit is free (an abort in IDLE may set
-it).
+it). F0 keeps the frame of the last bound marker until the line binds again.
 
 6 Table words
 =============
@@ -376,9 +380,11 @@ DRAINING   Ignored                    Sets LIMIT to X, remaining   Sets LIMIT to
                                       groups as in RUNNING         if no limit is set
 ========== ========================== ============================ ==========================
 
-An ignored START sets no flag. LINE_DONE after an abort counts the focal
-points that left. A START and an ABORT of one line in one CONTROL write
-leave the line ARMED, because the abort acts on the line in IDLE.
+A line aborted in SEEDING, RUNNING or DRAINING passes DRAINING on its way to
+IDLE. An ignored START sets no flag. LINE_DONE after an abort counts the
+focal points that left. A START and an ABORT of one line in one CONTROL
+write act on the state before the write, so a line in IDLE is left ARMED
+and a line in any other state is aborted.
 
 7.2 Markers and starts
 ----------------------

@@ -44,6 +44,17 @@ name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef  = "$layout/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# Activity of the workload run's first acquisition (lines on opposite
+# gradients), which ends where the run prints activity_end_ns. The later
+# acquisitions only time the sustained rate.
+[power]
+workload = "test=workload"
+to_ns    = "activity_end_ns"
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 [[crossing]]

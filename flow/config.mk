@@ -166,6 +166,12 @@ export TSU_BANK_DENSITY              ?= 0.60
 export TSU_RESULT_STRIP              ?= 8
 export TSU_BANK_CLEAR                =  5
 
+# Site of the result's tag and valid bit: with the capture register in the
+# read strip (read), or with the tag pipeline in the write strip (write),
+# so that only the capture register's load enable and half select cross
+# the macro.
+export TSU_TAG_SITE                  ?= write
+
 # Density of each lane's band in the west strip.
 export TSU_LANE_DENSITY              ?= 0.60
 

@@ -394,7 +394,9 @@ if {$::env(TSU_BANK_FENCE)} {
       if {[string first $prefix $inst_name] != 0} continue
       if {[[$inst getMaster] isBlock]} continue
       set local [string range $inst_name [string length $prefix] end]
-      if {[string match result* $local] || [string match data_half* $local] || \
+      if {$::env(TSU_TAG_SITE) eq "write" && [string match result_* $local]} {
+        lappend write_insts $inst
+      } elseif {[string match result* $local] || [string match data_half* $local] || \
           [string match data_valid* $local] || [info exists near_read([$inst getName])]} {
         lappend read_insts $inst
       } else {

@@ -223,6 +223,27 @@ def router_log(arguments, patterns):
     return count, opens, unfinished
 
 
+def eco_markers(arguments, patterns):
+    """Nets of the route's markers and the markers left after the ECO stage
+    routed them again, or None where the ECO log holds no such step."""
+    eco_log = arguments.flow.parent / "eco.log"
+    if not eco_log.is_file():
+        return None
+    nets = left = None
+    for line in read_text(eco_log).splitlines():
+        found = patterns.match("eco-marker-nets", line)
+        if found:
+            nets = int(found[1])
+        found = patterns.match("eco-markers-left", line)
+        if found:
+            left = int(found[1])
+    if nets is None:
+        return None
+    if nets > 0 and left is None:
+        raise Miss(f"{eco_log.name}: the markers' nets were not reported routed again")
+    return nets, left or 0
+
+
 def route_drc(arguments, patterns):
     counts = read_drc(arguments, patterns)
     logged, _, unfinished = router_log(arguments, patterns)
@@ -235,7 +256,12 @@ def route_drc(arguments, patterns):
         text += " (" + ", ".join(f"{count} {kind}" for kind, count in largest) + ")"
     if unfinished:
         text += ", the router stopped repairing"
-    return total == 0, text
+    left = total
+    eco = eco_markers(arguments, patterns)
+    if total > 0 and eco is not None:
+        nets, left = eco
+        text += f" after the route, {left} after the ECO stage routed their {nets} nets again"
+    return left == 0, text
 
 
 def route_open(arguments, patterns, figures):

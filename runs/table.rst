@@ -101,10 +101,16 @@ global route                          record                         60.00%
 025 hub column room,    sign-off      +0.62 / --    --      -0.952   58.70%, 27,200   0         6.50
 whole sign-off                        (-1.796               (shift)
                                       routed)
-026 trials             detailed      in the        --      --       in the           in the    6.50
+026 trials              detailed      in the        --      --       in the           in the    6.50
                         route         record                         record           record
 026 clock net lengths,  sign-off      +0.62 / --    --      +0.031   58.62%, 15,826   0         6.50
 route end, ECO stage,                 (-0.299               (met)
+whole sign-off                        routed)
+028 ECO extraction,     sign-off      +0.62 / --    --      +0.052   58.62%, 15,826   0         6.50
+hole rules, edit                      (-0.019               (met)
+stage, whole sign-off                 routed)
+029 revision 2, tag     sign-off      +0.68 / +0.32 --      +0.000   60.63%, 32,616   0         6.50
+in port-0 strips,                     (-0.760               (met)
 whole sign-off                        routed)
 ======================= ============= ============= ======= ======== ================ ========= =========
 
@@ -139,7 +145,8 @@ at tt for runs 021 and 022, at tt in mode shift for run 023, whose hold
 in mode func is met, and the worst met hold for run 024). The routed
 setup and hold of run 025 are its sign-off figures (hold at ss in mode
 shift), and its DRC column is the router's count. The DRC column of run 026 is the
-router's count after the route end and the ECO stage. The placed WNS of run 020 was not kept.
+router's count after the route end and the ECO stage, and that of run 029 after the
+ECO stage's second route of the last markers' nets. The placed WNS of run 020 was not kept.
 
 runs/signoff.csv holds the figures that run 026 recorded; the sign-off
 command writes it under ``make signoff SIGNOFF_FLAGS=--record``.

@@ -109,12 +109,26 @@ verdict [expr {$netlist ne "" && $netlist_area > 0 && [llength $unknown] == 0}] 
 
 set target  [dict get $settings TSU_UTILIZATION]
 set growth  [dict get $settings TSU_GROWTH]
+set aspect  [dict get $settings TSU_ASPECT]
+set limit   [dict get $settings TSU_MAX_AREA_UM2]
 set free_area [expr {[microns [$core dx]] * [microns [$core dy]] - $macro_area}]
+
+# The floorplan holds a growth that would take the die past the area limit
+# at the limit, in steps of 0.001, so the plan is made at the growth held
+set margin_x [expr {[microns [$core xMin]] - [microns [$die xMin]]}]
+set margin_y [expr {[microns [$core yMin]] - [microns [$die yMin]]}]
+while 1 {
+  set core_area [expr {($macro_area + $netlist_area / $target) * $growth}]
+  set die_area  [expr {(sqrt($core_area * $aspect) + 2 * $margin_x) * (sqrt($core_area / $aspect) + 2 * $margin_y)}]
+  if {$die_area <= $limit || $growth <= 1.0} break
+  set growth [expr {$growth - 0.001}]
+}
 set planned [expr {$netlist_area / (($macro_area + $netlist_area / $target) * $growth - $macro_area)}]
 set utilization [expr {$netlist_area / $free_area}]
 verdict [expr {$netlist_area > 0 && abs($utilization - $planned) <= 0.01}] \
-  [format "utilization %.3f of the synthesized cells against %.3f for %s grown by %s\
-    (%.3f placed)" $utilization $planned $target $growth [expr {$placed_area / $free_area}]]
+  [format "utilization %.3f of the synthesized cells against %.3f for %s grown by %.3f\
+    (recorded %s, %.3f placed)" $utilization $planned $target $growth \
+    [dict get $settings TSU_GROWTH] [expr {$placed_area / $free_area}]]
 
 # ----------------------------------------------------------------------------
 # Macros

@@ -128,7 +128,6 @@ module tsu
       .lane_marker     (lane_marker_pin[lane]),
       .lane_valid      (lane_valid_pin[lane]),
       .core_clk        (core_clk_root),
-      .core_rst_n      (core_rst_n),
       .core_rst_sync_n (rst_n),
       .test_mode       (test_mode),
       .pop             (head_pop[lane]),
@@ -222,6 +221,7 @@ module tsu
   logic [11:0]  result_valid;
   read_tag_t    result_tag   [NUM_BANKS];
   logic [15:0]  result       [NUM_BANKS];
+  logic [15:0]  other_half   [NUM_BANKS];
 
   // Banks 0 to 5 take their offers from channel A, banks 6 to 11 from C
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : gen_bank
@@ -235,6 +235,7 @@ module tsu
     ) u_bank (
       .clk             (core_clk_root),
       .rst_n           (rst_n),
+      .test_mode       (test_mode),
       .scan_en         (scan_en),
       .broadcast_valid (broadcast_valid),
       .broadcast_word  (broadcast_word),
@@ -244,7 +245,8 @@ module tsu
       .hub_occupancy   (hub_occupancy[bank]),
       .result_valid    (result_valid[bank]),
       .result_tag      (result_tag[bank]),
-      .result          (result[bank])
+      .result          (result[bank]),
+      .other_half      (other_half[bank])
     );
   end
 
@@ -363,6 +365,13 @@ module tsu
   logic [15:0]  write_data   [2][NUM_CHANNELS];
   logic [1:0]   write_late;
 
+  logic [1:0]   step_binding;
+  logic [2:0]   step_group  [2];
+  logic [15:0]  step_issued [2];
+  logic [1:0]   step_calm;
+  logic [1:0]   step_moving;
+  logic [1:0]   step_ready;
+
   for (genvar line = 0; line < LINES; line++) begin : gen_line
     logic        busy;
     logic [1:0]  profile;
@@ -457,7 +466,20 @@ module tsu
       .slot_next        (slot_next),
       .slot_take        (slot_take),
       .beat1_done       (beat1_done),
-      .late_seen        (late_seen)
+      .late_seen        (late_seen),
+      .output_stalled   (fp_valid[line] & ~fp_ready[line]),
+      .step_binding     (step_binding[line]),
+      .step_group       (step_group[line]),
+      .step_issued      (step_issued[line]),
+      .step_calm        (step_calm[line]),
+      .step_moving      (step_moving[line]),
+      .step_ready       (step_ready[line]),
+      .other_binding    (step_binding[1 - line]),
+      .other_group      (step_group[1 - line]),
+      .other_issued     (step_issued[1 - line]),
+      .other_calm       (step_calm[1 - line]),
+      .other_moving     (step_moving[1 - line]),
+      .other_ready      (step_ready[1 - line])
     );
 
     tsu_delay_accum u_delay_accum (
@@ -580,6 +602,7 @@ module tsu
     .result_valid (result_valid),
     .result_tag   (result_tag),
     .result       (result),
+    .other_half   (other_half),
     .write_enable (write_enable),
     .write_data   (write_data),
     .write_late   (write_late)

@@ -150,8 +150,11 @@ export TSU_ACCUM_FENCE               ?= 1
 export TSU_ACCUM_SITE                ?= column
 # Since run 025 they take 0.73 and, with TSU_ACCUM_OUTER 1, the strip
 # between their table and the core edge with the table's port logic, so
-# that the hub column keeps more room for the assemblies.
-export TSU_ACCUM_DENSITY             ?= 0.73
+# that the hub column keeps more room for the assemblies. Revision 3's
+# line controllers take the hub 22 um taller, and at 0.73 line 0's
+# accumulators would need 217 um of the column's end, more than is left, so
+# they take 0.75.
+export TSU_ACCUM_DENSITY             ?= 0.75
 export TSU_ACCUM_OUTER               ?= 1
 
 # Bank port fences (1) or none (0): each bank's write port, lane select,

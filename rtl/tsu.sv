@@ -82,6 +82,19 @@ module tsu
     .rst_out_n (rst_n)
   );
 
+  // The banks take the core reset from a synchronizer of their own, whose
+  // output reaches only the twelve banks' synchronizers. Through the core's
+  // reset tree, with thousands of sinks, the release reached the far banks
+  // a cycle late (run 030's global route).
+  logic bank_rst_n;
+
+  tsu_reset_sync u_bank_rst_sync (
+    .clk       (core_clk_root),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (bank_rst_n)
+  );
+
   // Scan chains are stitched after placement
   assign scan_out = '0;
 
@@ -221,7 +234,6 @@ module tsu
   logic [11:0]  result_valid;
   read_tag_t    result_tag   [NUM_BANKS];
   logic [15:0]  result       [NUM_BANKS];
-  logic [15:0]  other_half   [NUM_BANKS];
 
   // Banks 0 to 5 take their offers from channel A, banks 6 to 11 from C
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : gen_bank
@@ -234,7 +246,7 @@ module tsu
       .BANK (bank)
     ) u_bank (
       .clk             (core_clk_root),
-      .rst_n           (rst_n),
+      .rst_n           (bank_rst_n),
       .test_mode       (test_mode),
       .scan_en         (scan_en),
       .broadcast_valid (broadcast_valid),
@@ -245,8 +257,7 @@ module tsu
       .hub_occupancy   (hub_occupancy[bank]),
       .result_valid    (result_valid[bank]),
       .result_tag      (result_tag[bank]),
-      .result          (result[bank]),
-      .other_half      (other_half[bank])
+      .result          (result[bank])
     );
   end
 
@@ -602,7 +613,6 @@ module tsu
     .result_valid (result_valid),
     .result_tag   (result_tag),
     .result       (result),
-    .other_half   (other_half),
     .write_enable (write_enable),
     .write_data   (write_data),
     .write_late   (write_late)

@@ -45,12 +45,11 @@ module tsu_arbiter
 
   // The two offers form a pair when both M registers hold the same group,
   // so that member m of each line asks for the same channel. A member whose
-  // bank, row (block mod 16), zero and LATE flags are equal on both lines
-  // reads the same word, whichever half each line takes: line 1's request
-  // rides on line 0's, which takes one grant, and the bank returns both
-  // halves. Line 1's counts then leave the shared members out. A pair is
-  // accepted whole or not at all, so lines that run in step stay in step
-  // and keep sharing their reads.
+  // bank, row (block mod 16), half, zero and LATE flags are equal on both
+  // lines reads the same half-word: line 1's request rides on line 0's,
+  // which takes one grant and returns its result to both lines. Line 1's counts then leave the shared
+  // members out. A pair is accepted whole or not at all, so lines that run
+  // in step stay in step and keep sharing their reads.
 
   logic                  paired;
   logic [GROUP_SIZE-1:0] share_now;
@@ -64,7 +63,8 @@ module tsu_arbiter
       share_now[member]  = paired & (offer_member[0][member].zero == offer_member[1][member].zero)
                          & (offer_member[0][member].late == offer_member[1][member].late)
                          & (offer_bank[0][member] == offer_bank[1][member])
-                         & (offer_member[0][member].frame.block[3:0] == offer_member[1][member].frame.block[3:0]);
+                         & (offer_member[0][member].frame.block[3:0] == offer_member[1][member].frame.block[3:0])
+                         & (offer_member[0][member].half == offer_member[1][member].half);
     end
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
       share_now_count[bank]  = 3'd0;

@@ -26,8 +26,7 @@ module tsu_bank
   // Result with its tag, end of stage R
   output logic         result_valid,
   output read_tag_t    result_tag,
-  output logic [15:0]  result,
-  output logic [15:0]  other_half
+  output logic [15:0]  result
 );
 
   logic        port_enable;
@@ -204,8 +203,6 @@ module tsu_bank
         push_req[port].block        = offer_member[line][member].block;
         push_req[port].tag.shared      = line == 0 && offer_member[0][member].shared;
         push_req[port].tag.shared_slot = line == 0 ? offer_slot[1] : 2'd0;
-        push_req[port].tag.other       = line == 0 && offer_member[0][member].shared
-                                       && offer_member[1][member].half != offer_member[0][member].half;
 
         if (match[line][member]) begin
           rank = rank << 1;
@@ -326,9 +323,6 @@ module tsu_bank
       result <= data_half ? read_data[31:16] : read_data[15:0];
     end
 
-    if (data_valid && !data_tag.zero && data_tag.other) begin
-      other_half <= data_half ? read_data[15:0] : read_data[31:16];
-    end
   end
 
   always_ff @(posedge clk or negedge bank_rst_n) begin

@@ -32,12 +32,10 @@ package tsu_pkg;
 
   // Read tag, carried with the request through the bank to the crossbar.
   // A line 0 request that line 1 shares (shared set) also carries line 1's
-  // slot, and other is set when line 1 takes the other half of the word.
-  // Channel and flags are the same for both lines.
+  // slot. Channel, half and flags are the same for both lines.
   typedef struct packed {
     logic       shared;
     logic [1:0] shared_slot;
-    logic       other;
     logic       zero;
     logic       late;
     logic       line;

@@ -12,7 +12,6 @@ module tsu_read_xbar
   input  logic [11:0]  result_valid,
   input  read_tag_t    result_tag [NUM_BANKS],
   input  logic [15:0]  result [NUM_BANKS],
-  input  logic [15:0]  other_half [NUM_BANKS],
 
   // Assembly write ports, per line
   output logic [31:0]  write_enable [2][NUM_SLOTS],
@@ -33,8 +32,7 @@ module tsu_read_xbar
 
   // The bank results and their tags cross the die into this register, so
   // only the split by line stands in front of it. A shared result goes to
-  // line 1's copy too, with line 1's slot and flags from the tag, and with
-  // the word's other half where line 1 takes that one. A zero or late read leaves
+  // line 1's copy too, with line 1's slot and flags from the tag. A zero or late read leaves
   // the bank's capture register as it was, and line_read keeps that stale
   // word out of the data selects.
   //
@@ -65,8 +63,7 @@ module tsu_read_xbar
       for (int bank = 0; bank < NUM_BANKS; bank++) begin
         line_slot[line][bank]    <= (line == 1 && result_tag[bank].shared) ? result_tag[bank].shared_slot : result_tag[bank].slot;
         line_channel[line][bank] <= result_tag[bank].channel;
-        line_data[line][bank]    <= (line == 1 && result_tag[bank].shared && result_tag[bank].other)
-                                    ? other_half[bank] : result[bank];
+        line_data[line][bank]    <= result[bank];
         line_late[line][bank]    <= result_tag[bank].late;
       end
     end

@@ -295,9 +295,10 @@ last result of each test or run.
        gradients at a low SLOPE take up to 9.4.
      - high
      - Revision 3: lines start their focal points together, lines bound
-       to one marker keep the same focal point, a shared read covers both
-       halves of a word, and line 0 moves one focal point against line 1
-       while the lines keep meeting in one bank (sections 3.3 and 4.6).
+       to one marker keep the same focal point, and line 0 moves one focal
+       point against line 1 while the lines keep meeting in one bank
+       (section 3.3). Lines on one marker whose samples differ within one
+       word at a low SLOPE still miss 8.4 (section 4.5).
      - workload cases L0 to L4, S0 to S4 and U, each judged against 8.4
      - @R23
    * - R24
@@ -338,10 +339,12 @@ last result of each test or run.
        the channel budget of section 8.4 does not hold: the south and
        north strips would carry about 141 of 141 tracks.
      - medium
-     - Kept: the global route is judged by the layout run (section 8.7);
-       the budget of section 8.4 is not recomputed.
-     - first global route of the run of revision 3
-     - @R27
+     - Taken back: with the word-wide shared read the first global route
+       overflowed on 55,930 to 65,241 tracks and the detailed route of run
+       030 did not complete; without it, 34,983. Shared reads cover one
+       half-word, as in revision 2.
+     - first global routes of the trials of run 030
+     - confirmed, change taken back
    * - R28
      - An offer refused in its M register is not checked for its age
        again. With all four reads of two groups in one bank, a read can

@@ -230,7 +230,6 @@ def eco_markers(arguments, patterns):
     if not eco_log.is_file():
         return None
     nets = left = None
-    unclosed = False
     for line in read_text(eco_log).splitlines():
         found = patterns.match("eco-marker-nets", line)
         if found:
@@ -238,11 +237,8 @@ def eco_markers(arguments, patterns):
         found = patterns.match("eco-markers-left", line)
         if found:
             left = int(found[1])
-        unclosed |= bool(patterns.match("eco-unclosed", line))
     if nets is None:
         return None
-    if unclosed:
-        return nets, None
     if nets > 0 and left is None:
         raise Miss(f"{eco_log.name}: the markers' nets were not reported routed again")
     return nets, left or 0
@@ -264,11 +260,7 @@ def route_drc(arguments, patterns):
     eco = eco_markers(arguments, patterns)
     if total > 0 and eco is not None:
         nets, left = eco
-        if left is None:
-            left = total
-            text += f" after the route, which did not close; the ECO stage passed them on ({nets} nets)"
-        else:
-            text += f" after the route, {left} after the ECO stage routed their {nets} nets again"
+        text += f" after the route, {left} after the ECO stage routed their {nets} nets again"
     return left == 0, text
 
 

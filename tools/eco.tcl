@@ -12,7 +12,7 @@
 # included. Its margins come from flow/config.mk.
 source $::env(TSU_ROOT)/flow/eco.tcl
 
-foreach name {HOLD_MARGIN SETUP_MARGIN ROUNDS ROUTE_ARGS MARKER_NET_LIMIT} {
+foreach name {HOLD_MARGIN SETUP_MARGIN ROUNDS ROUTE_ARGS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "eco: $name is not set"
     exit 1
@@ -21,11 +21,7 @@ foreach name {HOLD_MARGIN SETUP_MARGIN ROUNDS ROUTE_ARGS MARKER_NET_LIMIT} {
 
 # Markers that the route left (shorts at a crowded pin, for example) stop
 # the extraction. The wires of their nets are taken out and routed again
-# once, and a marker left after that stops the stage. A route whose markers
-# touch more than MARKER_NET_LIMIT nets did not close: the global router
-# cannot take their nets again, so the layout is passed on as routed, with
-# no repair, and a file beside the output database tells the edit stage.
-# The flow gate then fails on the route's markers.
+# once, and a marker left after that stops the stage.
 proc eco_route_markers {} {
   set report [file join $::env(REPORT_DIR) route_markers.rpt]
   detailed_route -check_only -output_drc $report
@@ -44,11 +40,7 @@ proc eco_route_markers {} {
   set names [lsort -unique $names]
   utl::report "eco: [llength $names] nets in the route's markers"
   if {[llength $names] == 0} {
-    return 1
-  }
-  if {[llength $names] > $::env(MARKER_NET_LIMIT)} {
-    utl::warn FLW 47 "eco: the route did not close, [llength $names] nets in its markers; passed on without repair"
-    return 0
+    return
   }
   global_route -start_incremental
   foreach name $names {
@@ -71,25 +63,16 @@ proc eco_route_markers {} {
   if {$left > 0} {
     utl::error FLW 45 "eco: $left route markers are left"
   }
-  return 1
 }
 
 eco_load
-set unclosed "$::env(DATABASE_OUT).unclosed"
-file delete $unclosed
-set closed [eco_route_markers]
+eco_route_markers
 eco_report before
-if {$closed} {
-  remove_fillers
-  set_extraction_rules_file $::env(RCX_RULES)
-  repair_routed_timing -rounds $::env(ROUNDS) -more_rounds \
-    -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
-    -extract_args [list -ext_model_file $::env(RCX_RULES)] \
-    -route_args $::env(ROUTE_ARGS)
-} else {
-  set file [open $unclosed w]
-  puts $file "route did not close"
-  close $file
-}
+remove_fillers
+set_extraction_rules_file $::env(RCX_RULES)
+repair_routed_timing -rounds $::env(ROUNDS) -more_rounds \
+  -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
+  -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+  -route_args $::env(ROUTE_ARGS)
 eco_finish
 eco_report after

@@ -33,12 +33,6 @@ proc edits_route {what} {
 
 eco_load
 eco_report before_edits
-if {[file exists "$::env(DATABASE_IN).unclosed"]} {
-  utl::warn FLW 48 "edits: the route did not close, so the layout is passed on without the edits"
-  write_db $::env(DATABASE_OUT)
-  eco_report after_edits
-  exit 0
-}
 remove_fillers
 follow_edits
 tsu_port_chains_home $::env(CHAIN_DISTANCE)

@@ -141,8 +141,7 @@ ECO_ROUTE_ARGS = -verbose 1
 config_value   = $(strip $(shell sed -n 's/^export $(1) *?*= *//p' $(FLOW_CONFIG)))
 ECO_SETTINGS   = HOLD_MARGIN=$(call config_value,TSU_ECO_HOLD_MARGIN) \
                  SETUP_MARGIN=$(call config_value,TSU_ECO_SETUP_MARGIN) \
-                 ROUNDS=$(call config_value,TSU_ECO_ROUNDS) \
-                 MARKER_NET_LIMIT=2000
+                 ROUNDS=$(call config_value,TSU_ECO_ROUNDS)
 EXTRACTION     = RCX_RULES=$(RCX_SLOW_RULES) CUT_LEF=$(CUT_LEF)
 FILL_CELL_LIST = $(strip $(shell sed -n 's/^export FILL_CELLS *?*= *//p' $(FLOW_HOME)/platforms/sky130hd/config.mk))
 

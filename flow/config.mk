@@ -125,9 +125,13 @@ export TSU_TREE_SPAN                 ?= 150
 # 0.53 and the hub to 0.56, once the line controllers and the register
 # file joined the hub (TSU_CTRL_SITE) and the accumulators took the strips
 # beyond their tables (TSU_ACCUM_OUTER): the hub column's share of the
-# first global route's overflow fell from 25,877 to 9,726 tracks.
-export TSU_HUB_DENSITY               ?= 0.56
-export TSU_ASSEMBLY_DENSITY          ?= 0.53
+# first global route's overflow fell from 25,877 to 9,726 tracks. Since
+# run 030 the assemblies take 0.50 and the hub 0.60: the detailed route of
+# revision 3 at 0.53 and 0.56 left 50,490 markers, nearly all of them in
+# the assemblies' west halves, where the results enter, while the hub
+# region had little overflow.
+export TSU_HUB_DENSITY               ?= 0.60
+export TSU_ASSEMBLY_DENSITY          ?= 0.50
 
 # Site of the assemblies: across the hub column (column), beside the
 # tables (corner) or in the east ends of the read channels (mouth), with
@@ -151,10 +155,10 @@ export TSU_ACCUM_SITE                ?= column
 # Since run 025 they take 0.73 and, with TSU_ACCUM_OUTER 1, the strip
 # between their table and the core edge with the table's port logic, so
 # that the hub column keeps more room for the assemblies. Revision 3's
-# line controllers take the hub 22 um taller, and at 0.73 line 0's
-# accumulators would need 217 um of the column's end, more than is left, so
-# they take 0.75.
-export TSU_ACCUM_DENSITY             ?= 0.75
+# line controllers take the hub 22 um taller, and the assemblies take more
+# of the column since run 030, so the accumulators take 0.78 to keep to
+# the column's ends.
+export TSU_ACCUM_DENSITY             ?= 0.78
 export TSU_ACCUM_OUTER               ?= 1
 
 # Bank port fences (1) or none (0): each bank's write port, lane select,

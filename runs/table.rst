@@ -112,6 +112,18 @@ stage, whole sign-off                 routed)
 029 revision 2, tag     sign-off      +0.68 / +0.32 --      +0.000   60.63%, 32,616   0         6.50
 in port-0 strips,                     (-0.760               (met)
 whole sign-off                        routed)
+030 revision 3, word    detailed      not read      --      --       55,930           route did 6.50
+share                   route                                                         not close
+030 revision 3          detailed      not read      --      --       34,983           50,490    6.50
+                        route
+030 assemblies 0.50,    detailed      not read      --      --       38,751           84,120    6.50
+hub 0.60, accum. 0.78   route
+030 trial: assemblies   detailed      not read      --      --       43,220           30,069    6.50
+0.50, hub 0.62, accum.  route
+0.77
+030 trial: assemblies   detailed      not read      --      --       28,680           78,842    6.50
+0.48, hub 0.62, accum.  route
+0.80
 ======================= ============= ============= ======= ======== ================ ========= =========
 
 Runs 001 to 003 had no timing repair on the placement, so their placed WNS
@@ -146,7 +158,9 @@ in mode func is met, and the worst met hold for run 024). The routed
 setup and hold of run 025 are its sign-off figures (hold at ss in mode
 shift), and its DRC column is the router's count. The DRC column of run 026 is the
 router's count after the route end and the ECO stage, and that of run 029 after the
-ECO stage's second route of the last markers' nets. The placed WNS of run 020 was not kept.
+ECO stage's second route of the last markers' nets. The DRC column of run 030 is the
+route stage's count of markers after its last call; none of its layouts
+reached the ECO stage, and no sign-off ran on them. The placed WNS of run 020 was not kept.
 
 runs/signoff.csv holds the figures that run 026 recorded; the sign-off
 command writes it under ``make signoff SIGNOFF_FLAGS=--record``.

@@ -275,7 +275,8 @@ last result of each test or run.
        half-word is made once for both lines (section 4.6).
      - workload (both lines on one profile at both signs of gradient, and
        on nearby profiles), same_profile (line offset after a window hold)
-     - open until the next bench and sign-off run
+     - passed in the whole sign-off run 029 for one profile; nearby
+       profiles took 9.396 there (R23)
    * - R22
      - A lane reset cleared the lane's core-side registers asynchronously,
        and head_valid reached the deskew's release and the other lanes'
@@ -285,7 +286,8 @@ last result of each test or run.
      - The lane reset enters the core domain through a 2-flop synchronizer
        and clears the core side synchronously (section 7.2).
      - lane-resets structural check of the layout netlist, resets run
-     - open until the next sign-off run
+     - passed in the whole sign-off run 029, and on the synthesized
+       netlist of revision 3
    * - R23
      - Two lines whose reads are not shared put up to twice one line's
        load on one bank: nearby profiles (46/64 and 45/64, SLOPE 0.484)
@@ -300,7 +302,9 @@ last result of each test or run.
        (section 3.3). Lines on one marker whose samples differ within one
        word at a low SLOPE still miss 8.4 (section 4.5).
      - workload cases L0 to L4, S0 to S4 and U, each judged against 8.4
-     - @R23
+     - passed on the bench of revision 3 (all twelve runs, simulator
+       run of commit 5605890); a scratch sweep finds 8 of 1,078 cases
+       above 8.4 (specification 4.5); no sign-off run on revision 3
    * - R24
      - Line B needs one new frame every focal point and is held at group
        0 for its window, while line A is never held. A waits at group 0
@@ -310,7 +314,7 @@ last result of each test or run.
      - Neither line waits while either has had a group held for its
        window in the last 255 cycles (section 3.3).
      - workload case F (line 0 judged, line 1 held by its frames)
-     - @R24
+     - passed: case F, line 0 at 8.000 (simulator run of commit 5605890)
    * - R25
      - fp_ready[0] is low for 48 of every 160 cycles. Line 1 gets ahead
        during each stall and, 31 cycles after it, waits for line 0 to
@@ -321,7 +325,7 @@ last result of each test or run.
        (section 3.3).
      - workload case Q (line 1 judged, line 0's output stalled
        periodically)
-     - @R25
+     - passed: case Q, line 1 at 8.030 (simulator run of commit 5605890)
    * - R26
      - Interface section 2 promised that lines on one profile present
        each beat in the same cycle and return to it after a stall, which
@@ -367,7 +371,7 @@ last result of each test or run.
      - high
      - As R23.
      - workload cases L0 to L4
-     - @R23
+     - as R23
    * - R31
      - A line whose group 7 is held in U while its next group is 0 reads
        as ready, so the other line can wait for it while the write side
@@ -384,7 +388,8 @@ last result of each test or run.
      - Section 4.6 states that the occupancy always counts line 1's
        unshared members exactly.
      - bench probes (hub counter against bank occupancy in every cycle)
-     - @R32
+     - passed: the twelve probe runs of revision 3 (simulator run of
+       commit 5605890)
    * - R33
      - A line that ends its seeding while the other line is in the middle
        of a focal point waits up to seven cycles, against "issues its
@@ -393,7 +398,7 @@ last result of each test or run.
      - Section 3.3 says the line is ready to issue then. LATENCY counts
        from the first update, so it is not affected.
      - latency
-     - @R33
+     - passed: latency run, 17 cycles (simulator run of commit 5605890)
    * - R34
      - Section 4.5 gave twice one line's load as 12 reads, where the
        table's worst of 7 doubles to 14.

@@ -131,7 +131,7 @@ export TSU_TREE_SPAN                 ?= 150
 # the assemblies' west halves, where the results enter, while the hub
 # region had little overflow. With these densities a trial left 30,069,
 # the fewest of run 030, and no setting of the three closed the route.
-export TSU_HUB_DENSITY               ?= 0.62
+export TSU_HUB_DENSITY               ?= 0.56
 export TSU_ASSEMBLY_DENSITY          ?= 0.50
 
 # Site of the assemblies: across the hub column (column), beside the
@@ -159,8 +159,11 @@ export TSU_ACCUM_SITE                ?= column
 # line controllers take the hub 22 um taller, and the assemblies take more
 # of the column since run 030, so the accumulators take 0.77 to keep to
 # the column's ends.
-export TSU_ACCUM_DENSITY             ?= 0.77
+export TSU_ACCUM_DENSITY             ?= 0.73
 export TSU_ACCUM_OUTER               ?= 1
+# Share of the accumulators' rest that goes to the east end of their
+# channel (A for line 0, C for line 1) instead of the hub column's end.
+export TSU_ACCUM_CHANNEL_SHARE       ?= 0.3
 
 # Bank port fences (1) or none (0): each bank's write port, lane select,
 # replay queue and read-port registers in a strip along its port-0 edge,

@@ -1392,9 +1392,135 @@ module tsu_tb;
     reset_block();
   endtask
 
+  // Offsets of 0 to 3 frames from the marker of each line, so that group g
+  // of both lines, offered together, takes eight different banks
+  function automatic bit paired_offsets(int number0, int number1, ref int offset0 [NUM_CHANNELS],
+                                        ref int offset1 [NUM_CHANNELS]);
+    bit used [NUM_BANKS];
+    bit clash;
+    bit found;
+    int bank;
+    for (int g = 0; g < NUM_CHANNELS / 4; g++) begin
+      found = 0;
+      for (int code = 0; code < (1 << 16) && !found; code++) begin
+        used  = '{default: 0};
+        clash = 0;
+        for (int i = 0; i < 8 && !clash; i++) begin
+          bank = tsu_tb_profiles::bank_of(4 * g + i % 4,
+                                          (i < 4 ? number0 : number1) + ((code >> (2 * i)) & 3));
+          clash = used[bank];
+          used[bank] = 1;
+        end
+        if (!clash) begin
+          for (int i = 0; i < 4; i++) begin
+            offset0[4 * g + i] = (code >> (2 * i)) & 3;
+            offset1[4 * g + i] = (code >> (2 * i + 8)) & 3;
+          end
+          found = 1;
+        end
+      end
+      if (!found)
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  // Line 0 bound to one marker and line 1, started after it, bound to the
+  // next, GAP_FRAMES later. Line 0 is then a few focal points ahead, and as
+  // the lines are on different markers it must not wait for line 1 to catch
+  // up. Both lines read only frames written long before, so neither is held
+  // for its window, and no group of the two lines shares a bank.
+  task automatic later_marker_case();
+    localparam int COUNT       = 60;
+    localparam int GAP_FRAMES  = 4;
+    localparam int LEAD_LIMIT  = 7;
+    localparam int MAX_SPACING = 20;
+    int         offset0 [NUM_CHANNELS];
+    int         offset1 [NUM_CHANNELS];
+    int         number0;
+    int         lead;
+    int         reports;
+    real        marker_before;
+    focal_t     seen [NUM_LINES][$];
+    tsu_ref_run run;
+    bit [31:0]  hold [NUM_LINES];
+    bit [31:0]  conflict [NUM_LINES];
+    longint     spacing;
+
+    number0 = next_marker_number();
+    if (!paired_offsets(number0, (number0 + GAP_FRAMES) % FRAME_COUNT, offset0, offset1))
+      fail("later marker: no offsets put group g of both lines in eight banks");
+    load_profile(0, 1, tsu_tb_profiles::frames(offset0, 0.0));
+    load_profile(1, 1, tsu_tb_profiles::frames(offset1, 0.0));
+    configure_line(0, 1, COUNT);
+    configure_line(1, 1, COUNT);
+
+    // Line 1 armed between the two markers. START goes out right after the
+    // first marker, because the write and the seeding of line 1 alone last
+    // longer than seven focal points of line 0. The second marker sets the
+    // limit of line 0, so line 0 reads only frames before it.
+    marker_before = model.marker_ns;
+    start_lines(2'b01);
+    queue_marker_frames(GAP_FRAMES);
+    while (model.marker_ns == marker_before)
+      @(posedge core_clk);
+    while ($realtime < model.marker_ns + model.start_margin_ns)
+      @(posedge core_clk);
+    start_lines(2'b10);
+    queue_marker_frames(8);
+
+    wait_line_done(0, 50000.0);
+    wait_line_done(1, 50000.0);
+    wait_lanes_idle();
+    for (int line = 0; line < NUM_LINES; line++) begin
+      run = model.newest(line);
+      seen[line] = focal_seen[line];
+      check_run(line, run, COUNT);
+      check_line_registers(line, run, COUNT);
+      reg_read(ADDR_HOLD + 8 * line, hold[line]);
+      reg_read(ADDR_CONFLICT + 8 * line, conflict[line]);
+      if (hold[line] != 0)
+        fail($sformatf("later marker: line %0d: LINE_HOLD %0d on frames written before they are read",
+                       line, hold[line]));
+    end
+    if (seen[0].size() == 0 || seen[1].size() == 0)
+      return;
+
+    // Lead of line 0 as line 1 sends its first focal point
+    lead = 0;
+    foreach (seen[0][k])
+      if (seen[0][k].cycle1 < seen[1][0].cycle1)
+        lead++;
+    $display("later marker: line 0 %0d focal points ahead, LINE_CONFLICT %0d and %0d",
+             lead, conflict[0], conflict[1]);
+    if (lead < 1 || lead > LEAD_LIMIT)
+      fail($sformatf("later marker: line 0 was %0d focal points ahead, the case needs 1 to %0d",
+                     lead, LEAD_LIMIT));
+
+    // A focal point takes eight cycles, and a line at group 0 waits at most
+    // eight more for the other line's focal point and its start. Waiting for
+    // line 1 to catch up would add eight cycles for every focal point of the
+    // lead.
+    reports = 0;
+    for (int k = 1; k < seen[0].size(); k++) begin
+      spacing = seen[0][k].cycle1 - seen[0][k - 1].cycle1;
+      if (spacing > MAX_SPACING) begin
+        reports++;
+        if (reports <= 3)
+          fail($sformatf("later marker: line 0: beat 1 of focal point %0d %0d cycles after the last, at most %0d",
+                         k, spacing, MAX_SPACING));
+      end
+    end
+    if (reports > 3)
+      fail($sformatf("later marker: line 0: %0d more focal points spaced beyond %0d cycles",
+                     reports - 3, MAX_SPACING));
+    check_status("later marker");
+  endtask
+
   // Both lines on one profile. Then one profile whose first focal point
   // waits for its frames, where the lines must stay in step after the
-  // window hold.
+  // window hold. Last, lines bound to different markers, where the line
+  // ahead keeps its own focal points.
   task automatic test_same_profile();
     profile_t   words;
     int         offset [NUM_CHANNELS];
@@ -1448,6 +1574,9 @@ module tsu_tb;
     end
     check_in_step("line offset after a hold", seen[0], seen[1]);
     check_status("line offset after a hold");
+    wait_lanes_idle();
+
+    later_marker_case();
   endtask
 
   // Every read of both lines in one bank

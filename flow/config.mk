@@ -126,11 +126,10 @@ export TSU_TREE_SPAN                 ?= 150
 # file joined the hub (TSU_CTRL_SITE) and the accumulators took the strips
 # beyond their tables (TSU_ACCUM_OUTER): the hub column's share of the
 # first global route's overflow fell from 25,877 to 9,726 tracks. Since
-# run 030 the assemblies take 0.50 and the hub 0.62: the detailed route of
-# revision 3 at 0.53 and 0.56 left 50,490 markers, nearly all of them in
-# the assemblies' west halves, where the results enter, while the hub
-# region had little overflow. With these densities a trial left 30,069,
-# the fewest of run 030, and no setting of the three closed the route.
+# run 030 the assemblies take 0.50: the detailed route of revision 3 at
+# 0.53 left 50,490 markers, nearly all of them in the assemblies' west
+# halves, where the results enter. Trading density among the assemblies,
+# the hub and the accumulators alone did not close the route (run 030).
 export TSU_HUB_DENSITY               ?= 0.56
 export TSU_ASSEMBLY_DENSITY          ?= 0.50
 
@@ -157,12 +156,14 @@ export TSU_ACCUM_SITE                ?= column
 # between their table and the core edge with the table's port logic, so
 # that the hub column keeps more room for the assemblies. Revision 3's
 # line controllers take the hub 22 um taller, and the assemblies take more
-# of the column since run 030, so the accumulators take 0.77 to keep to
-# the column's ends.
+# of the column since run 030, so a share of the accumulators leaves the
+# column (TSU_ACCUM_CHANNEL_SHARE) and the rest keeps 0.73.
 export TSU_ACCUM_DENSITY             ?= 0.73
 export TSU_ACCUM_OUTER               ?= 1
 # Share of the accumulators' rest that goes to the east end of their
-# channel (A for line 0, C for line 1) instead of the hub column's end.
+# channel (A for line 0, C for line 1) instead of the hub column's end. At
+# 0.3 the detailed route of revision 3 left 5,859 markers, the fewest of
+# run 030, and did not close; at 0.5 it did not converge.
 export TSU_ACCUM_CHANNEL_SHARE       ?= 0.3
 
 # Bank port fences (1) or none (0): each bank's write port, lane select,

@@ -87,6 +87,11 @@ Trial: assemblies 0.48, hub 0.62, accumulators    28,680      78,842 markers, mo
 0.80                                                          in the accumulators
 Trial: assemblies 0.46, hub 0.66, accumulators    42,277      195,318 violations
 0.82
+Accumulators' share 0.3 in the channel's east     38,064      5,859 markers after
+end, assemblies 0.50, hub 0.56, accumulators                  the last call
+0.73
+Trial: the same with a share of 0.5               58,538      about 55,000, not
+                                                              converging, stopped
 Trials at the global route only: hub 0.60 or      41,036 to   not routed
 0.62 with accumulators 0.73 or 0.74; line         74,981
 controllers unfenced
@@ -104,10 +109,18 @@ gave one of the worst routes. The word-wide share added 192 nets from the
 banks into line 1's crossbar copy and raised the overflow by about 20,000
 tracks (review case R27), so it was taken back.
 
-Not done. The hub column needs room that none of its densities gives: the
-next step is to move logic out of it (part of the accumulators, or the
-register file and the line controllers to a fenced site that does not take
-the results' way), which needs its own floorplan trials. No ECO, GDS,
+The one change that moved logic out of the column, a share of the
+accumulators in the east end of their channel beside the column's end
+(TSU_ACCUM_CHANNEL_SHARE 0.3), took the route from 30,069 to 5,859
+markers, the router's count still falling when its time ran out ("at this
+pace 13,240 s more are wanted"). It did not close, so it too stopped
+before the ECO stage. The router's option to slide wires off the tracks
+(-spread_off_track) left the count of two builds unchanged.
+
+Not done. A route of the 0.3 build with more time, and a larger share of
+the column's logic moved out in a way that does not crowd the channel (a
+share of 0.5 did), are the next steps; each needs its own floorplan
+trials. No ECO, GDS,
 extraction, own check or sign-off ran on a layout of revision 3, and the
 core reset changes of revision 3 (sections 7.2 and 7.3) are therefore
 unmeasured on a routed layout: at the global route the banks' recovery

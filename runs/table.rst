@@ -124,6 +124,8 @@ hub 0.60, accum. 0.78   route
 030 trial: assemblies   detailed      not read      --      --       28,680           78,842    6.50
 0.48, hub 0.62, accum.  route
 0.80
+030 accumulators' share detailed      not read      --      --       38,064           5,859     6.50
+0.3 in channel          route
 ======================= ============= ============= ======= ======== ================ ========= =========
 
 Runs 001 to 003 had no timing repair on the placement, so their placed WNS

@@ -101,6 +101,17 @@ export GPL_KEEP_OVERFLOW             =  0
 export GPL_ROUTABILITY_DRIVEN        =  1
 export PLACE_DENSITY                 =  0.68
 
+# Legalization after the placed repair (flow/place_repair.tcl): placement
+# blockages over the column gaps beside each bank row (1) or none (0), and
+# TSU_PAD_SITES free sites on each side of the members of the regions in
+# TSU_PAD_REGIONS (0 for none).
+# Together they took the detailed route of revision 3 from 5,859 markers
+# to 1,045 after three calls, still falling; each alone left it far from
+# closed, with tens of thousands (run 031).
+export TSU_GAP_BLOCKAGE              ?= 1
+export TSU_PAD_REGIONS               ?= assembly0 assembly1
+export TSU_PAD_SITES                 ?= 3
+
 # The routability mode swells cells in congested bins and lets the others
 # fill up to 99%: in a trial of run 025 the assemblies, fenced at 50%, were
 # placed at 70 to 87% in the middle of their regions and at 20 to 40% at
@@ -225,6 +236,14 @@ export POST_DETAIL_ROUTE_TCL         =  $(TSU_ROOT)/flow/route_open.tcl
 # count is then the measure of what is left.
 export GLOBAL_ROUTE_ARGS             =  -congestion_iterations 30 -congestion_report_iter_step 5 \
                                         -verbose -allow_congestion
+
+# After the router's own call, the route stage's hook mends the markers
+# and routes again up to TSU_ROUTE_CALLS times, each call for at most
+# TSU_ROUTE_CALL_LIMIT seconds, and stops once none is left. The layout of
+# run 031 still lost about half of its markers with each further call
+# after the third.
+export TSU_ROUTE_CALLS               ?= 8
+export TSU_ROUTE_CALL_LIMIT          ?= 1200
 
 # Hold is repaired at both corners to this margin, which covers the step
 # from estimated to extracted wires at ff.

@@ -126,6 +126,13 @@ hub 0.60, accum. 0.78   route
 0.80
 030 accumulators' share detailed      not read      --      --       38,064           5,859     6.50
 0.3 in channel          route
+031 gaps blocked and    detailed      not read      --      --       38,928           1,045     6.50
+assemblies padded after route
+placement (F)
+031 the same, gaps      detailed      not read      --      --       38,084           57,473    6.50
+alone (H)               route
+031 the same, corner    detailed      not read      --      --       37,441           43,207    6.50
+blockages of 40 um (P)  route
 ======================= ============= ============= ======= ======== ================ ========= =========
 
 Runs 001 to 003 had no timing repair on the placement, so their placed WNS
@@ -160,9 +167,10 @@ in mode func is met, and the worst met hold for run 024). The routed
 setup and hold of run 025 are its sign-off figures (hold at ss in mode
 shift), and its DRC column is the router's count. The DRC column of run 026 is the
 router's count after the route end and the ECO stage, and that of run 029 after the
-ECO stage's second route of the last markers' nets. The DRC column of run 030 is the
-route stage's count of markers after its last call; none of its layouts
-reached the ECO stage, and no sign-off ran on them. The placed WNS of run 020 was not kept.
+ECO stage's second route of the last markers' nets. The DRC columns of runs 030 and 031
+are the route stage's count of markers after its last call; none of their
+layouts reached the ECO stage, and no sign-off ran on them. The other
+trials of run 031 are in its record. The placed WNS of run 020 was not kept.
 
 runs/signoff.csv holds the figures that run 026 recorded; the sign-off
 command writes it under ``make signoff SIGNOFF_FLAGS=--record``.

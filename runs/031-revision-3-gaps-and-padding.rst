@@ -76,6 +76,11 @@ P F with corner blockages of 40 um (8)   37,441   43,207 after eight calls
 Q F with corner blockages of 60 um (7)   39,078   362,279 after the first
                                                   call, stopped; placed
                                                   setup -5.92 ns
+R F with 0.6, 0.45, 0.2 and 0.15 of      164,106  52,477 after eight calls
+met1 to met4 kept back at the global
+route, after placement (7)
+S F without the channel share, the       41,731   1,353 after eight calls
+assemblies at 0.56 (7)
 ======================================== ======== ==========================
 
 Build F came closest. Its route was carried on from its database in a
@@ -94,7 +99,8 @@ The accumulators fill their regions there at about full density once
 repaired, as they did in run 029. Blockages at that corner (K, P, Q)
 pushed the accumulators' cells far off and broke the route everywhere,
 and lower accumulator densities (M, N) changed the global placement and
-routed worse than F.
+routed worse than F. Without the channel share (S) the same corner stayed
+the last to route.
 
 3 Findings
 ==========
@@ -110,7 +116,12 @@ routed worse than F.
   place that does not route, and it needs room that the present outline
   does not give without moving logic out of the column.
 
-Not done. The global route with more of met1 and met2 kept back for the
-pins (0.6, 0.45, 0.2 and 0.15 on met1 to met4, set after placement) was
-started on build F's placement as build R; its result is not in this
-record.
+Build R kept more of met1 and met2 back for the pins at the global route,
+on build F's placement, and routed far worse. Build S gave the
+accumulators' channel share back to the column's ends, whose room came
+from assemblies at 0.56, and kept F's gaps and padding: its count fell by
+a fifth or more with each call, from 5,504 after the router's own call to
+1,353 after the eighth, and its last markers lay again at line 1's table
+corner and in the column's end below it (x = 2,300 to 2,500 um, y =
+1,600 to 1,800 um), with a smaller group in the west half of line 1's
+assembly.

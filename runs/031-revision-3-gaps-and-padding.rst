@@ -111,6 +111,10 @@ the last to route.
   legalization in the hub column, moved the detailed route's markers by
   thousands; the global route's overflow did not predict them (P had the
   lowest overflow of all and one of the worst routes).
+- In build S, 102 of the 120 nets with the most markers at that corner
+  were line 1's delay accumulator's own (the registers of one group and
+  channel, and the repair's buffers and rebuilt logic among them), in
+  regions that the repairs fill to about full density, as in run 029.
 - A build of revision 3 did not come within reach of a closed route in
   runs 030 and 031. The hub column's end at line 1's table is the last
   place that does not route, and it needs room that the present outline

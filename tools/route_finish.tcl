@@ -15,13 +15,23 @@
 # report.
 set tsu_calls [expr {[info exists ::env(TSU_ROUTE_CALLS)] ? $::env(TSU_ROUTE_CALLS) : 3}]
 set tsu_limit [expr {[info exists ::env(TSU_ROUTE_CALL_LIMIT)] ? $::env(TSU_ROUTE_CALL_LIMIT) : 1200}]
+# A call that starts from the same wires with the same seed makes the same
+# choices, and on the layout of run 031 calls four and five each left about
+# 1,010 markers; a new seed took the next call to 594. So once a call has
+# gained less than a twentieth, the next one takes a new -or_seed.
+set tsu_seed 0
+set tsu_before -1
 for {set tsu_call 0} {$tsu_call <= $tsu_calls} {incr tsu_call} {
   set tsu_left [finish_route]
   set tsu_open [expr {![design_is_routed]}]
   utl::report "route_finish: $tsu_left markers and [expr {$tsu_open ? {open nets} : {no open net}}] after call $tsu_call"
   if {$tsu_left == 0 && !$tsu_open} break
   if {$tsu_call == $tsu_calls} break
-  detailed_route -droute_time_limit $tsu_limit -verbose 1 \
+  if {$tsu_before >= 0 && $tsu_left > 0.95 * $tsu_before} {
+    incr tsu_seed
+  }
+  set tsu_before $tsu_left
+  detailed_route -droute_time_limit $tsu_limit -verbose 1 -or_seed $tsu_seed \
     -output_drc $::env(REPORTS_DIR)/5_route_drc_call[expr {$tsu_call + 1}].rpt
 }
 detailed_route -check_only -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt

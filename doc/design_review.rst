@@ -19,8 +19,12 @@ made before its RTL. Cases R18 to R20 come from a review, by reading only,
 of revision 1, which moves the replay queues into their banks (section 11
 of the specification), made before its RTL. Cases R21 and R22 were found
 in the RTL of revision 1, the first with a cycle model of the arbitration
-rules and the second by reading the reset paths of the lanes. Every fault
-was fixed in the specification.
+rules and the second by reading the reset paths of the lanes. Case R23
+was found in the RTL of revision 2 with the bench's rate cases. Cases R24
+to R34 come from a review, by reading only, of revisions 2 and 3 (sections
+3.3, 4.2, 4.5 and 4.6 and section 2 of the interface document), made
+before the RTL of revision 3. Every fault was fixed in the specification
+or is listed with the reason for no fix.
 
 The faults are listed in the following table, with the test or run that
 covers each. Bench runs are named by their ``+test`` plusarg. The status gives the
@@ -271,7 +275,8 @@ last result of each test or run.
        half-word is made once for both lines (section 4.6).
      - workload (both lines on one profile at both signs of gradient, and
        on nearby profiles), same_profile (line offset after a window hold)
-     - open until the next bench and sign-off run
+     - passed in the whole sign-off run 029 for one profile; nearby
+       profiles took 9.396 there (R23)
    * - R22
      - A lane reset cleared the lane's core-side registers asynchronously,
        and head_valid reached the deskew's release and the other lanes'
@@ -281,4 +286,123 @@ last result of each test or run.
      - The lane reset enters the core domain through a 2-flop synchronizer
        and clears the core side synchronously (section 7.2).
      - lane-resets structural check of the layout netlist, resets run
-     - open until the next sign-off run
+     - passed in the whole sign-off run 029, and on the synthesized
+       netlist of revision 3
+   * - R23
+     - Two lines whose reads are not shared put up to twice one line's
+       load on one bank: nearby profiles (46/64 and 45/64, SLOPE 0.484)
+       drift apart after their first window holds and take 9.4 cycles a
+       focal point, two lines on one profile take 8.4 to 8.7 after one
+       output stalled for 15 to 22 cycles, and lines on unrelated
+       gradients at a low SLOPE take up to 9.4.
+     - high
+     - Revision 3: lines start their focal points together, lines bound
+       to one marker keep the same focal point, and line 0 moves one focal
+       point against line 1 while the lines keep meeting in one bank
+       (section 3.3). Lines on one marker whose samples differ within one
+       word at a low SLOPE still miss 8.4 (section 4.5).
+     - workload cases L0 to L4, S0 to S4 and U, each judged against 8.4
+     - passed on the bench of revision 3 (all twelve runs, simulator
+       run of commit 5605890); a scratch sweep finds 8 of 1,078 cases
+       above 8.4 (specification 4.5); no sign-off run on revision 3
+   * - R24
+     - Line B needs one new frame every focal point and is held at group
+       0 for its window, while line A is never held. A waits at group 0
+       while B moves, and both run at B's frame rate, about 10.5 cycles a
+       focal point, although all of A's frames are written.
+     - medium
+     - Neither line waits while either has had a group held for its
+       window in the last 255 cycles (section 3.3).
+     - workload case F (line 0 judged, line 1 held by its frames)
+     - passed: case F, line 0 at 8.000 (simulator run of commit 5605890)
+   * - R25
+     - fp_ready[0] is low for 48 of every 160 cycles. Line 1 gets ahead
+       during each stall and, 31 cycles after it, waits for line 0 to
+       catch up, so both run at about 10.7 cycles a focal point.
+     - medium
+     - The waits start only after 255 cycles without a stall or a hold on
+       either line, so a line with a slow consumer is not followed
+       (section 3.3).
+     - workload case Q (line 1 judged, line 0's output stalled
+       periodically)
+     - passed: case Q, line 1 at 8.030 (simulator run of commit 5605890)
+   * - R26
+     - Interface section 2 promised that lines on one profile present
+       each beat in the same cycle and return to it after a stall, which
+       fails while the other line is held, for stalls that leave the
+       lines more than seven focal points apart, and it gave no bound on
+       a wait at group 0.
+     - medium
+     - Interface section 2 and specification 3.3 state the conditions
+       and the longest wait.
+     - none (documents)
+     - fixed in the documents
+   * - R27
+     - A shared read that gives line 1 the other half of the word needs
+       16 more data bits from each bank to line 1's crossbar copy, which
+       the channel budget of section 8.4 does not hold: the south and
+       north strips would carry about 141 of 141 tracks.
+     - medium
+     - Taken back: with the word-wide shared read the first global route
+       overflowed on 55,930 to 65,241 tracks and the detailed route of run
+       030 did not complete; without it, 34,983. Shared reads cover one
+       half-word, as in revision 2.
+     - first global routes of the trials of run 030
+     - confirmed, change taken back
+   * - R28
+     - An offer refused in its M register is not checked for its age
+       again. With all four reads of two groups in one bank, a read can
+       be sampled 189 frames behind X.
+     - low
+     - Section 4.2 states the case. It lies outside the covered range,
+       and the read still finds its own word.
+     - none
+     - listed, not tested
+   * - R29
+     - Issued counts compared modulo 256 make lines 257 to 263 focal
+       points apart look one to seven apart.
+     - low
+     - Full 16-bit counts are compared.
+     - none (reading of the RTL)
+     - fixed
+   * - R30
+     - A rate of 9.396 cycles a focal point inside the covered range was
+       recorded as a known limit, not as a miss.
+     - high
+     - As R23.
+     - workload cases L0 to L4
+     - as R23
+   * - R31
+     - A line whose group 7 is held in U while its next group is 0 reads
+       as ready, so the other line can wait for it while the write side
+       is quiet.
+     - low
+     - A line with a group held in the last 255 cycles is not waited for.
+     - none (reading of the RTL)
+     - fixed
+   * - R32
+     - The room counted from the second cycle of a pair could be read as
+       applying to the occupancy update too, which would make the hub
+       counter differ from its bank.
+     - low
+     - Section 4.6 states that the occupancy always counts line 1's
+       unshared members exactly.
+     - bench probes (hub counter against bank occupancy in every cycle)
+     - passed: the twelve probe runs of revision 3 (simulator run of
+       commit 5605890)
+   * - R33
+     - A line that ends its seeding while the other line is in the middle
+       of a focal point waits up to seven cycles, against "issues its
+       first focal point in the cycle after its seeding ends".
+     - low
+     - Section 3.3 says the line is ready to issue then. LATENCY counts
+       from the first update, so it is not affected.
+     - latency
+     - passed: latency run, 17 cycles (simulator run of commit 5605890)
+   * - R34
+     - Section 4.5 gave twice one line's load as 12 reads, where the
+       table's worst of 7 doubles to 14.
+     - low
+     - Section 4.5 gives 14.
+     - none (documents)
+     - fixed in the documents

@@ -167,10 +167,12 @@ clock. The effect of each reset alone is listed in the following table.
 Reset           Effect
 =============== ===========================================================
 core_rst_n      Every flop of the block is reset, both sides of every lane
-                included. Lane buffers are held empty and lane words are
-                dropped, fp_valid and cfg_ack are low, and no request is
-                accepted. The registers return to their reset values and
-                the lanes are unaligned.
+                included. A lane's rx side takes it from a core-clock
+                register of the lane and is released three core_clk edges
+                and two rx_clkL edges after the pin. Lane buffers are held
+                empty and lane words are dropped, fp_valid and cfg_ack are
+                low, and no request is accepted. The registers return to
+                their reset values and the lanes are unaligned.
 rx_rstL_n       The buffer of lane L is emptied on both sides and its words
                 are dropped. The alignment of all four lanes is lost
                 (LANE_RESET) and the block aligns again on the next marker.
@@ -192,7 +194,8 @@ Step  Action
 3     Release core_rst_n. A register access may start in the first cycle
       after the release.
 4     Release each rx_rstL_n once its clock runs. Lane words are taken from
-      the fourth rx_clkL edge after both resets of the lane are high.
+      the fourth rx_clkL edge after the later of the rise of rx_rstL_n and
+      the third core_clk edge after the rise of core_rst_n.
 5     Write both coefficient tables and the line registers, then start the
       lines.
 ===== ======================================================================

@@ -133,11 +133,14 @@ The order between the two lines is free.
 Without conflicts and with fp_ready high, beat 0 of a focal point is
 presented in cycle 12 and beat 1 in cycle 16, counting the first delay
 update of that focal point as cycle 0, and a line presents two beats every
-eight cycles. With LINES = 2, two lines started by one write run in step:
-both update their first group in the same cycle, and the arbiter keeps them
-in step while both offer the same group (specification, section 4.6). Two
-such lines on one profile, with fp_ready high on both, therefore present
-each beat in the same cycle, also after a window hold.
+eight cycles. With LINES = 2, two running lines start their focal points
+in the same cycle, and two lines started by one write keep the same focal
+point (specification, section 3.3). Two such lines on one profile, with
+fp_ready high on both, therefore present each beat in the same cycle, also
+after a window hold. After fp_ready of one line has been low, the lines
+return to this once both streams have run without a stall for 31 cycles,
+and the line that is ahead waits at the start of a focal point for up to
+seven focal points.
 
 3 Lanes
 =======
@@ -469,8 +472,8 @@ fp_ready during core reset                       Ignored, fp_valid low
 Beat presented when the core reset is asserted   Dropped, fp_valid falls
 Lane words while core_rst_n or rx_rstL_n is low  Dropped, no flag
 Lane words at the first two rx_clkL edges after  Dropped, no flag
-the lane's reset ends (rx_rstL_n and core_rst_n
-both high)
+the lane's reset ends (rx_rstL_n high, and the
+third core_clk edge after core_rst_n rose)
 Lane word at the third edge                      Taken or dropped, free
 Lane words from the fourth edge on               Taken, and discarded until
                                                  a marker on all four lanes

@@ -101,6 +101,25 @@ export GPL_KEEP_OVERFLOW             =  0
 export GPL_ROUTABILITY_DRIVEN        =  1
 export PLACE_DENSITY                 =  0.68
 
+# Legalization after the placed repair (flow/place_repair.tcl): placement
+# blockages over the column gaps beside each bank row (1) or none (0), and
+# TSU_PAD_SITES free sites on each side of the members of the regions in
+# TSU_PAD_REGIONS (0 for none).
+# Together they took the detailed route of revision 3 from 5,859 markers
+# to 1,045 after three calls, still falling; each alone left it far from
+# closed, with tens of thousands (run 031). An entry NAME:SITES pads that
+# region's members with a count of its own. The accumulators stood at 85
+# to 100% in the hub column's ends beside the tables after the repair, next
+# to a band about 55 um high between them and the assemblies that held 12
+# to 22%, and the last markers of run 031 were on their own nets there: one
+# site each side lets the legalization move the overflow into that band.
+export TSU_GAP_BLOCKAGE              ?= 1
+export TSU_PAD_REGIONS               ?= assembly0 assembly1 accum0:1 accum1:1
+export TSU_PAD_SITES                 ?= 3
+# Side in um of the blockages at the tables' corners that face the hub
+# column's west side (flow/place_repair.tcl), or 0 for none.
+export TSU_TABLE_CORNER              ?= 0
+
 # The routability mode swells cells in congested bins and lets the others
 # fill up to 99%: in a trial of run 025 the assemblies, fenced at 50%, were
 # placed at 70 to 87% in the middle of their regions and at 20 to 40% at
@@ -125,9 +144,13 @@ export TSU_TREE_SPAN                 ?= 150
 # 0.53 and the hub to 0.56, once the line controllers and the register
 # file joined the hub (TSU_CTRL_SITE) and the accumulators took the strips
 # beyond their tables (TSU_ACCUM_OUTER): the hub column's share of the
-# first global route's overflow fell from 25,877 to 9,726 tracks.
+# first global route's overflow fell from 25,877 to 9,726 tracks. Since
+# run 030 the assemblies take 0.50: the detailed route of revision 3 at
+# 0.53 left 50,490 markers, nearly all of them in the assemblies' west
+# halves, where the results enter. Trading density among the assemblies,
+# the hub and the accumulators alone did not close the route (run 030).
 export TSU_HUB_DENSITY               ?= 0.56
-export TSU_ASSEMBLY_DENSITY          ?= 0.53
+export TSU_ASSEMBLY_DENSITY          ?= 0.50
 
 # Site of the assemblies: across the hub column (column), beside the
 # tables (corner) or in the east ends of the read channels (mouth), with
@@ -150,9 +173,17 @@ export TSU_ACCUM_FENCE               ?= 1
 export TSU_ACCUM_SITE                ?= column
 # Since run 025 they take 0.73 and, with TSU_ACCUM_OUTER 1, the strip
 # between their table and the core edge with the table's port logic, so
-# that the hub column keeps more room for the assemblies.
+# that the hub column keeps more room for the assemblies. Revision 3's
+# line controllers take the hub 22 um taller, and the assemblies take more
+# of the column since run 030, so a share of the accumulators leaves the
+# column (TSU_ACCUM_CHANNEL_SHARE) and the rest keeps 0.73.
 export TSU_ACCUM_DENSITY             ?= 0.73
 export TSU_ACCUM_OUTER               ?= 1
+# Share of the accumulators' rest that goes to the east end of their
+# channel (A for line 0, C for line 1) instead of the hub column's end. At
+# 0.3 the detailed route of revision 3 left 5,859 markers, the fewest of
+# run 030, and did not close; at 0.5 it did not converge.
+export TSU_ACCUM_CHANNEL_SHARE       ?= 0.3
 
 # Bank port fences (1) or none (0): each bank's write port, lane select,
 # replay queue and read-port registers in a strip along its port-0 edge,
@@ -213,6 +244,14 @@ export POST_DETAIL_ROUTE_TCL         =  $(TSU_ROOT)/flow/route_open.tcl
 # count is then the measure of what is left.
 export GLOBAL_ROUTE_ARGS             =  -congestion_iterations 30 -congestion_report_iter_step 5 \
                                         -verbose -allow_congestion
+
+# After the router's own call, the route stage's hook mends the markers
+# and routes again up to TSU_ROUTE_CALLS times, each call for at most
+# TSU_ROUTE_CALL_LIMIT seconds, and stops once none is left. The layout of
+# run 031 still lost about half of its markers with each further call
+# after the third.
+export TSU_ROUTE_CALLS               ?= 8
+export TSU_ROUTE_CALL_LIMIT          ?= 1200
 
 # Hold is repaired at both corners to this margin, which covers the step
 # from estimated to extracted wires at ff.

@@ -548,6 +548,18 @@ if {$::env(TSU_ACCUM_FENCE)} {
       if {$site ne "column"} {
         utl::error FLW 23 "TSU_ACCUM_SITE column needs TSU_ASSEMBLY_SITE column"
       }
+
+      # TSU_ACCUM_CHANNEL_SHARE of the rest goes to the east end of the
+      # line's channel, beside the column's end, so that the column keeps
+      # more room for the assemblies and the hub.
+      set channel_boxes {}
+      set share $::env(TSU_ACCUM_CHANNEL_SHARE)
+      if {$share > 0.0} {
+        set channel_height [expr {$cy1 - $cy0 - 2 * $inset}]
+        set channel_west [expr {max($bank_west, $bank_east - $share * $rest / $channel_height)}]
+        lappend channel_boxes [list $channel_west [expr {$cy0 + $inset}] $bank_east [expr {$cy1 - $inset}]]
+        set rest [expr {(1.0 - $share) * $rest}]
+      }
       set height [expr {$rest / $width}]
       if {$line == 0} {
         set end_box [list $hub_west $hub_south $hub_east [expr {$hub_south + $height}]]
@@ -562,7 +574,7 @@ if {$::env(TSU_ACCUM_FENCE)} {
         utl::error FLW 22 [format "accumulators of line %d need %.0f um of the hub column's end" \
           $line $height]
       }
-      set accum_boxes [concat [list $table_strip $end_box] $outer_boxes]
+      set accum_boxes [concat [list $table_strip $end_box] $outer_boxes $channel_boxes]
     } else {
       set height [expr {$cy1 - $cy0 - 2 * $inset}]
       set accum_west [expr {max($bank_west, $bank_east - $rest / $height)}]

@@ -29,13 +29,36 @@ model: $(MURPHI_MODELS:%=$(MODEL_BUILD)/%)
 # ----------------------------------------------------------------------------
 # Fault variants, which must fail
 # ----------------------------------------------------------------------------
+# The passing runs hold one slot per line to stay within five minutes. With
+# one slot no queue holds a read when both lines offer, so the fault copies
+# are built with two slots (and four focal point numbers in the message
+# model), where the first counterexample is reached within seconds. The
+# step fault keeps one slot, as with two the run first ends on the wait
+# bound in M after 13 minutes.
+MODEL_FAULT_SIZE := -e 's/^\(  SLOTS *: \)1;/\12;/' \
+                    -e 's/^\(  SEQUENCES *: \)2;/\14;/'
+
 # Review finding R2: each line checks only its own count against the queue
 # occupancy. Both models must end in a replay queue overflow.
 # Counter fault: when both lines are accepted, the hub counter adds only the
 # members of the line that has the turn. Both models must fail the hub
 # counter invariant.
+# Shared fault: line 1's shared member is pushed as well as carried by line
+# 0's read. Both models must find a second copy of the read or a counter
+# that differs from its bank.
+# Split fault: the turn may accept one line of a pair. Both models must lose
+# or duplicate a read of the refused line.
+# Step fault: the step rule also waits for a line that is held for its window
+# or has no free slot. The pipeline model must find a line that waits without
+# bound.
+MODEL_SHARED_ERRORS := shared read takes one|has one copy|each hub counter|written twice
+MODEL_SPLIT_ERRORS  := shared read takes one|has one copy|belongs to|written twice|liveness|deadlock
+
 model-faults: $(MURPHI_MODELS:%=$(MODEL_BUILD)/%_r2) \
-              $(MURPHI_MODELS:%=$(MODEL_BUILD)/%_counter)
+              $(MURPHI_MODELS:%=$(MODEL_BUILD)/%_counter) \
+              $(MURPHI_MODELS:%=$(MODEL_BUILD)/%_shared) \
+              $(MURPHI_MODELS:%=$(MODEL_BUILD)/%_split) \
+              $(MODEL_BUILD)/tsu_pipeline_step
 	@set -e; for name in $(MURPHI_MODELS:%=%_r2); do \
 	  echo "model-faults: $$name"; \
 	  if $(MODEL_BUILD)/$$name > $(MODEL_BUILD)/$$name.log 2>&1; then \
@@ -58,16 +81,63 @@ model-faults: $(MURPHI_MODELS:%=$(MODEL_BUILD)/%_r2) \
 	  sed -n '/error trace/,$$p' $(MODEL_BUILD)/$$name.log | \
 	    grep -E '^Rule|error|failed' | head -20; \
 	done
+	@set -e; for name in $(MURPHI_MODELS:%=%_shared); do \
+	  echo "model-faults: $$name"; \
+	  if $(MODEL_BUILD)/$$name > $(MODEL_BUILD)/$$name.log 2>&1; then \
+	    echo "model-faults: $$name passed, expected a counterexample"; exit 1; \
+	  fi; \
+	  grep -qE '$(MODEL_SHARED_ERRORS)' $(MODEL_BUILD)/$$name.log || \
+	    { tail -20 $(MODEL_BUILD)/$$name.log; \
+	      echo "model-faults: $$name failed for another reason"; exit 1; }; \
+	  sed -n '/error trace/,$$p' $(MODEL_BUILD)/$$name.log | \
+	    grep -E '^Rule|error|failed' | head -20; \
+	done
+	@set -e; for name in $(MURPHI_MODELS:%=%_split); do \
+	  echo "model-faults: $$name"; \
+	  if $(MODEL_BUILD)/$$name > $(MODEL_BUILD)/$$name.log 2>&1; then \
+	    echo "model-faults: $$name passed, expected a counterexample"; exit 1; \
+	  fi; \
+	  grep -qE '$(MODEL_SPLIT_ERRORS)' $(MODEL_BUILD)/$$name.log || \
+	    { tail -20 $(MODEL_BUILD)/$$name.log; \
+	      echo "model-faults: $$name failed for another reason"; exit 1; }; \
+	  sed -n '/error trace/,$$p' $(MODEL_BUILD)/$$name.log | \
+	    grep -E '^Rule|error|failed' | head -20; \
+	done
+	@echo "model-faults: tsu_pipeline_step"
+	@if $(MODEL_BUILD)/tsu_pipeline_step > $(MODEL_BUILD)/tsu_pipeline_step.log 2>&1; then \
+	  echo "model-faults: tsu_pipeline_step passed, expected a counterexample"; exit 1; \
+	fi
+	@grep -q 'line waits too long for the other line' \
+	  $(MODEL_BUILD)/tsu_pipeline_step.log || \
+	  { tail -20 $(MODEL_BUILD)/tsu_pipeline_step.log; \
+	    echo "model-faults: tsu_pipeline_step failed for another reason"; exit 1; }
+	@sed -n '/error trace/,$$p' $(MODEL_BUILD)/tsu_pipeline_step.log | \
+	  grep -E '^Rule|error|failed' | head -20
 
 $(MODEL_BUILD)/%_r2.m: $(MODEL_DIR)/%.m
 	@mkdir -p $(MODEL_BUILD)
-	sed 's/^\(  PER_LINE_ACCEPT *: \)false;/\1true;/' $< > $@
+	sed $(MODEL_FAULT_SIZE) -e 's/^\(  PER_LINE_ACCEPT *: \)false;/\1true;/' $< > $@
 	grep -q '^  PER_LINE_ACCEPT *: true;' $@
 
 $(MODEL_BUILD)/%_counter.m: $(MODEL_DIR)/%.m
 	@mkdir -p $(MODEL_BUILD)
-	sed 's/^\(  HUB_COUNTS_TURN_ONLY *: \)false;/\1true;/' $< > $@
+	sed $(MODEL_FAULT_SIZE) -e 's/^\(  HUB_COUNTS_TURN_ONLY *: \)false;/\1true;/' $< > $@
 	grep -q '^  HUB_COUNTS_TURN_ONLY *: true;' $@
+
+$(MODEL_BUILD)/%_shared.m: $(MODEL_DIR)/%.m
+	@mkdir -p $(MODEL_BUILD)
+	sed $(MODEL_FAULT_SIZE) -e 's/^\(  SHARED_ALSO_PUSHED *: \)false;/\1true;/' $< > $@
+	grep -q '^  SHARED_ALSO_PUSHED *: true;' $@
+
+$(MODEL_BUILD)/%_split.m: $(MODEL_DIR)/%.m
+	@mkdir -p $(MODEL_BUILD)
+	sed $(MODEL_FAULT_SIZE) -e 's/^\(  PAIR_SPLIT *: \)false;/\1true;/' $< > $@
+	grep -q '^  PAIR_SPLIT *: true;' $@
+
+$(MODEL_BUILD)/tsu_pipeline_step.m: $(MODEL_DIR)/tsu_pipeline.m
+	@mkdir -p $(MODEL_BUILD)
+	sed 's/^\(  STEP_NO_EXCEPTIONS *: \)false;/\1true;/' $< > $@
+	grep -q '^  STEP_NO_EXCEPTIONS *: true;' $@
 
 # ----------------------------------------------------------------------------
 # Verifier build
@@ -84,4 +154,5 @@ $(MODEL_BUILD)/%: $(MODEL_BUILD)/%.c
 	$(CC) $(MODEL_CFLAGS) -o $@ $< -lpthread
 
 .PRECIOUS: $(MODEL_BUILD)/%.m $(MODEL_BUILD)/%.c $(MODEL_BUILD)/%_r2.m \
-           $(MODEL_BUILD)/%_counter.m
+           $(MODEL_BUILD)/%_counter.m $(MODEL_BUILD)/%_shared.m \
+           $(MODEL_BUILD)/%_split.m

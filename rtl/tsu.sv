@@ -82,6 +82,19 @@ module tsu
     .rst_out_n (rst_n)
   );
 
+  // The banks take the core reset from a synchronizer of their own, whose
+  // output reaches only the twelve banks' synchronizers. Through the core's
+  // reset tree, with thousands of sinks, the release reached the far banks
+  // a cycle late (run 030's global route).
+  logic bank_rst_n;
+
+  tsu_reset_sync u_bank_rst_sync (
+    .clk       (core_clk_root),
+    .rst_in_n  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (bank_rst_n)
+  );
+
   // Scan chains are stitched after placement
   assign scan_out = '0;
 
@@ -128,7 +141,6 @@ module tsu
       .lane_marker     (lane_marker_pin[lane]),
       .lane_valid      (lane_valid_pin[lane]),
       .core_clk        (core_clk_root),
-      .core_rst_n      (core_rst_n),
       .core_rst_sync_n (rst_n),
       .test_mode       (test_mode),
       .pop             (head_pop[lane]),
@@ -234,7 +246,8 @@ module tsu
       .BANK (bank)
     ) u_bank (
       .clk             (core_clk_root),
-      .rst_n           (rst_n),
+      .rst_n           (bank_rst_n),
+      .test_mode       (test_mode),
       .scan_en         (scan_en),
       .broadcast_valid (broadcast_valid),
       .broadcast_word  (broadcast_word),
@@ -363,6 +376,13 @@ module tsu
   logic [15:0]  write_data   [2][NUM_CHANNELS];
   logic [1:0]   write_late;
 
+  logic [1:0]   step_binding;
+  logic [2:0]   step_group  [2];
+  logic [15:0]  step_issued [2];
+  logic [1:0]   step_calm;
+  logic [1:0]   step_moving;
+  logic [1:0]   step_ready;
+
   for (genvar line = 0; line < LINES; line++) begin : gen_line
     logic        busy;
     logic [1:0]  profile;
@@ -457,7 +477,20 @@ module tsu
       .slot_next        (slot_next),
       .slot_take        (slot_take),
       .beat1_done       (beat1_done),
-      .late_seen        (late_seen)
+      .late_seen        (late_seen),
+      .output_stalled   (fp_valid[line] & ~fp_ready[line]),
+      .step_binding     (step_binding[line]),
+      .step_group       (step_group[line]),
+      .step_issued      (step_issued[line]),
+      .step_calm        (step_calm[line]),
+      .step_moving      (step_moving[line]),
+      .step_ready       (step_ready[line]),
+      .other_binding    (step_binding[1 - line]),
+      .other_group      (step_group[1 - line]),
+      .other_issued     (step_issued[1 - line]),
+      .other_calm       (step_calm[1 - line]),
+      .other_moving     (step_moving[1 - line]),
+      .other_ready      (step_ready[1 - line])
     );
 
     tsu_delay_accum u_delay_accum (

@@ -10,6 +10,7 @@ module tsu_bank
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
   input  logic         scan_en,
 
   // Write broadcast
@@ -71,14 +72,27 @@ module tsu_bank
   logic [31:0] port0_read_unused;
 
   // --------------------------------------------------------------------------
-  // Port enable
+  // Reset and port enable
   // --------------------------------------------------------------------------
+
+  // The core's reset is released into each bank through a synchronizer of
+  // its own, which sits with the bank, so that the release reaches the
+  // bank's registers from beside them rather than across the die.
+  logic        bank_rst_n;
+
+  tsu_reset_sync u_bank_reset_sync (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (bank_rst_n)
+  );
+
 
   // Port address, data and write-enable registers have no reset, and both
   // chip selects pass through this flop. A reset can then cut an access that
   // is already addressed but never moves its address or data.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge bank_rst_n) begin
+    if (!bank_rst_n) begin
       port_enable <= 1'b0;
     end
     else begin
@@ -130,8 +144,8 @@ module tsu_bank
   // Each member's bank is compared before the register, so the queue stage
   // starts from one match bit a member. The fields follow the hub's
   // register, which holds them between offers, without a load enable.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge bank_rst_n) begin
+    if (!bank_rst_n) begin
       offer_valid <= 2'b00;
     end
     else begin
@@ -222,7 +236,7 @@ module tsu_bank
   // once, which lands in a free entry.
   tsu_replay_queue u_replay_queue (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (bank_rst_n),
     .scan_en      (scan_en),
     .bypass       (~held),
     .push_valid   (push_valid),
@@ -236,8 +250,8 @@ module tsu_bank
   );
 
   // The hub's counter for this bank held the same value two cycles earlier
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge bank_rst_n) begin
+    if (!bank_rst_n) begin
       queue_occupancy <= '0;
     end
     else begin
@@ -302,15 +316,17 @@ module tsu_bank
 
   // Read data arrives after the falling edge, so this register has half a
   // period and sits beside the macro. A zero read leaves it as it was, and
-  // its tag keeps the stale word out of the crossbar.
+  // its tag keeps the stale word out of the crossbar. The other half is
+  // taken only for a word that line 1 shares with a different half.
   always_ff @(posedge clk) begin
     if (data_valid && !data_tag.zero) begin
       result <= data_half ? read_data[31:16] : read_data[15:0];
     end
+
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge bank_rst_n) begin
+    if (!bank_rst_n) begin
       access_valid <= 1'b0;
       data_valid   <= 1'b0;
       result_valid <= 1'b0;
@@ -344,12 +360,12 @@ module tsu_bank
   // two cycles ahead, and nothing returns from the bank. A copy that drifts
   // would overfill the queue or lose a read, so both are checked in every
   // cycle.
-  hub_copy: assert property (@(posedge clk) disable iff (!rst_n)
+  hub_copy: assert property (@(posedge clk) disable iff (!bank_rst_n)
     queue_occupancy == $past(hub_occupancy, 2))
     else $error("bank %0d occupancy %0d, hub counter %0d two cycles earlier",
                 BANK, queue_occupancy, $past(hub_occupancy, 2));
 
-  queue_depth: assert property (@(posedge clk) disable iff (!rst_n)
+  queue_depth: assert property (@(posedge clk) disable iff (!bank_rst_n)
     5'(queue_occupancy) + 5'(push_count) - 5'(grant_valid) <= 5'(QUEUE_DEPTH))
     else $error("bank %0d queue pushed past %0d entries", BANK, QUEUE_DEPTH);
 

@@ -12,7 +12,6 @@ module tsu_lane_rx (
 
   // Core side
   input  logic        core_clk,
-  input  logic        core_rst_n,
   input  logic        core_rst_sync_n,
   input  logic        test_mode,
   input  logic        pop,
@@ -25,7 +24,8 @@ module tsu_lane_rx (
 
   localparam int DEPTH = 16;
 
-  logic        lane_rst_n;
+  logic        core_up;
+  logic        rx_side_in_n;
   logic        rx_side_rst_n;
   logic        lane_catch_n;
 
@@ -54,26 +54,42 @@ module tsu_lane_rx (
   // Resets
   // --------------------------------------------------------------------------
 
-  // Either pin resets both sides of the lane. The rx side takes the reset
-  // through its own reset synchronizer. The core side catches it in
-  // u_core_reset_sync, which is asserted asynchronously, so that a pulse of
-  // any width is seen, and released two core edges after the pins. The
-  // 2-flop synchronizer u_lane_up_sync turns that into lane_up, and the core
-  // side's registers are cleared synchronously while lane_up is low. Their
-  // only asynchronous reset is the core's own, so no register of the core
-  // domain sees an edge of a lane reset inside a cycle.
-  assign lane_rst_n = rx_rst_n & core_rst_n;
+  // The lane pin resets both sides of the lane, and the core reset resets
+  // the rx side too. The rx side takes either through its own reset
+  // synchronizer. The core reset reaches it from core_up, a register of the
+  // lane's core side that the core's synchronized reset clears, so that the
+  // core_rst_n pin feeds only the core's own synchronizer and no path from
+  // it crosses the die. With test_mode high the pin alone passes, because
+  // core_up sits in a scan chain.
+  //
+  // The core side catches the lane pin in u_core_reset_sync, which is
+  // asserted asynchronously, so that a pulse of any width is seen, and
+  // released two core edges after the pin. The 2-flop synchronizer
+  // u_lane_up_sync turns that into lane_up, and the core side's registers
+  // are cleared synchronously while lane_up is low. Their only asynchronous
+  // reset is the core's own, so no register of the core domain sees an edge
+  // of a lane reset inside a cycle.
+  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      core_up <= 1'b0;
+    end
+    else begin
+      core_up <= 1'b1;
+    end
+  end
+
+  assign rx_side_in_n = rx_rst_n & (core_up | test_mode);
 
   tsu_reset_sync u_rx_reset_sync (
     .clk       (rx_clk),
-    .rst_in_n  (lane_rst_n),
+    .rst_in_n  (rx_side_in_n),
     .test_mode (test_mode),
     .rst_out_n (rx_side_rst_n)
   );
 
   tsu_reset_sync u_core_reset_sync (
     .clk       (core_clk),
-    .rst_in_n  (lane_rst_n),
+    .rst_in_n  (rx_rst_n),
     .test_mode (test_mode),
     .rst_out_n (lane_catch_n)
   );

@@ -60,7 +60,22 @@ module tsu_line_ctrl
   input  logic [1:0]  slot_next,
   output logic        slot_take,
   input  logic        beat1_done,
-  input  logic        late_seen
+  input  logic        late_seen,
+  input  logic        output_stalled,
+
+  // Step exchange with the other line
+  output logic        step_binding,
+  output logic [2:0]  step_group,
+  output logic [15:0] step_issued,
+  output logic        step_calm,
+  output logic        step_moving,
+  output logic        step_ready,
+  input  logic        other_binding,
+  input  logic [2:0]  other_group,
+  input  logic [15:0] other_issued,
+  input  logic        other_calm,
+  input  logic        other_moving,
+  input  logic        other_ready
 );
 
   typedef enum logic [2:0] {
@@ -139,6 +154,8 @@ module tsu_line_ctrl
   limit_reason_t limit_reason_q;
   logic          expired_q;
   logic          requested_q;
+  logic          hold_q;
+  logic          conflict_q;
 
   logic          bound;
   logic          start_accept;
@@ -241,11 +258,143 @@ module tsu_line_ctrl
   assign seed_addr = {profile_q, seed_count_q[5:0]};
 
   // ==========================================================================
+  // Step with the other line
+  // ==========================================================================
+
+  // Two running lines start their focal points in the same cycle, so that
+  // they offer the same group together and the arbiter takes them as a
+  // pair. A line at group 0 waits while the other line is in the middle of
+  // a focal point and moving. Lines bound to one marker also keep the same
+  // focal point, so that they read the same frames: a line up to MAX_LEAD
+  // focal points ahead, as after a stalled output, waits until the other
+  // has caught up. Lines further apart, which their window holds put there,
+  // keep their own focal points.
+  //
+  // Neither line waits while either has had its output stalled or a group
+  // held for its window within the last CALM_CYCLES. So neither line hangs
+  // on the other, and a line that a slow consumer or the write side holds
+  // back does not hold back the other.
+  //
+  // Each line sees the other one cycle late. A line that has just reached
+  // group 0 therefore waits one more cycle when the other is ready there,
+  // and lines whose groups were equal in the last cycle are in step.
+  //
+  // Lines on different focal points can meet the same banks in every focal
+  // point for a long time where their SLOPE is low. Line 0 then moves one
+  // focal point against line 1: after a focal point in which its offers
+  // were refused in SKIP_CONFLICTS cycles or more, it waits eight cycles
+  // before the next, while line 1 goes on. Lines that keep the same focal
+  // point never do this.
+  localparam logic signed [15:0] MAX_LEAD       = 16'sd7;
+  localparam int                 CALM_CYCLES    = 255;
+  localparam int                 SKIP_CONFLICTS = 2;
+
+  logic              start_wanted;
+  logic              step_wait;
+  logic [7:0]        calm_count;
+  logic              same_marker_q;
+  logic              binding_last_q;
+  logic              other_binding_q;
+  logic [2:0]        group_last_q;
+  logic [2:0]        other_group_q;
+  logic [15:0]       other_issued_q;
+  logic              other_moving_q;
+  logic              other_ready_q;
+  logic              other_calm_q;
+  logic signed [15:0] lead;
+  logic              ahead;
+  logic              in_step;
+  logic              near;
+  logic [2:0]        conflicts;
+  logic [3:0]        skip_left;
+  logic              skip;
+
+  assign start_wanted = (state_q == RUNNING) & (group_q == 3'd0) & slot_free
+                      & (issued_q != count_q) & ~abort_pending_q;
+
+  // Cycles since this line's output was last stalled or its group held
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      calm_count <= 8'd0;
+    end else if (output_stalled || hold_q) begin
+      calm_count <= 8'd0;
+    end else if (calm_count != 8'(CALM_CYCLES)) begin
+      calm_count <= calm_count + 8'd1;
+    end
+  end
+
+  assign step_binding = binding;
+  assign step_group   = group_q;
+  assign step_issued  = issued_q;
+  assign step_moving  = (state_q == RUNNING) & (group_q != 3'd0) & ~hold_q;
+  assign step_ready   = start_wanted;
+  assign step_calm    = calm_count == 8'(CALM_CYCLES);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      same_marker_q   <= 1'b0;
+      binding_last_q  <= 1'b0;
+      other_binding_q <= 1'b0;
+      group_last_q    <= 3'd0;
+      other_group_q   <= 3'd0;
+      other_issued_q  <= 16'd0;
+      other_moving_q  <= 1'b0;
+      other_ready_q   <= 1'b0;
+      other_calm_q    <= 1'b0;
+    end else begin
+      binding_last_q  <= binding;
+      other_binding_q <= other_binding;
+      if (binding_last_q | other_binding_q) begin
+        same_marker_q <= binding_last_q & other_binding_q;
+      end
+      group_last_q    <= group_q;
+      other_group_q   <= other_group;
+      other_issued_q  <= other_issued;
+      other_moving_q  <= other_moving;
+      other_ready_q   <= other_ready;
+      other_calm_q    <= other_calm;
+    end
+  end
+
+  assign lead    = $signed(issued_q - other_issued_q);
+  assign ahead   = same_marker_q & (lead > 16'sd0) & (lead <= MAX_LEAD);
+  assign in_step = group_last_q == other_group_q;
+
+  // Conflicts in the focal point being issued, and the skip after it
+  assign near = same_marker_q & (lead >= -MAX_LEAD) & (lead <= MAX_LEAD);
+  assign skip = (LINE == 0) & (other_moving_q | other_ready_q) & ~near
+              & (conflicts >= 3'(SKIP_CONFLICTS));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      conflicts <= 3'd0;
+      skip_left <= 4'd0;
+    end else begin
+      if (group_taken && group_q == 3'd7) begin
+        conflicts <= 3'd0;
+        skip_left <= skip ? 4'd8 : 4'd0;
+      end else begin
+        if (conflict_q && conflicts != 3'd7) begin
+          conflicts <= conflicts + 3'd1;
+        end
+        if (skip_left != 4'd0) begin
+          skip_left <= skip_left - 4'd1;
+        end
+      end
+    end
+  end
+
+  assign step_wait = (skip_left != 4'd0)
+                   | (step_calm & other_calm_q
+                      & ((ahead & (other_moving_q | other_ready_q))
+                       | (~in_step & (other_moving_q | (other_ready_q & (group_last_q != 3'd0))))));
+
+  // ==========================================================================
   // Focal points and groups
   // ==========================================================================
 
   assign group_valid = (state_q == RUNNING)
-                     & ((group_q != 3'd0) | (slot_free & (issued_q != count_q) & ~abort_pending_q));
+                     & ((group_q != 3'd0) | (start_wanted & ~step_wait));
   assign group_index = group_q;
   assign group_slot  = (group_q == 3'd0) ? slot_next : slot_q;
 
@@ -317,8 +466,6 @@ module tsu_line_ctrl
   // ==========================================================================
 
   logic first_update_q;
-  logic hold_q;
-  logic conflict_q;
   logic latency_active;
   logic elapsed_active;
 

@@ -38,9 +38,11 @@ module tsu_tb;
   localparam int STATE_ARMED = 1;
 
   // Ready patterns of the output streams
-  localparam int READY_HIGH   = 0;
-  localparam int READY_RANDOM = 1;
-  localparam int READY_LOW    = 2;
+  localparam int READY_HIGH     = 0;
+  localparam int READY_RANDOM   = 1;
+  localparam int READY_LOW      = 2;
+  localparam int READY_STALL    = 3;
+  localparam int READY_PERIODIC = 4;
 
   // Lane rates
   localparam int RATE_FULL  = 0;
@@ -377,6 +379,10 @@ module tsu_tb;
   int         ready_low_left [NUM_LINES];
   int         ready_percent [NUM_LINES];
   int         ready_long_low [NUM_LINES];
+  int         stall_after [NUM_LINES];
+  int         stall_length [NUM_LINES];
+  int         stall_period [NUM_LINES];
+  longint     start_cycle [NUM_LINES];
   bit         beat0_held [NUM_LINES];
   focal_t     beat0 [NUM_LINES];
   bit         stall_open [NUM_LINES];
@@ -389,6 +395,10 @@ module tsu_tb;
       ready_low_left[line] = 0;
       ready_percent[line]  = 70;
       ready_long_low[line] = 0;
+      stall_after[line]    = -1;
+      stall_length[line]   = 0;
+      stall_period[line]   = 1;
+      start_cycle[line]    = 0;
       beat0_held[line]     = 0;
       stall_open[line]     = 0;
     end
@@ -398,6 +408,18 @@ module tsu_tb;
     case (ready_mode[line])
       READY_HIGH: return 1;
       READY_LOW:  return 0;
+      READY_STALL: begin
+        if (stall_after[line] >= 0 && focal_seen[line].size() >= stall_after[line]) begin
+          ready_low_left[line] = stall_length[line];
+          stall_after[line]    = -1;
+        end
+        if (ready_low_left[line] > 0) begin
+          ready_low_left[line]--;
+          return 0;
+        end
+        return 1;
+      end
+      READY_PERIODIC: return (cycle - start_cycle[line]) % stall_period[line] >= stall_length[line];
       default: begin
         if (ready_low_left[line] > 0) begin
           ready_low_left[line]--;
@@ -410,6 +432,23 @@ module tsu_tb;
         return random_range(0, 99) < ready_percent[line];
       end
     endcase
+  endfunction
+
+  // fp_ready low for a number of cycles once the line has sent some focal
+  // points, and high otherwise
+  function automatic void stall_once(int line, int after, int cycles);
+    ready_mode[line]     = READY_STALL;
+    ready_low_left[line] = 0;
+    stall_after[line]    = after;
+    stall_length[line]   = cycles;
+  endfunction
+
+  // fp_ready low for the first cycles of every period, counted from the
+  // line's last START write
+  function automatic void stall_every(int line, int period, int cycles);
+    ready_mode[line]   = READY_PERIODIC;
+    stall_period[line] = period;
+    stall_length[line] = cycles;
   endfunction
 
   // Outputs are sampled at the falling edge, where fp_ready is also set for
@@ -722,8 +761,10 @@ module tsu_tb;
   task automatic start_lines(bit [1:0] lines);
     reg_write(ADDR_CONTROL, {30'h0, lines});
     for (int line = 0; line < NUM_LINES; line++)
-      if (lines[line])
+      if (lines[line]) begin
         void'(model.start(line, last_request_ns, last_ack_ns));
+        start_cycle[line] = cycle;
+      end
   endtask
 
   task automatic abort_lines(bit [1:0] lines);
@@ -959,18 +1000,25 @@ module tsu_tb;
   endfunction
 
   // One acquisition on both lines for the sustained rate: profile 0 of each
-  // table, one CONTROL write with both START bits, a marker and the frames
-  // that the lines read, fp_ready high. Checks the data and the line
-  // registers, prints each line's rate over focal points first to count - 1
-  // and returns them. With one profile on both lines, the lines must also
-  // run in step and have their offers refused in the same cycles.
+  // table, one CONTROL write with both START bits, then lead frames, a
+  // marker behind the given lane skew and the frames that the lines read.
+  // Checks the data and the line registers, and returns each line's rate
+  // over focal points first to count - 1. LINE_HOLD must not move over the
+  // timed focal points on the lines of hold_checked. With one profile on
+  // both lines, the lines must also run in step and have their offers
+  // refused in the same cycles.
   task automatic rate_case(string name, profile_t words0, profile_t words1, bit one_profile,
-                           int count, int first,
-                           output real rate [NUM_LINES], output bit [31:0] conflict [NUM_LINES]);
+                           int count, int first, int lead, int skew [NUM_LANES],
+                           output real rate [NUM_LINES], output bit [31:0] conflict [NUM_LINES],
+                           input bit [1:0] hold_checked = 2'b11);
     focal_t     seen [NUM_LINES][$];
     tsu_ref_run run;
     int         frames;
     int         latency;
+    real        start_ns;
+    bit [1:0]   sampled;
+    bit [31:0]  hold_before [NUM_LINES];
+    bit [31:0]  hold_after [NUM_LINES];
 
     load_profile(0, 0, words0);
     load_profile(1, 0, words1);
@@ -981,7 +1029,22 @@ module tsu_tb;
       frames = tsu_tb_profiles::frames_read(words1, count);
 
     start_lines(2'b11);
-    queue_marker_frames(frames + 4);
+    queue_frames(lead);
+    queue_acquisition(frames + 4, skew);
+
+    // HOLD as the timed focal points of each line enter the pipeline
+    sampled  = 0;
+    start_ns = $realtime;
+    while (sampled != 2'b11) begin
+      for (int line = 0; line < NUM_LINES; line++)
+        if (!sampled[line]
+            && (focal_seen[line].size() >= first - 2 || $realtime - start_ns >= 200000.0)) begin
+          reg_read(ADDR_HOLD + 8 * line, hold_before[line]);
+          sampled[line] = 1;
+        end
+      @(posedge core_clk);
+    end
+
     wait_line_done(0, 200000.0);
     wait_line_done(1, 200000.0);
     wait_lanes_idle();
@@ -993,10 +1056,18 @@ module tsu_tb;
       check_line_registers(line, run, count);
       check_line_timing(line, seen[line], latency);
       reg_read(ADDR_CONFLICT + 8 * line, conflict[line]);
+      reg_read(ADDR_HOLD + 8 * line, hold_after[line]);
       rate[line] = rate_of(seen[line], first, count - 1);
-      $display("%s: line %0d: %0.3f cycles per focal point over focal points %0d to %0d, LINE_CONFLICT %0d",
-               name, line, rate[line], first, count - 1, conflict[line]);
     end
+    $display("%s: %0.3f and %0.3f cycles per focal point over focal points %0d to %0d, LINE_CONFLICT %0d and %0d",
+             name, rate[0], rate[1], first, count - 1, conflict[0], conflict[1]);
+
+    // A window hold in the timed span would measure the lanes, not the banks
+    for (int line = 0; line < NUM_LINES; line++)
+      if (hold_checked[line] && hold_after[line] != hold_before[line])
+        fail($sformatf("%s: line %0d: LINE_HOLD went from %0d to %0d over the timed focal points",
+                       name, line, hold_before[line], hold_after[line]));
+
     if (one_profile) begin
       check_in_step(name, seen[0], seen[1]);
       if (conflict[0] != conflict[1])
@@ -1011,9 +1082,12 @@ module tsu_tb;
   // ==========================================================================
 
   // Sustained traffic at the ends of the gradient range, for throughput and
-  // for the activity of the power analysis. Then steep gradients of both
-  // signs with one profile on both lines, and nearby profiles, for the rate
-  // alone.
+  // for the activity of the power analysis. Then, for the rate alone, steep
+  // gradients of both signs with one profile on both lines, nearby profiles,
+  // nearby gradients at a low slope across lane skews and marker frames,
+  // one profile on both lines after an output stall of line 1, two
+  // unrelated gradients, and one line held back by the write side or by a
+  // slow consumer, where only the other line is judged.
   task automatic test_workload();
     localparam int COUNT = 640;
     localparam int FIRST = 128;
@@ -1030,7 +1104,22 @@ module tsu_tb;
     tsu_ref_run run;
     int        latency;
     bit [31:0] hold;
+    int        aligned [NUM_LANES];
+    string     name;
+    profile_t  nearby0;
+    profile_t  nearby1;
+    profile_t  unrelated0;
+    profile_t  unrelated1;
+    profile_t  free_line;
+    profile_t  frame_bound;
+    int        nearby_lead [5] = '{0, 1, 0, 5, 9};
+    int        nearby_skew [5][NUM_LANES] = '{'{0, 0, 0, 0}, '{0, 0, 0, 0}, '{1, 3, 7, 6},
+                                              '{5, 7, 3, 2}, '{2, 6, 4, 5}};
+    int        stall_lengths [5] = '{15, 18, 22, 15, 22};
+    int        stall_skew [5][NUM_LANES] = '{'{0, 0, 0, 0}, '{0, 0, 0, 0}, '{0, 0, 0, 0},
+                                             '{3, 0, 6, 1}, '{7, 2, 0, 4}};
 
+    aligned = '{default: 0};
     profile_a = tsu_tb_profiles::steered(-3.0, 8.0, 7.0, 1.2, 40);
     profile_b = tsu_tb_profiles::steered(3.0, 8.0, 7.0, 1.2, -40);
     load_profile(0, 1, profile_a);
@@ -1071,22 +1160,68 @@ module tsu_tb;
     // N: steep negative gradient, one profile on both lines
     steep_n = tsu_tb_profiles::ramp(-181, 31, 0.75, 32'h11F9_0000);
     steep_p = tsu_tb_profiles::ramp(182, 0, 7.375, 32'h1695_0000);
-    rate_case("case N", steep_n, steep_n, 1, 300, 100, rates, conflicts);
+    rate_case("case N", steep_n, steep_n, 1, 300, 100, 0, aligned, rates, conflicts);
     check_rate("case N", rates, RATE_LIMIT, worst);
 
     // P: steep positive gradient, one profile on both lines
-    rate_case("case P", steep_p, steep_p, 1, 300, 100, rates, conflicts);
+    rate_case("case P", steep_p, steep_p, 1, 300, 100, 0, aligned, rates, conflicts);
     check_rate("case P", rates, RATE_LIMIT, worst);
 
     // G: gradients one 1/64 step apart
     rate_case("case G", steep_n, tsu_tb_profiles::ramp(-182, 31, 0.75, 32'h11F9_0000), 0, 200, 60,
-              rates, conflicts);
+              0, aligned, rates, conflicts);
     check_rate("case G", rates, RATE_LIMIT, worst);
 
     // H: start phases half a sample apart
     rate_case("case H", steep_p, tsu_tb_profiles::ramp(182, 0, 7.875, 32'h1695_0000), 0, 200, 60,
-              rates, conflicts);
+              0, aligned, rates, conflicts);
     check_rate("case H", rates, RATE_LIMIT, worst);
+
+    // L: gradients of 46/64 and 45/64 at SLOPE 0.484. The read pattern
+    // moves by less than half a sample a focal point, so one bank stays the
+    // heaviest for many focal points. Conflicts depend on the lane timing
+    // and the marker frame, so several of each are run.
+    nearby0 = tsu_tb_profiles::ramp(46, 0, 8.8125, 32'h07BE_0000);
+    nearby1 = tsu_tb_profiles::ramp(45, 0, 8.8125, 32'h07BE_0000);
+    foreach (nearby_lead[i]) begin
+      name = $sformatf("case L%0d, skew %s, lead %0d", i, offset_text(nearby_skew[i]), nearby_lead[i]);
+      rate_case(name, nearby0, nearby1, 0, 200, 60, nearby_lead[i], nearby_skew[i], rates, conflicts);
+      check_rate(name, rates, RATE_LIMIT, worst);
+    end
+
+    // S: one profile on both lines, with fp_ready[1] low for a while once
+    // line 1 has sent 20 focal points. The lines are out of step after the
+    // stall, so they no longer share reads.
+    foreach (stall_lengths[i]) begin
+      name = $sformatf("case S%0d, stall %0d, skew %s", i, stall_lengths[i], offset_text(stall_skew[i]));
+      stall_once(1, 20, stall_lengths[i]);
+      rate_case(name, steep_n, steep_n, 0, 300, 100, 0, stall_skew[i], rates, conflicts);
+      ready_mode[1] = READY_HIGH;
+      check_rate(name, rates, RATE_LIMIT, worst);
+    end
+
+    // U: gradients of 51/64 and -185/64, unrelated, at SLOPE 0.689
+    unrelated0 = tsu_tb_profiles::ramp(51, 0, 0.625, tsu_tb_profiles::step_word(0.689, 0));
+    unrelated1 = tsu_tb_profiles::ramp(-185, 0, 100.625, tsu_tb_profiles::step_word(0.689, 0));
+    rate_case("case U", unrelated0, unrelated1, 0, 300, 100, 0, aligned, rates, conflicts);
+    check_rate("case U", rates, RATE_LIMIT, worst);
+
+    // F: line 1 needs a new frame every focal point, so the write side
+    // holds it for its window in every focal point and it runs at the frame
+    // rate, about 10.5 cycles. Line 0 must keep its own rate. LINE_HOLD of
+    // line 1 moves by design and is checked on line 0 alone.
+    free_line   = tsu_tb_profiles::ramp(20, 0, 4.0, tsu_tb_profiles::step_word(0.5, 0));
+    frame_bound = tsu_tb_profiles::ramp(0, 0, 4.0, tsu_tb_profiles::step_word(2.0, 0));
+    rate_case("case F, line 0 judged", free_line, frame_bound, 0, 300, 100, 0, aligned, rates, conflicts,
+              2'b01);
+    check_line_rate("case F", 0, rates, RATE_LIMIT, worst);
+
+    // Q: one profile on both lines, fp_ready[0] low for 48 cycles in every
+    // 160. Line 1 must keep its own rate.
+    stall_every(0, 160, 48);
+    rate_case("case Q, line 1 judged", steep_n, steep_n, 0, 300, 100, 0, aligned, rates, conflicts);
+    ready_mode[0] = READY_HIGH;
+    check_line_rate("case Q", 1, rates, RATE_LIMIT, worst);
 
     $display("FIGURE focal_cycles %0.3f", worst);
   endtask
@@ -1102,6 +1237,19 @@ module tsu_tb;
                      name, worse, limit));
     if (worse > worst)
       worst = worse;
+  endfunction
+
+  // One line of an acquisition against the limit, where the other line is
+  // held back by design
+  function automatic void check_line_rate(string name, int line, real rate [NUM_LINES], real limit,
+                                          ref real worst);
+    if (rate[line] < 0.0)
+      fail($sformatf("%s: line %0d did not send the focal points of its rate", name, line));
+    else if (rate[line] > limit)
+      fail($sformatf("%s: %0.3f cycles per focal point on line %0d, the limit is %0.1f",
+                     name, rate[line], line, limit));
+    if (rate[line] > worst)
+      worst = rate[line];
   endfunction
 
   task automatic check_conflict_free(int line, tsu_ref_run run, focal_t seen [$], output int latency);
@@ -1244,9 +1392,135 @@ module tsu_tb;
     reset_block();
   endtask
 
+  // Offsets of 0 to 3 frames from the marker of each line, so that group g
+  // of both lines, offered together, takes eight different banks
+  function automatic bit paired_offsets(int number0, int number1, ref int offset0 [NUM_CHANNELS],
+                                        ref int offset1 [NUM_CHANNELS]);
+    bit used [NUM_BANKS];
+    bit clash;
+    bit found;
+    int bank;
+    for (int g = 0; g < NUM_CHANNELS / 4; g++) begin
+      found = 0;
+      for (int code = 0; code < (1 << 16) && !found; code++) begin
+        used  = '{default: 0};
+        clash = 0;
+        for (int i = 0; i < 8 && !clash; i++) begin
+          bank = tsu_tb_profiles::bank_of(4 * g + i % 4,
+                                          (i < 4 ? number0 : number1) + ((code >> (2 * i)) & 3));
+          clash = used[bank];
+          used[bank] = 1;
+        end
+        if (!clash) begin
+          for (int i = 0; i < 4; i++) begin
+            offset0[4 * g + i] = (code >> (2 * i)) & 3;
+            offset1[4 * g + i] = (code >> (2 * i + 8)) & 3;
+          end
+          found = 1;
+        end
+      end
+      if (!found)
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  // Line 0 bound to one marker and line 1, started after it, bound to the
+  // next, GAP_FRAMES later. Line 0 is then a few focal points ahead, and as
+  // the lines are on different markers it must not wait for line 1 to catch
+  // up. Both lines read only frames written long before, so neither is held
+  // for its window, and no group of the two lines shares a bank.
+  task automatic later_marker_case();
+    localparam int COUNT       = 60;
+    localparam int GAP_FRAMES  = 4;
+    localparam int LEAD_LIMIT  = 7;
+    localparam int MAX_SPACING = 20;
+    int         offset0 [NUM_CHANNELS];
+    int         offset1 [NUM_CHANNELS];
+    int         number0;
+    int         lead;
+    int         reports;
+    real        marker_before;
+    focal_t     seen [NUM_LINES][$];
+    tsu_ref_run run;
+    bit [31:0]  hold [NUM_LINES];
+    bit [31:0]  conflict [NUM_LINES];
+    longint     spacing;
+
+    number0 = next_marker_number();
+    if (!paired_offsets(number0, (number0 + GAP_FRAMES) % FRAME_COUNT, offset0, offset1))
+      fail("later marker: no offsets put group g of both lines in eight banks");
+    load_profile(0, 1, tsu_tb_profiles::frames(offset0, 0.0));
+    load_profile(1, 1, tsu_tb_profiles::frames(offset1, 0.0));
+    configure_line(0, 1, COUNT);
+    configure_line(1, 1, COUNT);
+
+    // Line 1 armed between the two markers. START goes out right after the
+    // first marker, because the write and the seeding of line 1 alone last
+    // longer than seven focal points of line 0. The second marker sets the
+    // limit of line 0, so line 0 reads only frames before it.
+    marker_before = model.marker_ns;
+    start_lines(2'b01);
+    queue_marker_frames(GAP_FRAMES);
+    while (model.marker_ns == marker_before)
+      @(posedge core_clk);
+    while ($realtime < model.marker_ns + model.start_margin_ns)
+      @(posedge core_clk);
+    start_lines(2'b10);
+    queue_marker_frames(8);
+
+    wait_line_done(0, 50000.0);
+    wait_line_done(1, 50000.0);
+    wait_lanes_idle();
+    for (int line = 0; line < NUM_LINES; line++) begin
+      run = model.newest(line);
+      seen[line] = focal_seen[line];
+      check_run(line, run, COUNT);
+      check_line_registers(line, run, COUNT);
+      reg_read(ADDR_HOLD + 8 * line, hold[line]);
+      reg_read(ADDR_CONFLICT + 8 * line, conflict[line]);
+      if (hold[line] != 0)
+        fail($sformatf("later marker: line %0d: LINE_HOLD %0d on frames written before they are read",
+                       line, hold[line]));
+    end
+    if (seen[0].size() == 0 || seen[1].size() == 0)
+      return;
+
+    // Lead of line 0 as line 1 sends its first focal point
+    lead = 0;
+    foreach (seen[0][k])
+      if (seen[0][k].cycle1 < seen[1][0].cycle1)
+        lead++;
+    $display("later marker: line 0 %0d focal points ahead, LINE_CONFLICT %0d and %0d",
+             lead, conflict[0], conflict[1]);
+    if (lead < 1 || lead > LEAD_LIMIT)
+      fail($sformatf("later marker: line 0 was %0d focal points ahead, the case needs 1 to %0d",
+                     lead, LEAD_LIMIT));
+
+    // A focal point takes eight cycles, and a line at group 0 waits at most
+    // eight more for the other line's focal point and its start. Waiting for
+    // line 1 to catch up would add eight cycles for every focal point of the
+    // lead.
+    reports = 0;
+    for (int k = 1; k < seen[0].size(); k++) begin
+      spacing = seen[0][k].cycle1 - seen[0][k - 1].cycle1;
+      if (spacing > MAX_SPACING) begin
+        reports++;
+        if (reports <= 3)
+          fail($sformatf("later marker: line 0: beat 1 of focal point %0d %0d cycles after the last, at most %0d",
+                         k, spacing, MAX_SPACING));
+      end
+    end
+    if (reports > 3)
+      fail($sformatf("later marker: line 0: %0d more focal points spaced beyond %0d cycles",
+                     reports - 3, MAX_SPACING));
+    check_status("later marker");
+  endtask
+
   // Both lines on one profile. Then one profile whose first focal point
   // waits for its frames, where the lines must stay in step after the
-  // window hold, and a record of two nearby profiles at a low slope.
+  // window hold. Last, lines bound to different markers, where the line
+  // ahead keeps its own focal points.
   task automatic test_same_profile();
     profile_t   words;
     int         offset [NUM_CHANNELS];
@@ -1255,8 +1529,6 @@ module tsu_tb;
     int         latency;
     bit [31:0]  hold;
     bit [31:0]  conflict;
-    real        rates [NUM_LINES];
-    bit [31:0]  conflicts [NUM_LINES];
 
     words = tsu_tb_profiles::steered(2.5, 6.0, 6.0, 1.8, 30);
     load_profile(0, 2, words);
@@ -1302,14 +1574,9 @@ module tsu_tb;
     end
     check_in_step("line offset after a hold", seen[0], seen[1]);
     check_status("line offset after a hold");
+    wait_lanes_idle();
 
-    // Gradients of 46/64 and 45/64 at SLOPE 0.484, a known limit: recorded,
-    // not judged
-    rate_case("nearby low slope",
-              tsu_tb_profiles::ramp(46, 0, 8.8125, 32'h07BE_0000),
-              tsu_tb_profiles::ramp(45, 0, 8.8125, 32'h07BE_0000), 0, 200, 60, rates, conflicts);
-    $display("RECORD nearby_low_slope rate0=%0.3f rate1=%0.3f conflict0=%0d conflict1=%0d first=60 last=199",
-             rates[0], rates[1], conflicts[0], conflicts[1]);
+    later_marker_case();
   endtask
 
   // Every read of both lines in one bank

@@ -3,23 +3,32 @@
 -- ----------------------------------------------------------------------------
 
 -- Left out: twelve banks, queues of eight, three slots and 32 channels (two
--- banks, queues of two, two slots and one group of two channels here). The
+-- banks, queues of four, one slot and one group of two channels here). The
 -- age limit, LATE, LIMIT, EXPIRED and ALIGN_LOST are not modelled, because
--- zero and late reads take the path of normal reads. Cycle timing is left
--- to the pipeline model, and each link holds one message.
+-- zero and late reads take the path of normal reads. Cycle timing and the
+-- step rule are left to the pipeline model, and each link holds one message.
+-- An offer carries a group index of its own choice, so that two offers may
+-- or may not form a pair.
 
 const
   LINES           : 2;
   BANKS           : 2;
-  QUEUE_DEPTH     : 2;
-  SLOTS           : 2;
+  -- A pair that sends all four members to one bank fits only an empty
+  -- queue of four, as eight fits two groups of four.
+  QUEUE_DEPTH     : 4;
+  SLOTS           : 1;
   CHANNELS        : 2;
-  SEQUENCES       : 4;
+  SEQUENCES       : 2;
+  GROUP_INDICES   : 2;
 
   -- Set only by the fault runs. The first must end in a queue overflow, the
-  -- second in a hub counter that differs from its bank.
-  PER_LINE_ACCEPT : false;
+  -- second in a hub counter that differs from its bank. In the third a
+  -- shared member of line 1 is also pushed, and in the fourth the turn may
+  -- split a pair.
+  PER_LINE_ACCEPT      : false;
   HUB_COUNTS_TURN_ONLY : false;
+  SHARED_ALSO_PUSHED   : false;
+  PAIR_SPLIT           : false;
 
 type
   line_t     : 0..LINES-1;
@@ -27,6 +36,7 @@ type
   slot_t     : 0..SLOTS-1;
   channel_t  : 0..CHANNELS-1;
   sequence_t : 0..SEQUENCES-1;
+  group_t    : 0..GROUP_INDICES-1;
   entry_t    : 0..QUEUE_DEPTH-1;
   credit_t   : 0..SLOTS;
   count_t    : 0..LINES*CHANNELS;
@@ -36,17 +46,25 @@ type
 
   line_state_t : enum { LINE_IDLE, LINE_TAKING, LINE_OFFERED };
 
+  -- A shared read of line 0 also carries line 1's slot (rider)
   request_t : record
-    line     : line_t;
-    slot     : slot_t;
-    channel  : channel_t;
-    sequence : sequence_t;
+    line           : line_t;
+    slot           : slot_t;
+    channel        : channel_t;
+    sequence       : sequence_t;
+    rider          : boolean;
+    rider_slot     : slot_t;
+    rider_sequence : sequence_t;
   end;
 
+  -- same is set only by line 1, whose members then read line 0's samples
+  -- wherever the banks agree
   offer_t : record
     full     : boolean;
     slot     : slot_t;
     sequence : sequence_t;
+    group    : group_t;
+    same     : boolean;
     bank     : array [channel_t] of bank_t;
   end;
 
@@ -58,10 +76,13 @@ type
 
   -- Accepted offer of one line as a bank sees it
   member_offer_t : record
-    valid    : boolean;
-    slot     : slot_t;
-    sequence : sequence_t;
-    member   : array [channel_t] of boolean;
+    valid          : boolean;
+    slot           : slot_t;
+    sequence       : sequence_t;
+    member         : array [channel_t] of boolean;
+    shared         : array [channel_t] of boolean;
+    rider_slot     : slot_t;
+    rider_sequence : sequence_t;
   end;
 
   -- Offer broadcast to one bank for one arbiter cycle
@@ -70,10 +91,12 @@ type
     offer : array [line_t] of member_offer_t;
   end;
 
+  -- A shared result stays on its link until both lines have taken it
   result_t : record
     full    : boolean;
     request : request_t;
     data    : sequence_t;
+    pending : array [line_t] of boolean;
   end;
 
   queue_t : record
@@ -144,10 +167,39 @@ begin
   end;
 end;
 
+-- Pairs and shared members
+function paired() : boolean;
+begin
+  return offer[0].full & offer[1].full & offer[0].group = offer[1].group;
+end;
+
+function shared(channel : channel_t) : boolean;
+begin
+  return paired() & offer[1].same &
+         offer[0].bank[channel] = offer[1].bank[channel];
+end;
+
+-- Line 1's members that take a queue entry. The room of a pair counts its
+-- shared members at once here, where the RTL counts them from the pair's
+-- second cycle.
+function line1_count(bank : bank_t) : count_t;
+var count : count_t;
+begin
+  count := 0;
+  if offer[1].full then
+    for channel : channel_t do
+      if offer[1].bank[channel] = bank & !shared(channel) then
+        count := count + 1;
+      end;
+    end;
+  end;
+  return count;
+end;
+
 function both_fit() : boolean;
 begin
   return forall bank : bank_t do
-    hub_count[bank] + offer_count(0, bank) + offer_count(1, bank)
+    hub_count[bank] + offer_count(0, bank) + line1_count(bank)
       <= QUEUE_DEPTH
   end;
 end;
@@ -184,10 +236,16 @@ function broadcast_request(bank : bank_t; line : line_t;
                            channel : channel_t) : request_t;
 var request : request_t;
 begin
+  undefine request;
   request.line := line;
   request.slot := broadcast[bank].offer[line].slot;
   request.channel := channel;
   request.sequence := broadcast[bank].offer[line].sequence;
+  request.rider := line = 0 & broadcast[bank].offer[0].shared[channel];
+  if request.rider then
+    request.rider_slot := broadcast[bank].offer[0].rider_slot;
+    request.rider_sequence := broadcast[bank].offer[0].rider_sequence;
+  end;
   return request;
 end;
 
@@ -228,6 +286,10 @@ begin
   result[bank].full := true;
   result[bank].request := request;
   result[bank].data := request.sequence;
+  for line : line_t do
+    result[bank].pending[line] := line = request.line |
+                                  (line = 1 & request.rider);
+  end;
 end;
 
 procedure clear_member_offer(var register : member_offer_t);
@@ -236,6 +298,9 @@ begin
   undefine register.slot;
   undefine register.sequence;
   undefine register.member;
+  undefine register.shared;
+  undefine register.rider_slot;
+  undefine register.rider_sequence;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -256,6 +321,8 @@ begin
     offer[line].full := false;
     undefine offer[line].slot;
     undefine offer[line].sequence;
+    undefine offer[line].group;
+    undefine offer[line].same;
     undefine offer[line].bank;
     accepted[line] := false;
     take[line].full := false;
@@ -274,6 +341,7 @@ begin
     result[bank].full := false;
     undefine result[bank].request;
     undefine result[bank].data;
+    undefine result[bank].pending;
   end;
   turn := 0;
 end;
@@ -297,15 +365,20 @@ ruleset line : line_t do
   end;
 
   -- Offer the group once the slot is held, with any bank for each request
-  ruleset first : bank_t; second : bank_t do
+  ruleset first : bank_t; second : bank_t; group : group_t;
+          same : boolean do
     rule "line offers a group"
       line_unit[line].state = LINE_TAKING & !take[line].full &
-      !offer[line].full
+      !offer[line].full & (line = 0 -> !same)
     ==>
     begin
       offer[line].full := true;
       offer[line].slot := slot_of(line_unit[line].sequence);
       offer[line].sequence := line_unit[line].sequence;
+      offer[line].group := group;
+      if line = 1 then
+        offer[1].same := same;
+      end;
       offer[line].bank[0] := first;
       offer[line].bank[1] := second;
       line_unit[line].state := LINE_OFFERED;
@@ -347,6 +420,7 @@ rule "arbiter cycle"
 ==>
 var
   take_line : array [line_t] of boolean;
+  shares    : array [channel_t] of boolean;
   arriving  : count_t;
 begin
 
@@ -355,10 +429,17 @@ begin
     for line : line_t do
       take_line[line] := offer[line].full & line_fits(line);
     end;
+    if paired() & !(take_line[0] & take_line[1]) then
+      take_line[0] := false;
+      take_line[1] := false;
+    end;
   elsif offer[0].full & offer[1].full then
     if both_fit() then
       take_line[0] := true;
       take_line[1] := true;
+    elsif paired() & !PAIR_SPLIT then
+      take_line[0] := false;
+      take_line[1] := false;
     elsif line_fits(turn) then
       take_line[turn] := true;
       take_line[1 - turn] := false;
@@ -374,22 +455,48 @@ begin
   end;
 
   -- Offer broadcast and hub counters. A bank with no queued read and no
-  -- member gets no message, because its cycle would change nothing.
+  -- member gets no message, because its cycle would change nothing. Line
+  -- 1's shared members ride on line 0's and are neither sent nor counted.
+  for channel : channel_t do
+    shares[channel] := shared(channel);
+  end;
   for bank : bank_t do
     arriving := 0;
     broadcast[bank].full := hub_count[bank] > 0;
     for line : line_t do
       if take_line[line] & offer_count(line, bank) > 0 then
-        broadcast[bank].full := true;
         broadcast[bank].offer[line].valid := true;
         broadcast[bank].offer[line].slot := offer[line].slot;
         broadcast[bank].offer[line].sequence := offer[line].sequence;
         for channel : channel_t do
           broadcast[bank].offer[line].member[channel] :=
-            offer[line].bank[channel] = bank;
+            offer[line].bank[channel] = bank &
+            !(line = 1 & shares[channel] & !SHARED_ALSO_PUSHED);
+          if broadcast[bank].offer[line].member[channel] then
+            broadcast[bank].full := true;
+          end;
+        end;
+        if line = 0 then
+          for channel : channel_t do
+            broadcast[bank].offer[0].shared[channel] :=
+              broadcast[bank].offer[0].member[channel] & shares[channel];
+          end;
+          if exists channel : channel_t do
+               broadcast[bank].offer[0].shared[channel] end then
+            broadcast[bank].offer[0].rider_slot := offer[1].slot;
+            broadcast[bank].offer[0].rider_sequence := offer[1].sequence;
+          end;
+        end;
+        if !(exists channel : channel_t do
+               broadcast[bank].offer[line].member[channel] end) then
+          clear_member_offer(broadcast[bank].offer[line]);
         end;
         if !(HUB_COUNTS_TURN_ONLY & take_line[1 - line] & line != turn) then
-          arriving := arriving + offer_count(line, bank);
+          if line = 0 then
+            arriving := arriving + offer_count(0, bank);
+          else
+            arriving := arriving + line1_count(bank);
+          end;
         end;
       end;
     end;
@@ -404,6 +511,8 @@ begin
       offer[line].full := false;
       undefine offer[line].slot;
       undefine offer[line].sequence;
+      undefine offer[line].group;
+      undefine offer[line].same;
       undefine offer[line].bank;
     end;
   end;
@@ -466,27 +575,40 @@ ruleset line : line_t do
     undefine take[line].sequence;
   end;
 
+  -- Line 1 takes a shared result into the slot that the tag carries for it.
+  -- The sample is the one line 0 asked for, and the sharing rule makes it
+  -- equal to line 1's, so the check compares the rider's focal point.
   ruleset bank : bank_t do
     rule "assembly receives a result"
-      result[bank].full & result[bank].request.line = line
+      result[bank].full & result[bank].pending[line]
     ==>
-    var slot : slot_t; channel : channel_t;
+    var slot : slot_t; channel : channel_t; sequence : sequence_t;
     begin
-      slot := result[bank].request.slot;
       channel := result[bank].request.channel;
+      if line = result[bank].request.line then
+        slot := result[bank].request.slot;
+        sequence := result[bank].data;
+      else
+        slot := result[bank].request.rider_slot;
+        sequence := result[bank].request.rider_sequence;
+      end;
       if !assembly[line].slot[slot].owned then
         error "result for a free slot";
       end;
-      if assembly[line].slot[slot].sequence != result[bank].data then
+      if assembly[line].slot[slot].sequence != sequence then
         error "result data from another focal point";
       end;
       if assembly[line].slot[slot].filled[channel] then
         error "channel written twice";
       end;
       assembly[line].slot[slot].filled[channel] := true;
-      result[bank].full := false;
-      undefine result[bank].request;
-      undefine result[bank].data;
+      result[bank].pending[line] := false;
+      if !result[bank].pending[0] & !result[bank].pending[1] then
+        result[bank].full := false;
+        undefine result[bank].request;
+        undefine result[bank].data;
+        undefine result[bank].pending;
+      end;
     end;
   end;
 
@@ -532,6 +654,19 @@ invariant "each hub counter equals its bank occupancy after the broadcast"
 -- ----------------------------------------------------------------------------
 -- Ownership and data
 -- ----------------------------------------------------------------------------
+-- The read names this slot and channel for the line, as its own or as rider
+function carries(request : request_t; line : line_t; slot : slot_t;
+                 channel : channel_t) : boolean;
+begin
+  if request.channel != channel then
+    return false;
+  end;
+  if request.line = line & request.slot = slot then
+    return true;
+  end;
+  return line = 1 & request.rider & request.rider_slot = slot;
+end;
+
 function copies(line : line_t; slot : slot_t; channel : channel_t) : 0..8;
 var count : 0..8;
 begin
@@ -542,9 +677,7 @@ begin
   for bank : bank_t do
     for entry : entry_t do
       if entry < queue[bank].occupancy then
-        if queue[bank].entry[entry].line = line &
-           queue[bank].entry[entry].slot = slot &
-           queue[bank].entry[entry].channel = channel then
+        if carries(queue[bank].entry[entry], line, slot, channel) then
           count := count + 1;
         end;
       end;
@@ -555,10 +688,15 @@ begin
         count := count + 1;
       end;
     end;
+    if line = 1 & broadcast[bank].full & broadcast[bank].offer[0].valid then
+      if broadcast[bank].offer[0].shared[channel] &
+         broadcast[bank].offer[0].rider_slot = slot then
+        count := count + 1;
+      end;
+    end;
     if result[bank].full then
-      if result[bank].request.line = line &
-         result[bank].request.slot = slot &
-         result[bank].request.channel = channel then
+      if result[bank].pending[line] &
+         carries(result[bank].request, line, slot, channel) then
         count := count + 1;
       end;
     end;
@@ -566,11 +704,38 @@ begin
   return count;
 end;
 
-function owns(request : request_t) : boolean;
+function owns_own(request : request_t) : boolean;
 begin
   return assembly[request.line].slot[request.slot].owned &
          assembly[request.line].slot[request.slot].sequence = request.sequence &
          !assembly[request.line].slot[request.slot].filled[request.channel];
+end;
+
+function owns_rider(request : request_t) : boolean;
+begin
+  return assembly[1].slot[request.rider_slot].owned &
+         assembly[1].slot[request.rider_slot].sequence =
+           request.rider_sequence &
+         !assembly[1].slot[request.rider_slot].filled[request.channel];
+end;
+
+function owns(request : request_t) : boolean;
+begin
+  return owns_own(request) & (request.rider -> owns_rider(request));
+end;
+
+-- A result that one line has taken is checked for the other only
+function result_owned(bank : bank_t) : boolean;
+var request : request_t;
+begin
+  request := result[bank].request;
+  if result[bank].pending[request.line] & !owns_own(request) then
+    return false;
+  end;
+  if request.rider & result[bank].pending[1] then
+    return owns_rider(request);
+  end;
+  return true;
 end;
 
 invariant "every read has one copy until it is written"
@@ -607,7 +772,7 @@ invariant "every read in flight belongs to its slot owner"
        entry < queue[bank].occupancy -> owns(queue[bank].entry[entry])
      end) &
     broadcast_owned(bank) &
-    (result[bank].full -> owns(result[bank].request))
+    (result[bank].full -> result_owned(bank))
   end;
 
 invariant "offers belong to their slot owner"
@@ -615,6 +780,37 @@ invariant "offers belong to their slot owner"
     offer[line].full ->
       assembly[line].slot[offer[line].slot].owned &
       assembly[line].slot[offer[line].slot].sequence = offer[line].sequence
+  end;
+
+-- Line 1's shared member takes no queue entry and no grant of its own, so
+-- no read of line 1 at a bank is also carried by a read of line 0.
+function rides_and_owns(bank : bank_t; request : request_t) : boolean;
+begin
+  return exists other : bank_t do
+    (exists entry : entry_t do
+       entry < queue[other].occupancy &
+       queue[other].entry[entry].line = 1 &
+       queue[other].entry[entry].sequence = request.rider_sequence &
+       queue[other].entry[entry].channel = request.channel
+     end) |
+    (result[other].full & result[other].request.line = 1 &
+     result[other].request.sequence = request.rider_sequence &
+     result[other].request.channel = request.channel) |
+    (broadcast[other].full & broadcast[other].offer[1].valid &
+     broadcast[other].offer[1].sequence = request.rider_sequence &
+     broadcast[other].offer[1].member[request.channel])
+  end;
+end;
+
+invariant "a shared read takes one queue entry and one grant"
+  forall bank : bank_t do
+    (forall entry : entry_t do
+       (entry < queue[bank].occupancy & queue[bank].entry[entry].rider) ->
+         !rides_and_owns(bank, queue[bank].entry[entry])
+     end) &
+    ((result[bank].full & result[bank].request.rider &
+      result[bank].pending[1]) ->
+       !rides_and_owns(bank, result[bank].request))
   end;
 
 -- ----------------------------------------------------------------------------
@@ -634,6 +830,7 @@ begin
         if broadcast[bank].offer[line].member[channel] then
           request := broadcast_request(bank, line, channel);
           if result[bank].full & result[bank].request.line = line &
+             result[bank].pending[line] &
              age(result[bank].request) >= age(request) then
             return false;
           end;
@@ -658,7 +855,8 @@ invariant "each bank serves a line in program order"
     forall entry : entry_t do
       entry < queue[bank].occupancy ->
         ((result[bank].full &
-          result[bank].request.line = queue[bank].entry[entry].line) ->
+          result[bank].request.line = queue[bank].entry[entry].line &
+          result[bank].pending[result[bank].request.line]) ->
            age(result[bank].request) < age(queue[bank].entry[entry])) &
         (forall later : entry_t do
            (later > entry & later < queue[bank].occupancy &
@@ -686,4 +884,19 @@ liveness "all accepted work can complete"
   forall bank : bank_t do
     hub_count[bank] = 0 & queue[bank].occupancy = 0 &
     !broadcast[bank].full & !result[bank].full
+  end;
+
+-- ----------------------------------------------------------------------------
+-- Reachable cases
+-- ----------------------------------------------------------------------------
+cover "a shared result reaches both lines"
+  exists bank : bank_t do
+    result[bank].full & result[bank].request.rider &
+    result[bank].pending[0] & result[bank].pending[1]
+  end;
+
+cover "a pair is accepted with only some members shared"
+  exists bank : bank_t do
+    broadcast[bank].full & broadcast[bank].offer[0].valid &
+    broadcast[bank].offer[0].shared[0] != broadcast[bank].offer[0].shared[1]
   end;

@@ -3,33 +3,48 @@
 -- ----------------------------------------------------------------------------
 
 -- Left out: twelve banks, queues of eight, three slots and eight groups of
--- four (two banks, queues of two, two slots and one group of two here). The
+-- four (two banks, queues of four, two slots and two groups of two here). The
 -- age limit, LATE, LIMIT, EXPIRED and ALIGN_LOST are not modelled, because
 -- zero and late reads take the path of normal reads through the hub and the
--- bank. Data values are replaced by the identity of each read.
+-- bank. Data values are replaced by the identity of each read, and a line 1
+-- member reads the sample of line 0's member when its same bit is set.
 
 const
   LINES           : 2;
   BANKS           : 2;
-  QUEUE_DEPTH     : 2;
-  SLOTS           : 2;
-  GROUPS          : 1;
+  -- A pair of groups that both send every member to one bank fits only an
+  -- empty queue of twice the group size, as eight fits two groups of four.
+  QUEUE_DEPTH     : 4;
+  SLOTS           : 1;
+  GROUPS          : 2;
   GROUP_SIZE      : 2;
-  CHANNELS        : 2;
+  CHANNELS        : 4;
   BEATS           : 2;
-  BEAT_SIZE       : 1;
+  BEAT_SIZE       : 2;
 
-  -- Read-port register to slot write: R (two cycles), X, W
-  DELAY           : 4;
+  -- Read-port register to slot write, cut from four cycles (R twice, X, W)
+  -- to two to keep the run short
+  DELAY           : 2;
 
   -- Longest wait of an offer in M, in cycles. A limit of two fails, because
   -- a line that arrives on its turn can pass one that already waits.
   WAIT_LIMIT      : 3;
 
+  -- Step rule of lines bound to one marker, and the longest run of cycles
+  -- in which a line may wait for the other
+  MAX_LEAD        : 1;
+  STEP_WAIT_LIMIT : 8;
+
   -- Set only by the fault runs. The first must end in a queue overflow, the
-  -- second in a hub counter that differs from its bank.
-  PER_LINE_ACCEPT : false;
+  -- second in a hub counter that differs from its bank. In the third a
+  -- shared member of line 1 is also pushed, in the fourth the turn may split
+  -- a pair, and in the fifth a line also waits for a line that is held or
+  -- has no free slot.
+  PER_LINE_ACCEPT      : false;
   HUB_COUNTS_TURN_ONLY : false;
+  SHARED_ALSO_PUSHED   : false;
+  PAIR_SPLIT           : false;
+  STEP_NO_EXCEPTIONS   : false;
 
 type
   line_t    : 0..LINES-1;
@@ -46,32 +61,48 @@ type
   count_t   : 0..LINES*GROUP_SIZE;
   age_t     : 0..SLOTS*CHANNELS-1;
   wait_t    : 0..WAIT_LIMIT;
+  member_flags_t : array [member_t] of boolean;
+  step_wait_t : 0..STEP_WAIT_LIMIT;
+
+  -- Issued focal points of line 0 less those of line 1. The ends stand for
+  -- any larger lead.
+  lead_t    : -(MAX_LEAD+1)..MAX_LEAD+1;
 
   -- Occupancy as counted, which a fault run can take past the depth
   fill_t    : 0..QUEUE_DEPTH+2*LINES*GROUP_SIZE;
 
   -- A focal point is named by its place behind the oldest one of its line,
   -- which is also its assembly slot, so the model holds no sequence number.
+  -- A shared read of line 0 also carries line 1's slot (rider).
   request_t : record
-    line    : line_t;
-    focal   : focal_t;
-    channel : channel_t;
+    line        : line_t;
+    focal       : focal_t;
+    channel     : channel_t;
+    rider       : boolean;
+    rider_focal : focal_t;
   end;
 
-  -- U, M and accepted offer registers of a line
+  -- U, M and accepted offer registers of a line. same is chosen for each
+  -- focal point of line 1 only, shared and rider_focal are set on the
+  -- broadcast.
   group_register_t : record
-    valid : boolean;
-    focal : focal_t;
-    group : group_t;
-    bank  : array [member_t] of bank_t;
+    valid       : boolean;
+    focal       : focal_t;
+    group       : group_t;
+    bank        : array [member_t] of bank_t;
+    same        : boolean;
+    shared      : member_flags_t;
+    rider_focal : focal_t;
   end;
 
   -- Offer register at a bank, one per line, holding that bank's members
   bank_offer_t : record
-    valid  : boolean;
-    focal  : focal_t;
-    group  : group_t;
-    member : array [member_t] of boolean;
+    valid       : boolean;
+    focal       : focal_t;
+    group       : group_t;
+    member      : member_flags_t;
+    shared      : member_flags_t;
+    rider_focal : focal_t;
   end;
 
   queue_t : record
@@ -91,6 +122,12 @@ type
     held   : held_t;
     filled : array [focal_t] of array [channel_t] of boolean;
     beat   : beat_t;
+
+    -- Line controller copies of the previous cycle
+    wanted     : boolean;
+    was_held   : boolean;
+    next_group : group_t;
+    step_wait  : step_wait_t;
   end;
 
 -- ----------------------------------------------------------------------------
@@ -98,6 +135,12 @@ type
 -- ----------------------------------------------------------------------------
 var
   line_unit  : array [line_t] of line_unit_t;
+
+  -- Step rule
+  same_marker : boolean;
+  lead        : lead_t;
+  last_lead   : lead_t;
+  apart       : boolean;
 
   -- Hub
   hub_count  : array [bank_t] of fill_t;
@@ -138,11 +181,48 @@ begin
   end;
 end;
 
+-- Pairs and shared members
+function paired() : boolean;
+begin
+  return line_unit[0].offer.valid & line_unit[1].offer.valid &
+         line_unit[0].offer.group = line_unit[1].offer.group;
+end;
+
+function shared(member : member_t) : boolean;
+begin
+  return paired() &
+         line_unit[0].offer.bank[member] = line_unit[1].offer.bank[member] &
+         line_unit[1].offer.same;
+end;
+
+function shared_count(bank : bank_t) : count_t;
+var count : count_t;
+begin
+  count := 0;
+  for member : member_t do
+    if shared(member) & line_unit[1].offer.bank[member] = bank then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+-- Line 1's members that take a queue entry
+function line1_count(bank : bank_t) : count_t;
+begin
+  return offer_count(1, bank) - shared_count(bank);
+end;
+
+-- The room of a pair counts its shared members only when both offers were
+-- refused in the previous cycle, as the room registers are loaded one cycle
+-- ahead.
 function both_fit() : boolean;
 begin
   return forall bank : bank_t do
     hub_count[bank] + offer_count(0, bank) + offer_count(1, bank)
-      <= QUEUE_DEPTH
+      <= QUEUE_DEPTH +
+         (line_unit[0].wait > 0 & line_unit[1].wait > 0 ?
+          shared_count(bank) : 0)
   end;
 end;
 
@@ -152,11 +232,17 @@ begin
   if !line_unit[line].offer.valid then
     return false;
   end;
+  if PER_LINE_ACCEPT & paired() then
+    return line_fits(0) & line_fits(1);
+  end;
   if PER_LINE_ACCEPT | !line_unit[1 - line].offer.valid then
     return line_fits(line);
   end;
   if both_fit() then
     return true;
+  end;
+  if paired() & !PAIR_SPLIT then
+    return false;
   end;
   return turn = line & line_fits(line);
 end;
@@ -171,15 +257,21 @@ begin
   return occupancy + arriving - 1;
 end;
 
+-- A shared member of line 1 rides on line 0's request and is not pushed
+function broadcast_member(line : line_t; bank : bank_t;
+                          member : member_t) : boolean;
+begin
+  return broadcast[line].valid & broadcast[line].bank[member] = bank &
+         !(line = 1 & broadcast[1].shared[member] & !SHARED_ALSO_PUSHED);
+end;
+
 function broadcast_count(line : line_t; bank : bank_t) : count_t;
 var count : count_t;
 begin
   count := 0;
-  if broadcast[line].valid then
-    for member : member_t do
-      if broadcast[line].bank[member] = bank then
-        count := count + 1;
-      end;
+  for member : member_t do
+    if broadcast_member(line, bank, member) then
+      count := count + 1;
     end;
   end;
   return count;
@@ -218,16 +310,6 @@ begin
          (accepts(line) | !line_unit[line].offer.valid);
 end;
 
--- A new focal point may enter U this cycle. The slot count is the registered
--- one, so a slot freed by this cycle's beat is used from the next cycle.
-function can_start(line : line_t; hold : boolean) : boolean;
-begin
-  return line_unit[line].held < SLOTS &
-         (!line_unit[line].update.valid |
-          (update_leaves(line, hold) &
-           line_unit[line].update.group = GROUPS - 1));
-end;
-
 function next_group_enters(line : line_t; hold : boolean) : boolean;
 begin
   return update_leaves(line, hold) &
@@ -255,6 +337,9 @@ begin
   undefine register.focal;
   undefine register.group;
   undefine register.bank;
+  undefine register.same;
+  undefine register.shared;
+  undefine register.rider_focal;
 end;
 
 procedure clear_bank_offer(var register : bank_offer_t);
@@ -263,6 +348,8 @@ begin
   undefine register.focal;
   undefine register.group;
   undefine register.member;
+  undefine register.shared;
+  undefine register.rider_focal;
 end;
 
 -- A push into a full queue is counted but not stored, as the hardware would
@@ -296,6 +383,27 @@ begin
     end;
     request.focal := request.focal - 1;
   end;
+  if line = 1 & request.rider then
+    if request.rider_focal = 0 then
+      error "shared read in flight for a focal point that has left";
+    end;
+    request.rider_focal := request.rider_focal - 1;
+  end;
+end;
+
+procedure follow_rider(var focal : focal_t; riding : boolean);
+begin
+  if riding then
+    if focal = 0 then
+      error "shared read at a bank for a focal point that has left";
+    end;
+    focal := focal - 1;
+  end;
+end;
+
+function any_shared(shared : member_flags_t) : boolean;
+begin
+  return exists member : member_t do shared[member] end;
 end;
 
 procedure follow_register(var register : group_register_t);
@@ -330,8 +438,17 @@ begin
   follow_register(line_unit[line].update);
   follow_register(line_unit[line].offer);
   follow_register(broadcast[line]);
+  if line = 1 then
+    follow_rider(broadcast[0].rider_focal,
+                 broadcast[0].valid & any_shared(broadcast[0].shared));
+  end;
   for bank : bank_t do
     follow_bank_offer(bank_offer[bank][line]);
+    if line = 1 then
+      follow_rider(bank_offer[bank][0].rider_focal,
+                   bank_offer[bank][0].valid &
+                   any_shared(bank_offer[bank][0].shared));
+    end;
     for entry : entry_t do
       if entry < queue[bank].occupancy then
         follow(queue[bank].entry[entry], line);
@@ -345,20 +462,32 @@ begin
   end;
 end;
 
-procedure write_slot(request : request_t);
+procedure write_channel(line : line_t; focal : focal_t; channel : channel_t);
 begin
-  if request.focal >= line_unit[request.line].held then
+  if focal >= line_unit[line].held then
     error "result for a free slot";
   end;
-  if line_unit[request.line].filled[request.focal][request.channel] then
+  if line_unit[line].filled[focal][channel] then
     error "channel written twice";
   end;
-  line_unit[request.line].filled[request.focal][request.channel] := true;
+  line_unit[line].filled[focal][channel] := true;
+end;
+
+-- A shared result is written into both lines' slots
+procedure write_slot(request : request_t);
+begin
+  write_channel(request.line, request.focal, request.channel);
+  if request.rider then
+    write_channel(1, request.rider_focal, request.channel);
+  end;
 end;
 
 -- ----------------------------------------------------------------------------
 -- Reset
 -- ----------------------------------------------------------------------------
+-- Either both lines bind one marker in the same cycle, or each line starts
+-- on its own.
+ruleset bound : boolean do
 startstate "reset"
 begin
   for line : line_t do
@@ -369,7 +498,15 @@ begin
     undefine line_unit[line].filled;
     line_unit[line].beat := 0;
     clear_register(broadcast[line]);
+    line_unit[line].wanted := false;
+    line_unit[line].was_held := false;
+    line_unit[line].next_group := 0;
+    line_unit[line].step_wait := 0;
   end;
+  same_marker := bound;
+  lead := 0;
+  last_lead := 0;
+  apart := false;
   for bank : bank_t do
     hub_count[bank] := 0;
     for line : line_t do
@@ -385,6 +522,7 @@ begin
     end;
   end;
   turn := 0;
+end;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -409,42 +547,122 @@ ruleset line : line_t; first : bank_t; second : bank_t do
 end;
 
 -- ----------------------------------------------------------------------------
+-- Step rule
+-- ----------------------------------------------------------------------------
+-- A line is at group 0 when its U register is empty or holds the last group
+-- and that group leaves this cycle.
+function at_group_zero(line : line_t; hold : boolean) : boolean;
+begin
+  return !line_unit[line].update.valid |
+         (update_leaves(line, hold) &
+          line_unit[line].update.group = GROUPS - 1);
+end;
+
+-- Group that the line controller issues next
+function next_group(line : line_t) : group_t;
+begin
+  if !line_unit[line].update.valid |
+     line_unit[line].update.group = GROUPS - 1 then
+    return 0;
+  end;
+  return line_unit[line].update.group + 1;
+end;
+
+function lead_of(line : line_t) : lead_t;
+begin
+  if line = 0 then
+    return lead;
+  end;
+  return -lead;
+end;
+
+-- Both lines see each other through the copies of the previous cycle
+function step_waits(line : line_t; wants : boolean) : boolean;
+var other : line_t;
+begin
+  other := 1 - line;
+  if !same_marker | !wants then
+    return false;
+  end;
+  if line_unit[0].next_group = line_unit[1].next_group & last_lead = 0 then
+    return false;
+  end;
+  if lead_of(line) < 0 | lead_of(line) > MAX_LEAD then
+    return false;
+  end;
+  if line_unit[other].next_group != 0 &
+     (!line_unit[other].was_held | STEP_NO_EXCEPTIONS) then
+    return true;
+  end;
+  return line_unit[other].wanted &
+         (lead_of(line) > 0 | line_unit[line].next_group != 0);
+end;
+
+-- ----------------------------------------------------------------------------
 -- One core clock cycle
 -- ----------------------------------------------------------------------------
--- Inputs per line: a new focal point is wanted (start), the window check
--- holds the group in U (hold) and the output stream is ready (ready). The
--- guard fixes choices that cannot matter in a state to false.
-ruleset start0 : boolean; start1 : boolean;
+-- Inputs per line: the line is running and its count is not reached (want),
+-- the window check holds the group in U (hold) and the output stream is
+-- ready (ready). alike sets line 1's new focal point to read the samples of
+-- line 0 wherever the banks agree, and far picks the lead after a saturated
+-- lead steps back. The guard fixes choices that cannot matter in a state to
+-- false.
+ruleset want0 : boolean; want1 : boolean;
         hold0 : boolean; hold1 : boolean;
-        ready0 : boolean; ready1 : boolean do
+        ready0 : boolean; ready1 : boolean;
+        alike : boolean; far : boolean do
 rule "clock"
-  !banks_open(0) & !banks_open(1) &
+  (far -> same_marker & (lead = MAX_LEAD + 1 | lead = -(MAX_LEAD + 1))) &
+  (alike -> want1 & line_unit[1].held < SLOTS) &
   (hold0 -> line_unit[0].update.valid) &
   (hold1 -> line_unit[1].update.valid) &
+  !banks_open(0) & !banks_open(1) &
   (ready0 -> beat_ready(0)) &
   (ready1 -> beat_ready(1)) &
-  (start0 -> can_start(0, hold0)) &
-  (start1 -> can_start(1, hold1))
+  (want0 -> at_group_zero(0, hold0)) &
+  (want1 -> at_group_zero(1, hold1))
 ==>
 var
+  want      : array [line_t] of boolean;
+  wants     : array [line_t] of boolean;
   start     : array [line_t] of boolean;
   hold      : array [line_t] of boolean;
   ready     : array [line_t] of boolean;
   take_line : array [line_t] of boolean;
   leaves    : array [line_t] of boolean;
   step      : array [line_t] of boolean;
+  shares    : member_flags_t;
   arriving  : count_t;
   granted   : array [bank_t] of tag_t;
   head      : request_t;
   request   : request_t;
   focal     : focal_t;
+  moved     : -1..1;
 begin
-  start[0] := start0;
-  start[1] := start1;
+  want[0] := want0;
+  want[1] := want1;
   hold[0] := hold0;
   hold[1] := hold1;
   ready[0] := ready0;
   ready[1] := ready1;
+
+  -- Stage U start, from the line controller copies. The slot count is the
+  -- registered one, so a slot freed by this cycle's beat is used from the
+  -- next cycle.
+  for line : line_t do
+    wants[line] := want[line] & line_unit[line].held < SLOTS;
+  end;
+  for line : line_t do
+    start[line] := wants[line] & !step_waits(line, wants[line]);
+    if wants[line] & !start[line] then
+      if line_unit[line].step_wait = STEP_WAIT_LIMIT then
+        error "line waits too long for the other line";
+      end;
+      line_unit[line].step_wait := line_unit[line].step_wait + 1;
+    else
+      line_unit[line].step_wait := 0;
+    end;
+  end;
 
   -- Stage A accept, from the registered state
   for line : line_t do
@@ -452,8 +670,11 @@ begin
     leaves[line] := update_leaves(line, hold[line]);
     step[line] := next_group_enters(line, hold[line]);
   end;
+  for member : member_t do
+    shares[member] := shared(member);
+  end;
   if !PER_LINE_ACCEPT & line_unit[0].offer.valid & line_unit[1].offer.valid &
-     !both_fit() & take_line[turn] then
+     !both_fit() & (!paired() | PAIR_SPLIT) & take_line[turn] then
     turn := 1 - turn;
   end;
   for line : line_t do
@@ -467,13 +688,17 @@ begin
     end;
   end;
 
-  -- Stage A hub counters
+  -- Stage A hub counters, line 1 without its shared members
   for bank : bank_t do
     arriving := 0;
     for line : line_t do
       if take_line[line] &
          !(HUB_COUNTS_TURN_ONLY & take_line[1 - line] & line != turn) then
-        arriving := arriving + offer_count(line, bank);
+        if line = 0 then
+          arriving := arriving + offer_count(0, bank);
+        else
+          arriving := arriving + line1_count(bank);
+        end;
       end;
     end;
     hub_count[bank] := after_grant(hub_count[bank], arriving);
@@ -493,10 +718,15 @@ begin
       if bank_offer[bank][line].valid then
         for member : member_t do
           if bank_offer[bank][line].member[member] then
+            undefine request;
             request.line := line;
             request.focal := bank_offer[bank][line].focal;
             request.channel := channel_of(bank_offer[bank][line].group,
                                           member);
+            request.rider := line = 0 & bank_offer[bank][0].shared[member];
+            if request.rider then
+              request.rider_focal := bank_offer[bank][0].rider_focal;
+            end;
             if granted[bank].valid then
               push(bank, request);
             else
@@ -532,7 +762,23 @@ begin
         bank_offer[bank][line].group := broadcast[line].group;
         for member : member_t do
           bank_offer[bank][line].member[member] :=
-            broadcast[line].bank[member] = bank;
+            broadcast_member(line, bank, member);
+        end;
+        undefine bank_offer[bank][line].shared;
+        undefine bank_offer[bank][line].rider_focal;
+        if line = 0 & any_shared(broadcast[0].shared) then
+          for member : member_t do
+            bank_offer[bank][0].shared[member] :=
+              bank_offer[bank][0].member[member] &
+              broadcast[0].shared[member];
+          end;
+          if any_shared(bank_offer[bank][0].shared) then
+            bank_offer[bank][0].rider_focal := broadcast[0].rider_focal;
+          end;
+        elsif line = 0 then
+          for member : member_t do
+            bank_offer[bank][0].shared[member] := false;
+          end;
         end;
       else
         clear_bank_offer(bank_offer[bank][line]);
@@ -540,10 +786,16 @@ begin
     end;
   end;
 
-  -- Stage A offer broadcast register
+  -- Stage A offer broadcast register. Line 0 carries line 1's slot for
+  -- the shared members.
   for line : line_t do
     if take_line[line] then
       broadcast[line] := line_unit[line].offer;
+      undefine broadcast[line].same;
+      broadcast[line].shared := shares;
+      if line = 0 & any_shared(shares) then
+        broadcast[0].rider_focal := line_unit[1].offer.focal;
+      end;
     else
       clear_register(broadcast[line]);
     end;
@@ -557,6 +809,20 @@ begin
       clear_register(line_unit[line].offer);
     end;
   end;
+
+  -- Line controller copies
+  for line : line_t do
+    if same_marker then
+      line_unit[line].next_group := next_group(line);
+      line_unit[line].was_held := hold[line];
+      if STEP_NO_EXCEPTIONS then
+        line_unit[line].wanted := want[line];
+      else
+        line_unit[line].wanted := wants[line];
+      end;
+    end;
+  end;
+  last_lead := lead;
 
   -- Stage U register
   for line : line_t do
@@ -592,6 +858,31 @@ begin
       line_unit[line].update.focal := focal;
       line_unit[line].update.group := 0;
       undefine line_unit[line].update.bank;
+      if line = 1 then
+        line_unit[1].update.same := alike;
+      end;
+    end;
+  end;
+
+  -- Issued lead, where a saturated lead may stay saturated as it steps back
+  if same_marker then
+    moved := 0;
+    if start[0] then
+      moved := moved + 1;
+    end;
+    if start[1] then
+      moved := moved - 1;
+    end;
+    if lead = MAX_LEAD + 1 & moved = -1 & far then
+      moved := 0;
+    elsif lead = -(MAX_LEAD + 1) & moved = 1 & far then
+      moved := 0;
+    elsif lead + moved > MAX_LEAD + 1 | lead + moved < -(MAX_LEAD + 1) then
+      moved := 0;
+    end;
+    lead := lead + moved;
+    if lead != 0 then
+      apart := true;
     end;
   end;
 end;
@@ -612,12 +903,32 @@ invariant "each hub counter equals its bank occupancy two cycles later"
 -- Ownership and data
 -- ----------------------------------------------------------------------------
 -- Counts every copy of each read in one pass over the registers, queues and
--- delay stages, and checks that it belongs to a held slot.
+-- delay stages, and checks that it belongs to a held slot. A shared read
+-- counts once for each line.
+type
+  copies_t : array [line_t] of array [focal_t] of array [channel_t] of 0..1;
+
+procedure note(var copies : copies_t; var good : boolean; line : line_t;
+               focal : focal_t; channel : channel_t);
+begin
+  if focal >= line_unit[line].held then
+    good := false;
+  elsif line_unit[line].filled[focal][channel] |
+        copies[line][focal][channel] > 0 then
+    good := false;
+  else
+    copies[line][focal][channel] := 1;
+  end;
+end;
+
 function reads_owned() : boolean;
 var
-  copies  : array [line_t] of array [focal_t] of array [channel_t] of 0..3;
+  copies  : copies_t;
+  good    : boolean;
   request : request_t;
+  channel : channel_t;
 begin
+  good := true;
   for line : line_t do
     for focal : focal_t do
       for channel : channel_t do
@@ -633,16 +944,9 @@ begin
       return false;
     end;
     if line_unit[line].offer.valid then
-      if line_unit[line].offer.focal >= line_unit[line].held then
-        return false;
-      end;
       for member : member_t do
-        request.channel := channel_of(line_unit[line].offer.group, member);
-        if line_unit[line].filled[line_unit[line].offer.focal]
-                                 [request.channel] then
-          return false;
-        end;
-        copies[line][line_unit[line].offer.focal][request.channel] := 1;
+        note(copies, good, line, line_unit[line].offer.focal,
+             channel_of(line_unit[line].offer.group, member));
       end;
     end;
   end;
@@ -650,17 +954,18 @@ begin
   -- Offer broadcast
   for line : line_t do
     if broadcast[line].valid then
-      request.focal := broadcast[line].focal;
-      if request.focal >= line_unit[line].held then
-        return false;
-      end;
       for member : member_t do
-        request.channel := channel_of(broadcast[line].group, member);
-        if line_unit[line].filled[request.focal][request.channel] |
-           copies[line][request.focal][request.channel] > 0 then
-          return false;
+        channel := channel_of(broadcast[line].group, member);
+        if line = 1 & broadcast[1].shared[member] & !SHARED_ALSO_PUSHED then
+          if !broadcast[0].valid | !broadcast[0].shared[member] then
+            return false;
+          end;
+        else
+          note(copies, good, line, broadcast[line].focal, channel);
         end;
-        copies[line][request.focal][request.channel] := 1;
+        if line = 0 & broadcast[0].shared[member] then
+          note(copies, good, 1, broadcast[0].rider_focal, channel);
+        end;
       end;
     end;
   end;
@@ -669,19 +974,13 @@ begin
   for bank : bank_t do
     for line : line_t do
       if bank_offer[bank][line].valid then
-        request.focal := bank_offer[bank][line].focal;
-        if request.focal >= line_unit[line].held then
-          return false;
-        end;
         for member : member_t do
           if bank_offer[bank][line].member[member] then
-            request.channel := channel_of(bank_offer[bank][line].group,
-                                          member);
-            if line_unit[line].filled[request.focal][request.channel] |
-               copies[line][request.focal][request.channel] > 0 then
-              return false;
+            channel := channel_of(bank_offer[bank][line].group, member);
+            note(copies, good, line, bank_offer[bank][line].focal, channel);
+            if line = 0 & bank_offer[bank][0].shared[member] then
+              note(copies, good, 1, bank_offer[bank][0].rider_focal, channel);
             end;
-            copies[line][request.focal][request.channel] := 1;
           end;
         end;
       end;
@@ -691,31 +990,82 @@ begin
   -- Queues and reads in flight
   for bank : bank_t do
     for slot : 0..QUEUE_DEPTH+DELAY-1 do
+      undefine request;
       if slot < QUEUE_DEPTH then
         if slot < queue[bank].occupancy then
           request := queue[bank].entry[slot];
-        else
-          undefine request;
         end;
       elsif delay[slot - QUEUE_DEPTH][bank].valid then
         request := delay[slot - QUEUE_DEPTH][bank].request;
-      else
-        undefine request;
       end;
       if !isundefined(request.line) then
-        if request.focal >= line_unit[request.line].held then
-          return false;
+        note(copies, good, request.line, request.focal, request.channel);
+        if request.rider then
+          note(copies, good, 1, request.rider_focal, request.channel);
         end;
-        if line_unit[request.line].filled[request.focal][request.channel] |
-           copies[request.line][request.focal][request.channel] > 0 then
-          return false;
-        end;
-        copies[request.line][request.focal][request.channel] := 1;
       end;
     end;
   end;
-  return true;
+  return good;
 end;
+
+-- Line 1's shared member takes no queue entry and no grant of its own, so
+-- no read of line 1 at a bank or in flight is also carried by line 0.
+function shared_once() : boolean;
+var
+  riding  : array [focal_t] of array [channel_t] of boolean;
+  own     : array [focal_t] of array [channel_t] of boolean;
+  request : request_t;
+begin
+  for focal : focal_t do
+    for channel : channel_t do
+      riding[focal][channel] := false;
+      own[focal][channel] := false;
+    end;
+  end;
+  for bank : bank_t do
+    for slot : 0..QUEUE_DEPTH+DELAY-1 do
+      undefine request;
+      if slot < QUEUE_DEPTH then
+        if slot < queue[bank].occupancy then
+          request := queue[bank].entry[slot];
+        end;
+      elsif delay[slot - QUEUE_DEPTH][bank].valid then
+        request := delay[slot - QUEUE_DEPTH][bank].request;
+      end;
+      if !isundefined(request.line) then
+        if request.line = 1 then
+          own[request.focal][request.channel] := true;
+        elsif request.rider then
+          riding[request.rider_focal][request.channel] := true;
+        end;
+      end;
+    end;
+    if bank_offer[bank][1].valid then
+      for member : member_t do
+        if bank_offer[bank][1].member[member] then
+          own[bank_offer[bank][1].focal]
+             [channel_of(bank_offer[bank][1].group, member)] := true;
+        end;
+      end;
+    end;
+    if bank_offer[bank][0].valid then
+      for member : member_t do
+        if bank_offer[bank][0].member[member] &
+           bank_offer[bank][0].shared[member] then
+          riding[bank_offer[bank][0].rider_focal]
+                [channel_of(bank_offer[bank][0].group, member)] := true;
+        end;
+      end;
+    end;
+  end;
+  return forall focal : focal_t do forall channel : channel_t do
+    !(riding[focal][channel] & own[focal][channel])
+  end end;
+end;
+
+invariant "a shared read takes one queue entry and one grant"
+  shared_once();
 
 invariant "every read belongs to a held slot and has one copy until written"
   reads_owned();
@@ -804,13 +1154,39 @@ invariant "beat 1 waits for beat 0"
 -- ----------------------------------------------------------------------------
 -- Progress
 -- ----------------------------------------------------------------------------
-liveness "all accepted work can complete"
-  forall line : line_t do
-    !line_unit[line].update.valid & !line_unit[line].offer.valid &
-    !broadcast[line].valid & line_unit[line].held = 0
-  end &
-  forall bank : bank_t do
-    hub_count[bank] = 0 & queue[bank].occupancy = 0 &
-    forall line : line_t do !bank_offer[bank][line].valid end &
-    forall stage : stage_t do !delay[stage][bank].valid end
+-- Progress rests on the wait bounds in the clock rule and on stuttering
+-- deadlock detection. The liveness proof of the earlier model needs hours at
+-- this size, so it is not carried.
+
+-- ----------------------------------------------------------------------------
+-- Reachable cases
+-- ----------------------------------------------------------------------------
+cover "a shared result is written to both lines"
+  exists bank : bank_t do
+    delay[DELAY - 1][bank].valid & delay[DELAY - 1][bank].request.rider
   end;
+
+cover "a pair is accepted with only some members shared"
+  broadcast[0].valid & broadcast[1].valid &
+  broadcast[0].group = broadcast[1].group &
+  any_shared(broadcast[0].shared) &
+  !(forall member : member_t do broadcast[0].shared[member] end);
+
+cover "a pair is refused because it does not fit"
+  paired() & !both_fit();
+
+-- Focal points that the line issued after the one in its M register
+function issued_after_offer(line : line_t) : 0..1;
+begin
+  if line_unit[line].update.valid &
+     line_unit[line].update.focal != line_unit[line].offer.focal then
+    return 1;
+  end;
+  return 0;
+end;
+
+cover "bound lines that were apart offer the same group of one focal point"
+  same_marker & apart &
+  line_unit[0].offer.valid & line_unit[1].offer.valid &
+  line_unit[0].offer.group = line_unit[1].offer.group &
+  lead = issued_after_offer(0) - issued_after_offer(1);

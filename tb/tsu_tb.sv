@@ -1087,7 +1087,9 @@ module tsu_tb;
   // nearby gradients at a low slope across lane skews and marker frames,
   // one profile on both lines after an output stall of line 1, two
   // unrelated gradients, and one line held back by the write side or by a
-  // slow consumer, where only the other line is judged.
+  // slow consumer, where only the other line is judged. Last, two cases of
+  // the design's known miss, whose rates enter the figure without failing
+  // the run.
   task automatic test_workload();
     localparam int COUNT = 640;
     localparam int FIRST = 128;
@@ -1223,6 +1225,25 @@ module tsu_tb;
     ready_mode[0] = READY_HIGH;
     check_line_rate("case Q", 1, rates, RATE_LIMIT, worst);
 
+    // M: both lines on one gradient and one marker, line 1 a constant one
+    // or one and a half samples later on every channel, at SLOPE 0.2. Half
+    // of the channels then read the two halves of one word, which are not
+    // shared, and the pattern stays for many focal points at this SLOPE.
+    // The design misses the limit here (specification 4.5). These rates
+    // enter the figure, which sign-off's goal judges against the limit, but
+    // do not fail the run, so that the runs that coverage and the mutants
+    // need still pass; every other acquisition fails the run above it.
+    rate_case("case M1, gradient 46/64, one sample later",
+              tsu_tb_profiles::ramp(46, 0, 8.8125, tsu_tb_profiles::step_word(0.2, 0)),
+              tsu_tb_profiles::ramp(46, 0, 9.8125, tsu_tb_profiles::step_word(0.2, 0)),
+              0, 200, 60, 0, aligned, rates, conflicts);
+    record_rate_miss("case M1", rates, RATE_LIMIT, worst);
+    rate_case("case M2, gradient -100/64, one and a half samples later",
+              tsu_tb_profiles::ramp(-100, 0, 80.0, tsu_tb_profiles::step_word(0.2, 0)),
+              tsu_tb_profiles::ramp(-100, 0, 81.5, tsu_tb_profiles::step_word(0.2, 0)),
+              0, 200, 60, 0, aligned, rates, conflicts);
+    record_rate_miss("case M2", rates, RATE_LIMIT, worst);
+
     $display("FIGURE focal_cycles %0.3f", worst);
   endtask
 
@@ -1235,6 +1256,20 @@ module tsu_tb;
     else if (worse > limit)
       fail($sformatf("%s: %0.3f cycles per focal point on the worse line, the limit is %0.1f",
                      name, worse, limit));
+    if (worse > worst)
+      worst = worse;
+  endfunction
+
+  // The worse line of an acquisition of the design's known miss: into the
+  // worst so far, and printed against the limit, without failing the run
+  function automatic void record_rate_miss(string name, real rate [NUM_LINES], real limit,
+                                           ref real worst);
+    real worse;
+    worse = rate[0] > rate[1] ? rate[0] : rate[1];
+    if (rate[0] < 0.0 || rate[1] < 0.0)
+      fail($sformatf("%s: a line did not send the focal points of its rate", name));
+    $display("RECORD %s: %0.3f cycles per focal point on the worse line, limit %0.1f, %s", name,
+             worse, limit, worse > limit ? "over (known miss, judged by the goal)" : "met");
     if (worse > worst)
       worst = worse;
   endfunction

@@ -69,6 +69,12 @@ from   = ["core_rst_n", "rx_rst*_n"]
 modes  = ["func"]
 reason = "reset pins are asserted asynchronously and released through a two-flop tsu_reset_sync in each domain"
 
+[[crossing]]
+scheme = "reset"
+from   = ["gen_lane[*].u_lane_rx.core_up"]
+modes  = ["func"]
+reason = "core_up, a core-side register that the core's synchronized reset clears, joins the lane pin into the rx side's reset, which the two-flop tsu_reset_sync of that lane releases on rx_clk (specification 7.2)"
+
 # Scan outputs in the functional mode
 [[crossing]]
 scheme = "other"

@@ -286,8 +286,8 @@ last result of each test or run.
      - The lane reset enters the core domain through a 2-flop synchronizer
        and clears the core side synchronously (section 7.2).
      - lane-resets structural check of the layout netlist, resets run
-     - passed in the whole sign-off run 029, and on the synthesized
-       netlist of revision 3
+     - passed in the whole sign-off run 029, and on the layout netlist of
+       revision 3 (run 032)
    * - R23
      - Two lines whose reads are not shared put up to twice one line's
        load on one bank: nearby profiles (46/64 and 45/64, SLOPE 0.484)
@@ -301,10 +301,11 @@ last result of each test or run.
        point against line 1 while the lines keep meeting in one bank
        (section 3.3). Lines on one marker whose samples differ within one
        word at a low SLOPE still miss 8.4 (section 4.5).
-     - workload cases L0 to L4, S0 to S4 and U, each judged against 8.4
-     - passed on the bench of revision 3 (all twelve runs, simulator
-       run of commit 5605890); a scratch sweep finds 8 of 1,078 cases
-       above 8.4 (specification 4.5); no sign-off run on revision 3
+     - workload cases L0 to L4, S0 to S4 and U, each judged against 8.4;
+       cases M1 and M2 of the remaining miss, judged by sign-off's goal
+     - L, S and U passed in the whole sign-off run 032; M1 and M2 take
+       8.935 and 8.683 there, a miss listed in signoff/pending; a scratch
+       sweep finds 8 of 1,078 random cases above 8.4 (specification 4.5)
    * - R24
      - Line B needs one new frame every focal point and is held at group
        0 for its window, while line A is never held. A waits at group 0

@@ -16,13 +16,14 @@ ss_100C_1v60 with 5% OCV, and hold also at ff_n40C_1v95. Ports and
 registers are specified in the interface document (Dewas-TSU interface).
 
 Figures in these notes name the run that measured them. The final layout
-is that of run 029 (revision 2 of the RTL), which routes clean and passes
+is that of run 032 (revision 3 of the RTL), which routes clean and passes
 DRC and LVS but is **not signed off** (section 12). Its outline is
 2,903.52 x 2,238.56 um (6.500 mm2, within the specification's limit of
-6.5 mm2). Figures measured on it are marked *(run 029)*. The pin map,
+6.5 mm2). Figures measured on it are marked *(run 032)*. The pin map,
 supply straps and floorplan are those of the earlier layouts, so their
-figures keep the mark *(run 026)*; figures marked *(run 028)* were measured
-on the layout before revision 2 and not again, and the few older ones keep
+figures keep the mark *(run 026)*; figures marked *(run 028)* or *(run
+029)* were measured on the layouts of revision 1 and 2 and not again, and
+the few older ones keep
 the mark of the layout of run 023. The hand-off LEF gives the outline of the layout
 that is handed over.
 
@@ -103,7 +104,7 @@ core_clk comes from the chip clock spine, on the same root as beamsum, at
 105 MHz (9.523 ns). Its root mux sits at the north pin. The specification
 limits the insertion delay to 4.0 ns to every flop and SRAM clock pin,
 so that beamsum can be matched, and the skew to 0.6 ns. The insertion at
-each corner is listed in the following table *(run 029)*, measured by the
+each corner is listed in the following table *(run 032)*, measured by the
 clock-tree check on the routed layout without the OCV derates, on the
 flow's final extraction (the kit's worst-case rules with cut resistances,
 metal fill counted, at every corner).
@@ -111,18 +112,20 @@ metal fill counted, at every corner).
 ========= ================= ========= ========= ===========================
 Corner    Insertion (ns)    Middle    Skew (ns) Against the limits
 ========= ================= ========= ========= ===========================
-ss        3.456 to 4.146    3.80      0.690     insertion and skew over
-tt        1.989 to 2.380    2.18      0.391     met
-ff        1.341 to 1.627    1.48      0.286     met
+ss        3.570 to 5.094    4.33      1.524     insertion and skew over
+tt        2.039 to 2.966    2.50      0.927     skew over
+ff        1.379 to 2.056    1.72      0.677     skew over
 ========= ================= ========= ========= ===========================
 
 The middle of the range stands for the tree's arrival. The chip should
 balance beamsum's core_clk root to the block's mean insertion at each
 corner, which the hand-off Liberty views carry as the clock-tree arcs of
-core_clk. At ss the routed tree of run 029 misses both limits, and its
-latest sink is a register of line 1's delay accumulator. Run 028 read
-3.574 to 4.311 ns at ss on the layout before revision 2. The placed tree
-met them (3.32 to 3.71 ns, skew 0.40 ns, run 005).
+core_clk. The routed tree of run 032 misses the skew limit at every corner
+and the insertion limit at ss; its latest sinks are registers of bank 4's
+replay queue, behind a spine buffer of column gap 1 (run 032 record). Run
+029 read 3.456 to 4.146 ns at ss (skew 0.690 ns), and run 028 3.574 to
+4.311 ns. The placed tree met them (3.32 to 3.71 ns, skew 0.40 ns, run
+005).
 
 3.2 rx_clk0 to rx_clk3
 ----------------------
@@ -133,15 +136,15 @@ balancing between them and core_clk. The lane inputs are timed against
 rx_clkL at the block's pin, so the PHY must deliver data 1.2 to 4.8 ns
 after the rising edge there, whatever the clock's insertion inside the
 block. The specification limits the rx skew to 0.5 ns. The insertion and
-skew at ss are listed in the following table *(run 029)*.
+skew at ss are listed in the following table *(run 032)*.
 
 ========= ================= =========
 Clock     Insertion (ns)    Skew (ns)
 ========= ================= =========
-rx_clk0   1.632 to 1.663    0.031
-rx_clk1   1.527 to 1.572    0.045
-rx_clk2   1.661 to 1.690    0.029
-rx_clk3   1.758 to 1.797    0.039
+rx_clk0   1.818 to 1.839    0.021
+rx_clk1   1.663 to 1.705    0.042
+rx_clk2   1.845 to 1.884    0.038
+rx_clk3   1.549 to 1.615    0.066
 ========= ================= =========
 
 A lane's clock must run while its reset is released, because the reset
@@ -472,41 +475,38 @@ every timing figure on an SRAM path in these views is an estimate.
 12 Not signed off
 =================
 
-The block is not signed off. The final layout, that of run 029, passes
+The block is not signed off. The final layout, that of run 032, passes
 routing, DRC (the kit's deck, metal fill included), LVS and antennas. Its
 whole sign-off run leaves open the items listed in the following table
-*(run 029)*.
+*(run 032)*.
 
 ======================== ===================== ================================
 Check                    Figure                Where
 ======================== ===================== ================================
-Setup at ss              -0.760 ns on 171      core_rst_n into the lane reset
-                         ends                  synchronizers (4.5 ns budget),
-                                               line 1's group counter, the
-                                               write broadcast into bank 2
-Recovery at ss           -0.246 ns on 5 ends   core reset synchronizer into
-                                               bank 4's queue pointers
-Output setup at ss       -0.110 ns on 1 end    fp_data[337]
-Slew, limit 0.75 ns      8,016 pins at ss,     most of them scan-enable pins
-                         2,338 at tt, 1,480    of flops behind the
+Setup at ss              -0.100 ns on 7 ends   the write broadcast into bank
+                                               5's write register
+Hold, mode shift, ff     -0.035 ns on 4 ends   lane 3's buffer words into its
+                                               head register
+Slew, limit 0.75 ns      8,282 pins at ss,     most of them scan-enable pins
+                         2,397 at tt, 1,802    of flops behind the
                          at ff                 scan-enable tree
-Capacitance              10 driver pins at ss  long nets, up to 628.2 fF, and
-                         (11 in mode shift),   line 1's table output
-                         1 at tt and ff        dout1[22]
-Clock-pin slew at tt     154.3 ps on 16 pins   line 0's accumulator, group 0
-                         against 150 ps
-core_clk insertion at ss 3.456 to 4.146 ns     clock-tree check, section 3.1
+core_clk insertion at ss 3.570 to 5.094 ns     clock-tree check, section 3.1
                          against 4.0 ns
-core_clk skew at ss      0.690 ns against      clock-tree check, section 3.1
-                         0.6 ns
+core_clk skew            1.524 ns at ss, 0.927 clock-tree check, section 3.1
+                         at tt, 0.677 at ff,
+                         against 0.6 ns
+Sustained rate           8.935 cycles a focal  two lines on one marker whose
+                         point against 8.4     samples differ within one word
+                                               at a low SLOPE (specification
+                                               4.5)
 ======================== ===================== ================================
 
-Hold is met in both modes at every corner (worst +0.0002 ns, mode shift
-at ff), and removal is met. The core_rst_n budget of 4.5 ns from the pin
-is missed by 0.760 ns at ss, so until a layout meets it the chip should
-deliver the reset's edges 0.8 ns earlier than that budget. The IR share of
-section 7.2 rests on an estimate of the met5 drop, and the power of the
-banks and tables in section 7.3 is still that of run 023.
+Hold in mode func is met at every corner, and recovery, removal, output
+setup, capacitance and clock-pin slew are met. The hold miss is in mode
+shift: at ff it can corrupt the shift through lane 3's head register, and
+it does not touch mode func. The IR share of section 7.2 rests on an
+estimate of the met5 drop, and the power of the banks and tables in
+section 7.3 is still that of run 023.
 
 The hand-off views and the Gray report by bus and bit were made from the
-layout of run 028 and not again from that of run 029.
+layout of run 028 and not again from those of runs 029 and 032.

@@ -133,6 +133,9 @@ placement (F)
 alone (H)               route
 031 the same, corner    detailed      not read      --      --       37,441           43,207    6.50
 blockages of 40 um (P)  route
+032 revision 3,         sign-off      +0.46 / +0.21 --      -0.035   39,124           0         6.50
+accumulators padded,                  (-0.100               (shift,
+whole sign-off                        routed)               ff)
 ======================= ============= ============= ======= ======== ================ ========= =========
 
 Runs 001 to 003 had no timing repair on the placement, so their placed WNS
@@ -169,7 +172,9 @@ shift), and its DRC column is the router's count. The DRC column of run 026 is t
 router's count after the route end and the ECO stage, and that of run 029 after the
 ECO stage's second route of the last markers' nets. The DRC columns of runs 030 and 031
 are the route stage's count of markers after its last call; none of their
-layouts reached the ECO stage, and no sign-off ran on them. The other
+layouts reached the ECO stage, and no sign-off ran on them. The overflow
+of runs 030 to 032 is the global router's total after its last pass, and
+the routed setup and hold of run 032 are its sign-off figures. The other
 trials of run 031 are in its record. The placed WNS of run 020 was not kept.
 
 runs/signoff.csv holds the figures that run 026 recorded; the sign-off

@@ -177,5 +177,9 @@ of runs 030 to 032 is the global router's total after its last pass, and
 the routed setup and hold of run 032 are its sign-off figures. The other
 trials of run 031 are in its record. The placed WNS of run 020 was not kept.
 
-runs/signoff.csv holds the figures that run 026 recorded; the sign-off
-command writes it under ``make signoff SIGNOFF_FLAGS=--record``.
+runs/signoff.csv is written by the sign-off command, under ``make signoff
+SIGNOFF_FLAGS=--record`` or ``signoff run --only ... --record`` for the
+figures of the checks run. It holds the figures of run 032's layout from
+a run with ``--only bench,placement,routing,slack,exceptions,record
+--record``; power, synthesized cells and timed endpoints were not renewed
+and are those recorded before, within 2% of run 032's.

@@ -100,9 +100,14 @@ against 4.0 ns, skew 1.524 ns against 0.6 ns; skew 0.927 ns at tt and
 0.677 ns at ff. The latest sinks are in bank 4's replay queue, behind a
 spine buffer in column gap 1 that drives 0.78 pF at a slew of 1.16 ns and
 a delay cell of 1.09 ns that the tree's balancing inserted. Run 029's tree
-read 3.456 to 4.146 ns. The gap blockages of run 031 stay in place after
-the placed repair, so the tree's buffers of the gap spines are legalized
-out of the gaps; that is the likeliest cause, and it was not tried.
+read 3.456 to 4.146 ns. The spine buffers of gap 1 stand at its mouth in
+channel B (y = 1,093 to 1,129 um), outside the gap blockages, which cover
+only the bank rows; they spread over x = 750 to 850 um, against 786 to
+805 um in run 029. The balancing (flow/cts_balance.tcl) sized its delay
+cells on placement estimates, and behind the routed spine buffer's slew
+the delay cell takes 1.09 ns where 0.45 ns was counted. Why the spine
+buffers spread, and whether the balancing should be redone after the
+route, was not found out in this run.
 
 ===================================== ================= ====================
 Figure                                Run 028           Run 032

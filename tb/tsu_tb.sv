@@ -1460,18 +1460,21 @@ module tsu_tb;
     return 1;
   endfunction
 
-  // Line 0 bound to one marker and line 1, started after it, bound to the
-  // next, GAP_FRAMES later. Line 0 is then a few focal points ahead, and as
-  // the lines are on different markers it must not wait for line 1 to catch
-  // up. Both lines read only frames written long before, so neither is held
-  // for its window, and no group of the two lines shares a bank.
-  task automatic later_marker_case();
+  // One line (first) bound to one marker and the other, started after it,
+  // bound to the next, GAP_FRAMES later. The first line is then a few focal
+  // points ahead, and as the lines are on different markers it must not wait
+  // for the other to catch up. Both lines read only frames written long
+  // before, so neither is held for its window, and no group of the two
+  // lines shares a bank. The case runs with either line first, since each
+  // line decides for itself whether the other is on its marker.
+  task automatic later_marker_case(int first);
     localparam int COUNT       = 60;
     localparam int GAP_FRAMES  = 4;
     localparam int LEAD_LIMIT  = 7;
     localparam int MAX_SPACING = 20;
-    int         offset0 [NUM_CHANNELS];
-    int         offset1 [NUM_CHANNELS];
+    int         offset_first [NUM_CHANNELS];
+    int         offset_second [NUM_CHANNELS];
+    int         second;
     int         number0;
     int         lead;
     int         reports;
@@ -1481,27 +1484,31 @@ module tsu_tb;
     bit [31:0]  hold [NUM_LINES];
     bit [31:0]  conflict [NUM_LINES];
     longint     spacing;
+    string      name;
 
+    second = 1 - first;
+    name   = $sformatf("later marker, line %0d first", first);
     number0 = next_marker_number();
-    if (!paired_offsets(number0, (number0 + GAP_FRAMES) % FRAME_COUNT, offset0, offset1))
-      fail("later marker: no offsets put group g of both lines in eight banks");
-    load_profile(0, 1, tsu_tb_profiles::frames(offset0, 0.0));
-    load_profile(1, 1, tsu_tb_profiles::frames(offset1, 0.0));
+    if (!paired_offsets(number0, (number0 + GAP_FRAMES) % FRAME_COUNT, offset_first, offset_second))
+      fail($sformatf("%s: no offsets put group g of both lines in eight banks", name));
+    load_profile(first, 1, tsu_tb_profiles::frames(offset_first, 0.0));
+    load_profile(second, 1, tsu_tb_profiles::frames(offset_second, 0.0));
     configure_line(0, 1, COUNT);
     configure_line(1, 1, COUNT);
 
-    // Line 1 armed between the two markers. START goes out right after the
-    // first marker, because the write and the seeding of line 1 alone last
-    // longer than seven focal points of line 0. The second marker sets the
-    // limit of line 0, so line 0 reads only frames before it.
+    // The second line armed between the two markers. START goes out right
+    // after the first marker, because the write and the seeding of the
+    // second line alone last longer than seven focal points of the first.
+    // The second marker sets the limit of the first line, so it reads only
+    // frames before it.
     marker_before = model.marker_ns;
-    start_lines(2'b01);
+    start_lines(2'(1 << first));
     queue_marker_frames(GAP_FRAMES);
     while (model.marker_ns == marker_before)
       @(posedge core_clk);
     while ($realtime < model.marker_ns + model.start_margin_ns)
       @(posedge core_clk);
-    start_lines(2'b10);
+    start_lines(2'(1 << second));
     queue_marker_frames(8);
 
     wait_line_done(0, 50000.0);
@@ -1515,41 +1522,41 @@ module tsu_tb;
       reg_read(ADDR_HOLD + 8 * line, hold[line]);
       reg_read(ADDR_CONFLICT + 8 * line, conflict[line]);
       if (hold[line] != 0)
-        fail($sformatf("later marker: line %0d: LINE_HOLD %0d on frames written before they are read",
-                       line, hold[line]));
+        fail($sformatf("%s: line %0d: LINE_HOLD %0d on frames written before they are read",
+                       name, line, hold[line]));
     end
     if (seen[0].size() == 0 || seen[1].size() == 0)
       return;
 
-    // Lead of line 0 as line 1 sends its first focal point
+    // Lead of the first line as the second sends its first focal point
     lead = 0;
-    foreach (seen[0][k])
-      if (seen[0][k].cycle1 < seen[1][0].cycle1)
+    foreach (seen[first][k])
+      if (seen[first][k].cycle1 < seen[second][0].cycle1)
         lead++;
-    $display("later marker: line 0 %0d focal points ahead, LINE_CONFLICT %0d and %0d",
-             lead, conflict[0], conflict[1]);
+    $display("%s: line %0d %0d focal points ahead, LINE_CONFLICT %0d and %0d",
+             name, first, lead, conflict[0], conflict[1]);
     if (lead < 1 || lead > LEAD_LIMIT)
-      fail($sformatf("later marker: line 0 was %0d focal points ahead, the case needs 1 to %0d",
-                     lead, LEAD_LIMIT));
+      fail($sformatf("%s: line %0d was %0d focal points ahead, the case needs 1 to %0d",
+                     name, first, lead, LEAD_LIMIT));
 
     // A focal point takes eight cycles, and a line at group 0 waits at most
     // eight more for the other line's focal point and its start. Waiting for
-    // line 1 to catch up would add eight cycles for every focal point of the
-    // lead.
+    // the second line to catch up would add eight cycles for every focal
+    // point of the lead.
     reports = 0;
-    for (int k = 1; k < seen[0].size(); k++) begin
-      spacing = seen[0][k].cycle1 - seen[0][k - 1].cycle1;
+    for (int k = 1; k < seen[first].size(); k++) begin
+      spacing = seen[first][k].cycle1 - seen[first][k - 1].cycle1;
       if (spacing > MAX_SPACING) begin
         reports++;
         if (reports <= 3)
-          fail($sformatf("later marker: line 0: beat 1 of focal point %0d %0d cycles after the last, at most %0d",
-                         k, spacing, MAX_SPACING));
+          fail($sformatf("%s: line %0d: beat 1 of focal point %0d %0d cycles after the last, at most %0d",
+                         name, first, k, spacing, MAX_SPACING));
       end
     end
     if (reports > 3)
-      fail($sformatf("later marker: line 0: %0d more focal points spaced beyond %0d cycles",
-                     reports - 3, MAX_SPACING));
-    check_status("later marker");
+      fail($sformatf("%s: line %0d: %0d more focal points spaced beyond %0d cycles",
+                     name, first, reports - 3, MAX_SPACING));
+    check_status(name);
   endtask
 
   // Both lines on one profile. Then one profile whose first focal point
@@ -1611,7 +1618,8 @@ module tsu_tb;
     check_status("line offset after a hold");
     wait_lanes_idle();
 
-    later_marker_case();
+    later_marker_case(0);
+    later_marker_case(1);
   endtask
 
   // Every read of both lines in one bank

@@ -509,4 +509,4 @@ estimate of the met5 drop, and the power of the banks and tables in
 section 7.3 is still that of run 023.
 
 The hand-off views and the Gray report by bus and bit were made from the
-layout of run 028 and not again from those of runs 029 and 032.
+layout of run 032 (runs/032-handoff-readback.txt, runs/032-gray-skew.txt).

@@ -126,3 +126,21 @@ core_clk at ss (own check)            3.574 to 4.311    3.570 to 5.094 ns,
 
 Run 032 is worse than run 028 on setup, hold, slew and the clock tree,
 and better on capacitance.
+
+5 Trial: hold of mode shift after the edit stage
+================================================
+
+Build X3 added a second session to the edit stage on run 032's routed
+database: mode shift's constraints alone at both corners, hold repaired to
+the ECO's margin (0.02 ns) on the extracted wires, the buffers routed with
+the router's edit routing. The flow read hold in mode shift at -0.041 ns
+before and +0.122 ns after, with no routing violation. Its whole sign-off
+run was stopped after the slack check, which failed: hold in mode shift
+met, but setup at ss in mode func fell to -0.591 ns on 14 ends (2.458 ns
+in all), from lane 0's head_valid into lane 3's head_data, the register
+behind the new hold buffers. A session that sees only mode shift cannot
+guard mode func's setup on the same pins, so X3 was not taken: the hold
+miss of mode shift (0.035 ns, a test-mode miss) stays open rather than a
+mission-mode setup miss of 0.591 ns. Its script is not in the tree. A
+repair of both modes at once, or one that puts hold buffers only on the
+shift path's scan input (the SCD pin), is the next thing to try.

@@ -142,5 +142,4 @@ behind the new hold buffers. A session that sees only mode shift cannot
 guard mode func's setup on the same pins, so X3 was not taken: the hold
 miss of mode shift (0.035 ns, a test-mode miss) stays open rather than a
 mission-mode setup miss of 0.591 ns. Its script is not in the tree. A
-repair of both modes at once, or one that puts hold buffers only on the
-shift path's scan input (the SCD pin), is the next thing to try.
+hold repair that times both modes at once is the next thing to try.

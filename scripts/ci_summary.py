@@ -80,8 +80,8 @@ def main():
     # The closing line in the plain form that CI reads for a count of tests
     # run; the open items, misses listed in signoff/pending, count there as
     # skipped.
-    print(f"summary: {counts['passed']} passed, {counts['failed']} failed, "
-          f"{counts['open']} skipped")
+    print(f"{counts['passed']} passed, {counts['failed']} failed, "
+          f"{counts['open']} skipped", flush=True)
     return 1 if counts["failed"] else 0
 
 

@@ -15,7 +15,17 @@
 # without the span limit, under buf_8, until at most TSU_TREE_NODE_FANOUT
 # remain for the root. A buffer joins the fence that holds
 # most of its loads, so that legalization leaves it beside them. The
-# repair may resize the buffers afterwards; it does not see long chains.
+# repair may resize the core reset's buffers afterwards; it does not see
+# long chains.
+#
+# The scan enable is held by case analysis in both modes, so no path
+# through its tree is timed, and the placed repair's area recovery took
+# its buffers away as unneeded: in run 032, 1,539 tree buffers after this
+# script became 816 after the placed repair and 611 after the clock tree,
+# node buffers drove up to 337 pins over 2.9 mm of wire, and 7,640 of the
+# 8,282 pins over the slew limit at ss were scan-enable pins at up to
+# 4.3 ns. Its buffers and inverter are therefore marked to be left alone
+# (dont_touch); the repairs may still buffer the nets between them.
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -117,6 +127,9 @@ proc build_subtree {name items driver_net} {
       set cy [expr {$sy / [llength $group]}]
       $buffer setLocation $cx $cy
       $buffer setPlacementStatus PLACED
+      if {$::tsu_tree_keep} {
+        $buffer setDoNotTouch 1
+      }
       set fence [tree_group $loads]
       if {$fence ne "NULL"} {
         $fence addInst $buffer
@@ -186,6 +199,9 @@ proc build_tree {name root_net} {
     set cy [expr {$sy / [llength $odd]}]
     $inverter setLocation $cx $cy
     $inverter setPlacementStatus PLACED
+    if {$::tsu_tree_keep} {
+      $inverter setDoNotTouch 1
+    }
     lassign [build_subtree ${name}_n $odd $inverted] count level
     incr buffers $count
     lappend levels $level
@@ -200,7 +216,9 @@ proc build_tree {name root_net} {
 
 # The scan enable port, and the core reset as the reset synchronizer's
 # bypass mux gives it
+set ::tsu_tree_keep 1
 build_tree scan_en [$block findNet scan_en]
+set ::tsu_tree_keep 0
 set reset_mux [$block findInst u_core_rst_sync.u_bypass]
 if {$reset_mux eq "NULL"} {
   utl::error FLW 31 "no core reset synchronizer output u_core_rst_sync.u_bypass"

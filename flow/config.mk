@@ -261,9 +261,11 @@ export HOLD_SLACK_MARGIN             =  0.15
 # ECO on the routed database (flow/eco.tcl)
 # ----------------------------------------------------------------------------
 # Margins of the repair on the extracted wires, in ns, and its most rounds
-# of repair, routing and extraction.
+# of repair, routing and extraction. The setup margin covers the step from
+# the flow's extraction to the sign-off's: in run 032 the flow read setup
+# at ss +0.006 ns after the ECO and the sign-off -0.100 ns.
 export TSU_ECO_HOLD_MARGIN           =  0.02
-export TSU_ECO_SETUP_MARGIN          =  0.0
+export TSU_ECO_SETUP_MARGIN          =  0.12
 export TSU_ECO_ROUNDS                =  3
 
 # ----------------------------------------------------------------------------

@@ -40,7 +40,9 @@ proc eco_load {} {
   }
   read_db $::env(DATABASE_IN)
   tsu_cut_resistance $::env(CUT_LEF)
-  read_sdc $::env(SDC_FILE)
+  # Named, so that a second mode can be added beside it (mode shift in the
+  # edit stage); the corners above are its scenes
+  read_sdc -mode func $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
   source $::env(RC_FILE)
   define_process_corner -ext_model_index 0 X
@@ -73,6 +75,34 @@ proc eco_report {when} {
     -fields {slew cap fanout} -digits 3 > [file join $::env(REPORT_DIR) ${when}_hold.rpt]
   report_check_types -max_slew -max_capacitance -violators \
     > [file join $::env(REPORT_DIR) ${when}_limits.rpt]
+}
+
+# Mode shift beside mode func, at both corners, on the same parasitics.
+# Its scenes are made before the first extraction, so that the parasitics
+# reach them, and its constraints are read after it, with the clock tree
+# built, so that the scan ports' delays are taken against the propagated
+# clock as the sign-off's timing of mode shift takes them. A repair then
+# sees both modes, so hold mended in mode shift cannot cost mode func its
+# setup on the same pins.
+proc eco_shift_scenes {} {
+  set_mode shift
+  define_scene shift_slow -mode shift -liberty $::env(SLOW_LIBS)
+  define_scene shift_fast -mode shift -liberty $::env(FAST_LIBS)
+  set_mode func
+}
+
+proc eco_shift_constraints {sdc} {
+  set ::clock_tree_built 1
+  read_sdc -mode shift $sdc
+  set_mode func
+}
+
+# Worst slacks of each scene of both modes, one line each
+proc eco_report_modes {when} {
+  foreach scene {slow fast shift_slow shift_fast} {
+    utl::report [format "eco %s scene %s setup worst %.3f hold worst %.3f" $when $scene \
+      [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+  }
 }
 
 # Fillers back, supplies joined, the route checked, the database written

@@ -9,13 +9,15 @@
 # cells' nets with laypnr's follow_edits, whose first call opens the
 # session of the edits and whose -detailed call places, routes and
 # extracts them. Shorter wires can lose hold, so hold is repaired to the
-# ECO's margin and routed the same way. Loading, reports and the finish
-# are flow/eco.tcl's. A routing violation left stops the stage.
+# ECO's margin and routed the same way, with mode shift's constraints
+# beside mode func's (flow/eco.tcl), so that the one repair mends hold in
+# both modes and keeps setup in both. Loading, reports and the finish are
+# flow/eco.tcl's. A routing violation left stops the stage.
 source $::env(TSU_ROOT)/flow/eco.tcl
 source $::env(TSU_ROOT)/flow/ties.tcl
 source $::env(TSU_ROOT)/flow/port_chains.tcl
 
-foreach name {ROUTE_ARGS HOLD_MARGIN CHAIN_DISTANCE} {
+foreach name {ROUTE_ARGS HOLD_MARGIN CHAIN_DISTANCE SHIFT_SDC} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "edits: $name is not set"
     exit 1
@@ -32,15 +34,21 @@ proc edits_route {what} {
 }
 
 eco_load
+eco_shift_scenes
 eco_report before_edits
+eco_shift_constraints $::env(SHIFT_SDC)
+eco_report_modes before_edits
 remove_fillers
 follow_edits
 tsu_port_chains_home $::env(CHAIN_DISTANCE)
 tsu_space_tie_cells
 edits_route "port chains and tie cells"
-if {[worst_slack -min] < $::env(HOLD_MARGIN)} {
+set hold_worst [tcl::mathfunc::min {*}[lmap scene {slow fast shift_slow shift_fast} {
+  worst_slack -min -scene $scene}]]
+if {$hold_worst < $::env(HOLD_MARGIN)} {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
   edits_route "hold buffers"
 }
 eco_finish
 eco_report after_edits
+eco_report_modes after_edits

@@ -159,7 +159,7 @@ eco: route
 	    > $(FLOW_BUILD)/eco.log 2>&1)
 
 edits: eco
-	$(call staged,edits,$(STAMPS)/eco $(addprefix $(HOOKS)/,eco.tcl ties.tcl port_chains.tcl extraction.tcl) $(TSU_ROOT)/tools/edits.tcl,\
+	$(call staged,edits,$(STAMPS)/eco $(addprefix $(HOOKS)/,eco.tcl ties.tcl port_chains.tcl extraction.tcl) $(TSU_ROOT)/tools/edits.tcl $(SHIFT_SDC),\
 	  $(ECO_ROUTE_ARGS) $(EXTRACTION) $(ECO_SETTINGS) CHAIN_DISTANCE=$(CHAIN_DISTANCE),$(ORFS_RESULT)/5_route.odb,\
 	  env TSU_ROOT=$(TSU_ROOT) DATABASE_IN=$(ORFS_RESULT)/5_route_eco.odb \
 	    DATABASE_OUT=$(ORFS_RESULT)/5_route.odb SDC_FILE=$(ORFS_RESULT)/5_route.sdc \
@@ -167,7 +167,7 @@ edits: eco
 	    RC_FILE=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl \
 	    $(EXTRACTION) \
 	    FILL_CELLS="$(FILL_CELL_LIST)" ROUTE_ARGS="$(ECO_ROUTE_ARGS)" \
-	    REPORT_DIR=$(FLOW_BUILD)/edits $(ECO_SETTINGS) CHAIN_DISTANCE=$(CHAIN_DISTANCE) \
+	    REPORT_DIR=$(FLOW_BUILD)/edits $(ECO_SETTINGS) CHAIN_DISTANCE=$(CHAIN_DISTANCE) SHIFT_SDC=$(SHIFT_SDC) \
 	  $(LAYPNR) -exit -no_splash -threads $(THREADS) $(TSU_ROOT)/tools/edits.tcl \
 	    > $(FLOW_BUILD)/edits.log 2>&1)
 

@@ -58,3 +58,27 @@ bench-assert-fault: $(BENCH_SOURCES)
 	@echo "bench-assert-fault: refused as it should be"
 
 include $(TSU_ROOT)/tools/bench.mk
+
+# ----------------------------------------------------------------------------
+# Rate sweep, outside CI and sign-off
+# ----------------------------------------------------------------------------
+
+# Four draws of 300 acquisitions of two lines on one marker whose reads are
+# not all shared (the bench's rate_sweep), each with its own seed. It
+# judges nothing; each draw's RECORD line gives its count over 8.4 cycles.
+SWEEP_SEEDS ?= 1 2 3 4
+SWEEP_CASES ?= 300
+
+.PHONY: rate-sweep
+rate-sweep: $(BENCH_SOURCES)
+	@mkdir -p $(BENCH_BUILD)/sweep
+	@for seed in $(SWEEP_SEEDS); do \
+	  ( $(call bench_sim,+test=rate_sweep +cases=$(SWEEP_CASES) +sweep_seed=$$seed +watchdog_ns=1e9,$(BENCH_BUILD)/sweep/seed$$seed.log) ) & \
+	done; wait; \
+	failed=0; \
+	for seed in $(SWEEP_SEEDS); do \
+	  log=$(BENCH_BUILD)/sweep/seed$$seed.log; \
+	  grep -h '^RECORD' $$log || { echo "rate-sweep: seed $$seed gave no record, see $$log"; failed=1; }; \
+	  grep -q '^BENCH PASS' $$log || { echo "rate-sweep: seed $$seed did not pass its checks, see $$log"; failed=1; }; \
+	done; \
+	exit $$failed

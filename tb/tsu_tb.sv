@@ -207,6 +207,7 @@ module tsu_tb;
   endtask
 
   initial begin
+    void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     #(watchdog_ns);
     fail("watchdog: the run did not finish");
     finish_run();
@@ -1244,8 +1245,98 @@ module tsu_tb;
               0, 200, 60, 0, aligned, rates, conflicts);
     record_rate_miss("case M2", rates, RATE_LIMIT, worst);
 
+    rate_sweep(48, 32'h2026_1226, "cases R", RATE_LIMIT, worst);
+
     $display("FIGURE focal_cycles %0.3f", worst);
   endtask
+
+  // R: a fixed draw of acquisitions of the class of cases M1 and M2, two
+  // lines on one marker whose reads are not all shared: one gradient of
+  // the covered range (-3 to +3 samples a channel in steps of 1/64) with
+  // line 1 0.5 to 3 samples later on every channel, or line 1 one to three
+  // gradient steps away, at SLOPE 0.05 to 0.5 and a start phase in steps
+  // of 1/16. The draw has its own generator, so that it does not move with
+  // the rest of the run. Each rate enters the worst so far as a known miss
+  // (specification 4.5), and the count over the limit is printed.
+  task automatic rate_sweep(int cases, bit [31:0] seed, string label, real limit, ref real worst);
+    bit [31:0] state;
+    real       rates [NUM_LINES];
+    bit [31:0] conflicts [NUM_LINES];
+    int        aligned [NUM_LANES];
+    real       worse;
+    real       sweep_worst;
+    int        over;
+    int        gradient;
+    int        step;
+    int        later;
+    int        pivot;
+    real       base;
+    real       slope;
+    string     name;
+
+    aligned = '{default: 0};
+    state = seed == 0 ? 32'h2026_1226 : seed;
+    over = 0;
+    sweep_worst = 0.0;
+    for (int i = 0; i < cases; i++) begin
+      gradient = sweep_draw(state, 385) - 192;
+      pivot    = gradient < 0 ? 31 : 0;
+      base     = 8.0 + real'(sweep_draw(state, 32)) / 16.0;
+      slope    = 0.05 * (1 + sweep_draw(state, 10));
+      later    = 0;
+      step     = 0;
+      if (sweep_draw(state, 2) == 0)
+        later = 8 * (1 + sweep_draw(state, 6));
+      else begin
+        step = 1 + sweep_draw(state, 3);
+        if (sweep_draw(state, 2) == 1)
+          step = -step;
+        if (gradient + step > 192 || gradient + step < -192)
+          step = -step;
+      end
+      name = $sformatf("%s %0d, gradient %0d/64, line 1 %0d steps and %0.1f samples away, SLOPE %0.2f, base %0.4f",
+                       label, i, gradient, step, real'(later) / 16.0, slope, base);
+      rate_case(name,
+                tsu_tb_profiles::ramp(gradient, pivot, base, tsu_tb_profiles::step_word(slope, 0)),
+                tsu_tb_profiles::ramp(gradient + step, pivot, base + real'(later) / 16.0,
+                                      tsu_tb_profiles::step_word(slope, 0)),
+                0, 200, 60, 0, aligned, rates, conflicts, 2'b00);
+      if (rates[0] < 0.0 || rates[1] < 0.0)
+        fail($sformatf("%s: a line did not send the focal points of its rate", name));
+      worse = rates[0] > rates[1] ? rates[0] : rates[1];
+      if (worse > limit)
+        over++;
+      if (worse > sweep_worst)
+        sweep_worst = worse;
+    end
+    $display("RECORD %s: %0d of %0d over %0.1f cycles per focal point, worst %0.3f%s", label, over, cases,
+             limit, sweep_worst, over > 0 ? " (known miss, judged by the goal)" : "");
+    if (sweep_worst > worst)
+      worst = sweep_worst;
+  endtask
+
+  // A longer draw of the same class, outside sign-off (make rate-sweep):
+  // +cases=N acquisitions from +sweep_seed=S. It judges nothing; its
+  // RECORD line gives the count over the limit.
+  task automatic test_rate_sweep();
+    int  cases;
+    int  seed;
+    real worst;
+    cases = 300;
+    seed  = 1;
+    void'($value$plusargs("cases=%d", cases));
+    void'($value$plusargs("sweep_seed=%d", seed));
+    worst = 0.0;
+    rate_sweep(cases, 32'(seed) * 32'h9E37_79B9, $sformatf("sweep seed %0d", seed), 8.4, worst);
+  endtask
+
+  // A draw of 0 to range - 1 from the sweep's own generator
+  function automatic int sweep_draw(ref bit [31:0] state, input int range);
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    return int'(state % range);
+  endfunction
 
   // The worse line of an acquisition against the limit, and the worst so far
   function automatic void check_rate(string name, real rate [NUM_LINES], real limit, ref real worst);
@@ -2495,6 +2586,7 @@ module tsu_tb;
       "align_errors": test_align_errors();
       "abort":        test_abort();
       "seeding":      test_seeding();
+      "rate_sweep":   test_rate_sweep();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -7,10 +7,10 @@ package tsu_bank_offset_pkg;
 
   // Bank offset h(c) of channel c
   localparam logic [3:0] BANK_OFFSET [32] = '{
-    4'd9,  4'd11, 4'd1,  4'd3,  4'd6,  4'd8,  4'd10, 4'd5,
-    4'd3,  4'd10, 4'd0,  4'd6,  4'd8,  4'd1,  4'd6,  4'd0,
-    4'd2,  4'd7,  4'd5,  4'd2,  4'd5,  4'd10, 4'd0,  4'd9,
-    4'd11, 4'd8,  4'd2,  4'd0,  4'd2,  4'd11, 4'd9,  4'd7
+    4'd2,  4'd11, 4'd8,  4'd2,  4'd6,  4'd0,  4'd9,  4'd5,
+    4'd1,  4'd6,  4'd9,  4'd11, 4'd5,  4'd3,  4'd5,  4'd9,
+    4'd11, 4'd8,  4'd2,  4'd5,  4'd7,  4'd9,  4'd1,  4'd11,
+    4'd8,  4'd3,  4'd6,  4'd0,  4'd10, 4'd7,  4'd0,  4'd4
   };
 
 endpackage

@@ -3,6 +3,17 @@
 # bank_offsets.py          Chooses the bank offset table h
 # ----------------------------------------------------------------------------
 
+# Bank = (h(c) + frame) mod 12 (specification 2.3). h keeps the column
+# rule: the four words that the deskew releases in one cycle, channels w,
+# w + 8, w + 16 and w + 24, go to four different banks. Among such tables h
+# is chosen by a seeded hill climb against the load of two lines on one
+# marker whose reads are not all shared (pair_patterns), where one bank
+# can owe more reads in a focal point than the eight that it grants; the
+# score is the excess over the grants, summed squared over the patterns.
+# The worst loads of one line alone are reported, and a table that would
+# ask one bank for more than its grants in one line's focal point is
+# refused. --check recomputes the table and compares it with the package.
+
 import argparse
 import pathlib
 import re
@@ -39,10 +50,15 @@ ANGLE_LIMIT_DEG = 60.0
 ANGLE_STEP_DEG = 0.25
 PHASE_STEPS = 32
 
-SEED = 20261222
-RESTARTS = 4
-MOVES = 2000
-SUBSET = 2000
+# Two lines on one marker whose reads are not all shared: line 1 later by a
+# constant number of samples on every channel, or its gradient a few steps
+# away. A bank grants one read a cycle, so GRANTS reads in the eight cycles
+# of a focal point.
+PAIR_LATER = (0.5, 1.0, 1.5, 2.0, 3.0)
+PAIR_STEPS = (1, 2, 3)
+GRANTS = 8
+PAIR_SEED = 12
+PAIR_MOVES = 4000
 
 
 def linear_profiles():
@@ -84,6 +100,96 @@ def frame_patterns(delays):
     return np.unique(relative, axis=0)
 
 
+def pair_patterns():
+    """Frame patterns of two lines, line 0 on a gradient of the covered range
+    at a start phase in steps of 1/16, line 1 later or on a nearby gradient.
+    Returns the frames of both lines relative to line 0's channel 0, modulo
+    12, and where line 1 reads the same sample as line 0, which is shared."""
+    steps = int(round(GRADIENT_LIMIT / GRADIENT_STEP))
+    channels = np.arange(CHANNELS)
+    phases = np.arange(PHASE_STEPS) * (2.0 / PHASE_STEPS)
+    first, second = [], []
+    for step in range(-steps, steps + 1):
+        gradient = step * GRADIENT_STEP
+        for phase in phases:
+            line0 = np.floor(gradient * channels + phase)
+            for later in PAIR_LATER:
+                first.append(line0)
+                second.append(np.floor(gradient * channels + phase + later))
+            for apart in PAIR_STEPS:
+                for sign in (1, -1):
+                    if abs(step + sign * apart) > steps:
+                        continue
+                    first.append(line0)
+                    second.append(np.floor((step + sign * apart) * GRADIENT_STEP * channels
+                                           + phase))
+    samples0 = np.array(first, dtype=np.int64)
+    samples1 = np.array(second, dtype=np.int64)
+    frames0 = np.floor_divide(samples0, 2)
+    frames1 = np.floor_divide(samples1, 2)
+    shared = samples0 == samples1
+    origin = frames0[:, :1]
+    key = np.concatenate([np.mod(frames0 - origin, BANKS),
+                          np.mod(frames1 - origin, BANKS) + BANKS * shared],
+                         axis=1).astype(np.int8)
+    key = np.unique(key, axis=0)
+    return key[:, :CHANNELS], key[:, CHANNELS:] % BANKS, key[:, CHANNELS:] >= BANKS
+
+
+def pair_loads(table, pairs):
+    """Worst grants that one bank owes in one focal point of two lines, a
+    shared read counted once."""
+    frames0, frames1, shared = pairs
+    table = np.asarray(table, dtype=np.int8)[None, :]
+    banks0 = np.mod(frames0 + table, BANKS)
+    banks1 = np.where(shared, BANKS, np.mod(frames1 + table, BANKS))
+    counts = np.stack([(banks0 == bank).sum(axis=1) + (banks1 == bank).sum(axis=1)
+                       for bank in range(BANKS)], axis=1)
+    return counts.max(axis=1)
+
+
+def pair_score(worst):
+    excess = np.maximum(worst.astype(np.int64) - GRANTS, 0)
+    return (int((excess ** 2).sum()), int(excess.sum()), int(worst.max()))
+
+
+def pair_search(pairs):
+    """Hill climb from a seeded random table over moves of single entries
+    within the column rule, keeping every move that does not raise the two
+    lines' excess over the grants of a focal point (pair_score). The bank
+    counts of each pattern are updated for the one entry that moves."""
+    generator = np.random.default_rng(PAIR_SEED)
+    frames0, frames1, shared = pairs
+    rows = np.arange(frames0.shape[0])
+    table = random_table(generator)
+
+    counts = np.zeros((frames0.shape[0], BANKS), dtype=np.int16)
+    for channel in range(CHANNELS):
+        np.add.at(counts, (rows, np.mod(frames0[:, channel] + table[channel], BANKS)), 1)
+        free = rows[~shared[:, channel]]
+        np.add.at(counts, (free, np.mod(frames1[free, channel] + table[channel], BANKS)), 1)
+    cost = pair_score(counts.max(axis=1))
+
+    for _ in range(PAIR_MOVES):
+        channel = int(generator.integers(CHANNELS))
+        choices = allowed_values(table, channel)
+        value = int(choices[generator.integers(len(choices))])
+        if value == table[channel]:
+            continue
+        trial = counts.copy()
+        np.subtract.at(trial, (rows, np.mod(frames0[:, channel] + table[channel], BANKS)), 1)
+        np.add.at(trial, (rows, np.mod(frames0[:, channel] + value, BANKS)), 1)
+        free = rows[~shared[:, channel]]
+        np.subtract.at(trial, (free, np.mod(frames1[free, channel] + table[channel], BANKS)), 1)
+        np.add.at(trial, (free, np.mod(frames1[free, channel] + value, BANKS)), 1)
+        trial_cost = pair_score(trial.max(axis=1))
+        if trial_cost <= cost:
+            table[channel] = value
+            counts = trial
+            cost = trial_cost
+    return table
+
+
 def loads(table, patterns):
     banks = np.mod(patterns + np.asarray(table, dtype=np.int8)[None, :], BANKS)
     focal = np.zeros(patterns.shape[0], dtype=np.int64)
@@ -120,103 +226,6 @@ def random_table(generator):
         for lane in range(4):
             table[word + LANE_WORDS * lane] = int(values[lane])
     return table
-
-
-class Loads:
-    """Per-pattern bank counts of a table, updated one entry at a time."""
-
-    def __init__(self, table, patterns):
-        self.patterns = patterns
-        self.table = list(table)
-        rows = patterns.shape[0]
-        self.rows = np.arange(rows)
-        banks = np.mod(patterns + np.asarray(table, dtype=np.int8), BANKS)
-        self.focal = np.zeros((rows, BANKS), dtype=np.int16)
-        self.group = np.zeros((rows, CHANNELS // GROUP_SIZE, BANKS),
-                              dtype=np.int16)
-        for channel in range(CHANNELS):
-            np.add.at(self.focal, (self.rows, banks[:, channel]), 1)
-            np.add.at(self.group, (self.rows, channel // GROUP_SIZE,
-                                   banks[:, channel]), 1)
-        self.group_worst = self.group.max(axis=2)
-        self.cost = self.score(self.focal.max(axis=1),
-                               self.group_worst.max(axis=1))
-
-    @staticmethod
-    def score(focal, group):
-        worst_focal = int(focal.max())
-        worst_group = int(group.max())
-        return (worst_focal,
-                worst_group,
-                int((focal == worst_focal).sum()),
-                int((group == worst_group).sum()),
-                int((focal.astype(np.int64) ** 2).sum()))
-
-    def try_move(self, channel, value):
-        """Applies the move if the cost does not rise, and says so."""
-        group = channel // GROUP_SIZE
-        column = self.patterns[:, channel]
-        old = np.mod(column + self.table[channel], BANKS)
-        new = np.mod(column + value, BANKS)
-
-        focal = self.focal.copy()
-        focal[self.rows, old] -= 1
-        focal[self.rows, new] += 1
-        counts = self.group[:, group, :].copy()
-        counts[self.rows, old] -= 1
-        counts[self.rows, new] += 1
-        group_worst = self.group_worst.copy()
-        group_worst[:, group] = counts.max(axis=1)
-
-        trial = self.score(focal.max(axis=1), group_worst.max(axis=1))
-        if trial > self.cost:
-            return False
-        self.focal = focal
-        self.group[:, group, :] = counts
-        self.group_worst = group_worst
-        self.table[channel] = value
-        self.cost = trial
-        return True
-
-
-def climb(table, patterns, generator):
-    state = Loads(table, patterns)
-    for _ in range(MOVES):
-        channel = int(generator.integers(CHANNELS))
-        choices = allowed_values(state.table, channel)
-        value = int(choices[generator.integers(len(choices))])
-        if value != state.table[channel]:
-            state.try_move(channel, value)
-    return state.table
-
-
-def search(patterns):
-    # Climb on a working subset of the patterns, and add the patterns of the
-    # full set that are worse than the subset until the two agree.
-    generator = np.random.default_rng(SEED)
-    best_table = None
-    best_cost = None
-
-    for _ in range(RESTARTS):
-        table = random_table(generator)
-        active = np.sort(generator.choice(patterns.shape[0], SUBSET,
-                                          replace=False))
-        while True:
-            table = climb(table, patterns[active], generator)
-            subset_focal, subset_group = loads(table, patterns[active])
-            focal, group = loads(table, patterns)
-            worse = np.flatnonzero((focal > subset_focal.max()) |
-                                   (group > subset_group.max()))
-            if worse.size == 0:
-                break
-            active = np.union1d(active, worse)
-
-        cost = Loads.score(focal, group)
-        if best_cost is None or cost < best_cost:
-            best_table = table
-            best_cost = cost
-
-    return best_table
 
 
 def linear_table():
@@ -272,7 +281,14 @@ def summary(name, table, linear, focused):
     return lines
 
 
-def report_text(table, linear, focused, linear_profiles, focused_profiles):
+def pair_summary(name, table, pairs):
+    worst = pair_loads(table, pairs)
+    excess, total, most = pair_score(worst)
+    over = int((worst > GRANTS).sum())
+    return (f"  {name:<16s} {most:>6d} {over:>9d} {total:>9d} {excess:>9d}")
+
+
+def report_text(table, linear, focused, linear_profiles, focused_profiles, pairs):
     rule = "-" * 78
     patterns = np.concatenate([linear, focused])
     focal, _ = loads(table, patterns)
@@ -311,6 +327,23 @@ def report_text(table, linear, focused, linear_profiles, focused_profiles):
     lines += summary("c + floor(c/24)", linear_table(), linear, focused)
     lines += [
         "",
+        "Two lines on one marker whose reads are not all shared: line 0 on a",
+        "gradient of the covered range at every start phase, line 1 later by",
+        ", ".join(f"{later:g}" for later in PAIR_LATER)
+        + " samples on every channel, or "
+        + ", ".join(str(step) for step in PAIR_STEPS)
+        + " gradient steps away;",
+        "a read of the same sample is shared. Worst grants that one bank owes in",
+        f"one focal point, the patterns over its {GRANTS} grants, and the excess over",
+        f"them, summed and summed squared ({pairs[0].shape[0]} patterns, distinct",
+        "modulo 12)",
+        "",
+        f"  {'table':<16s} {'worst':>6s} {'over':>9s} {'excess':>9s} {'squared':>9s}",
+        pair_summary("h", table, pairs),
+        pair_summary("c + floor(c/24)", linear_table(), pairs),
+    ]
+    lines += [
+        "",
         "Patterns by worst focal point load of h, all sets",
         "  " + histogram,
         "",
@@ -334,10 +367,16 @@ def main():
     focused_delays = focused_profiles()
     linear = frame_patterns(linear_delays)
     focused = frame_patterns(focused_delays)
-    table = search(np.concatenate([linear, focused]))
+    pairs = pair_patterns()
+    table = pair_search(pairs)
 
     if repeated_words(table):
         print("bank_offsets: search gave a table that breaks the column rule")
+        return 1
+    focal, _ = loads(table, np.concatenate([linear, focused]))
+    if int(focal.max()) > GRANTS:
+        print(f"bank_offsets: one line asks one bank for {int(focal.max())} reads in a "
+              f"focal point, more than its {GRANTS} grants")
         return 1
 
     if arguments.check:
@@ -363,7 +402,8 @@ def main():
     arguments.package.write_text(package_text(table))
     arguments.report.write_text(report_text(table, linear, focused,
                                             linear_delays.shape[0],
-                                            focused_delays.shape[0]))
+                                            focused_delays.shape[0],
+                                            pairs))
     print(arguments.report.read_text())
     return 0
 

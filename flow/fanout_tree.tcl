@@ -127,9 +127,7 @@ proc build_subtree {name items driver_net} {
       set cy [expr {$sy / [llength $group]}]
       $buffer setLocation $cx $cy
       $buffer setPlacementStatus PLACED
-      if {$::tsu_tree_keep} {
-        $buffer setDoNotTouch 1
-      }
+      lappend ::tsu_tree_made $buffer
       set fence [tree_group $loads]
       if {$fence ne "NULL"} {
         $fence addInst $buffer
@@ -199,9 +197,7 @@ proc build_tree {name root_net} {
     set cy [expr {$sy / [llength $odd]}]
     $inverter setLocation $cx $cy
     $inverter setPlacementStatus PLACED
-    if {$::tsu_tree_keep} {
-      $inverter setDoNotTouch 1
-    }
+    lappend ::tsu_tree_made $inverter
     lassign [build_subtree ${name}_n $odd $inverted] count level
     incr buffers $count
     lappend levels $level
@@ -216,12 +212,18 @@ proc build_tree {name root_net} {
 
 # The scan enable port, and the core reset as the reset synchronizer's
 # bypass mux gives it
-set ::tsu_tree_keep 1
+set ::tsu_tree_made {}
 build_tree scan_en [$block findNet scan_en]
-set ::tsu_tree_keep 0
+set scan_enable_tree $::tsu_tree_made
 set reset_mux [$block findInst u_core_rst_sync.u_bypass]
 if {$reset_mux eq "NULL"} {
   utl::error FLW 31 "no core reset synchronizer output u_core_rst_sync.u_bypass"
 }
 build_tree core_reset [[$reset_mux findITerm X] getNet]
 global_connect
+
+# Marked once every pin of the tree is connected, supplies included
+foreach cell $scan_enable_tree {
+  $cell setDoNotTouch 1
+}
+utl::report "scan_en: [llength $scan_enable_tree] tree cells kept (dont_touch)"

@@ -192,11 +192,13 @@ dict for {region members} $regions {
   lappend groups {*}[split_sinks $members $group_limit $span_limit]
 }
 
-# Each vertical region has spine drivers in channel B for the taps around
-# channel A and below, around channel B, and around channel C and above,
-# one driver for every four taps. Trunk drivers at the end of the trunk
-# feed six spine drivers each. Only the trunk itself has the wide rule, as
-# channel B has no tracks to spare for a dozen wide branches.
+# Each vertical region has spine drivers for the taps around channel A
+# and below, around channel B, and around channel C and above, one driver
+# for every four taps, each in its band's channel. Trunk drivers in the
+# same channel at the trunk's gap feed six spine drivers each, so only
+# the trunk and the trunk drivers' nets cross a bank row, in gap 2. Only
+# the trunk itself has the wide rule, as the channels have no tracks to
+# spare for a dozen wide branches.
 set spine_x [dict create west $west_x gap1 $gap1_x gap2 $gap2_x east $east_x]
 set fed {}
 foreach group $groups {
@@ -213,36 +215,38 @@ set taps {}
 set gate_taps {}
 set spine_count 0
 set trunk_count 0
+set band_y [dict create low $a_y middle $b_y high $c_y]
 dict for {spine members} $fed {
-  set fed_here 0
-  set chunks {}
   foreach band {low middle high} {
     set banded [lmap member $members {
       if {[lindex $member 0] ne $band} continue
       lrange $member 1 end
     }]
+    set chunks {}
     for {set start 0} {$start < [llength $banded]} {incr start 4} {
       lappend chunks [lrange $banded $start [expr {$start + 3}]]
     }
-  }
-  foreach chunk $chunks {
-    if {$fed_here % 6 == 0} {
-      set trunk_driver [clock_buffer clock_trunk_$trunk_count $trunk_master $gap2_x $b_y $trunk_c]
-      incr trunk_count
-    }
-    set driver [clock_buffer clock_spine_${spine}_$spine_count $trunk_master \
-      [dict get $spine_x $spine] $b_y $trunk_driver]
-    incr spine_count
-    incr fed_here
-    foreach member $chunk {
-      lassign $member x y group
-      set tap [clock_buffer clock_tap_[llength $taps] $trunk_master $x $y $driver]
-      foreach sink $group {
-        [lindex $sink 2] connect $tap
+    set y [dict get $band_y $band]
+    set fed_here 0
+    foreach chunk $chunks {
+      if {$fed_here % 6 == 0} {
+        set trunk_driver [clock_buffer clock_trunk_$trunk_count $trunk_master $gap2_x $y $trunk_c]
+        incr trunk_count
       }
-      lappend taps $tap
-      if {[lindex $group 0 3] > 1} {
-        lappend gate_taps $tap
+      set driver [clock_buffer clock_spine_${spine}_$spine_count $trunk_master \
+        [dict get $spine_x $spine] $y $trunk_driver]
+      incr spine_count
+      incr fed_here
+      foreach member $chunk {
+        lassign $member x y2 group
+        set tap [clock_buffer clock_tap_[llength $taps] $trunk_master $x $y2 $driver]
+        foreach sink $group {
+          [lindex $sink 2] connect $tap
+        }
+        lappend taps $tap
+        if {[lindex $group 0 3] > 1} {
+          lappend gate_taps $tap
+        }
       }
     }
   }

@@ -1011,7 +1011,7 @@ module tsu_tb;
   task automatic rate_case(string name, profile_t words0, profile_t words1, bit one_profile,
                            int count, int first, int lead, int skew [NUM_LANES],
                            output real rate [NUM_LINES], output bit [31:0] conflict [NUM_LINES],
-                           input bit [1:0] hold_checked = 2'b11);
+                           input bit [1:0] hold_checked = 2'b11, input int in_step_from = -1);
     focal_t     seen [NUM_LINES][$];
     tsu_ref_run run;
     int         frames;
@@ -1068,6 +1068,16 @@ module tsu_tb;
       if (hold_checked[line] && hold_after[line] != hold_before[line])
         fail($sformatf("%s: line %0d: LINE_HOLD went from %0d to %0d over the timed focal points",
                        name, line, hold_before[line], hold_after[line]));
+
+    // Lines on one profile that a stall took out of step must be back in
+    // step from the given focal point on (specification 3.3)
+    if (in_step_from >= 0) begin
+      focal_t from0 [$];
+      focal_t from1 [$];
+      from0 = seen[0][in_step_from:$];
+      from1 = seen[1][in_step_from:$];
+      check_in_step($sformatf("%s, from focal point %0d", name, in_step_from), from0, from1);
+    end
 
     if (one_profile) begin
       check_in_step(name, seen[0], seen[1]);
@@ -1194,11 +1204,12 @@ module tsu_tb;
 
     // S: one profile on both lines, with fp_ready[1] low for a while once
     // line 1 has sent 20 focal points. The lines are out of step after the
-    // stall, so they no longer share reads.
+    // stall, so they no longer share reads, until the step rule brings them
+    // back: from focal point 100 on they must run in step again.
     foreach (stall_lengths[i]) begin
       name = $sformatf("case S%0d, stall %0d, skew %s", i, stall_lengths[i], offset_text(stall_skew[i]));
       stall_once(1, 20, stall_lengths[i]);
-      rate_case(name, steep_n, steep_n, 0, 300, 100, 0, stall_skew[i], rates, conflicts);
+      rate_case(name, steep_n, steep_n, 0, 300, 100, 0, stall_skew[i], rates, conflicts, 2'b11, 100);
       ready_mode[1] = READY_HIGH;
       check_rate(name, rates, RATE_LIMIT, worst);
     end
@@ -1225,6 +1236,13 @@ module tsu_tb;
     rate_case("case Q, line 1 judged", steep_n, steep_n, 0, 300, 100, 0, aligned, rates, conflicts);
     ready_mode[0] = READY_HIGH;
     check_line_rate("case Q", 1, rates, RATE_LIMIT, worst);
+
+    // Q1: the same with fp_ready[1] low 48 of every 160 cycles. Line 0 must
+    // keep its own rate: a line does not wait for one whose output stalls.
+    stall_every(1, 160, 48);
+    rate_case("case Q1, line 0 judged", steep_n, steep_n, 0, 300, 100, 0, aligned, rates, conflicts);
+    ready_mode[1] = READY_HIGH;
+    check_line_rate("case Q1", 0, rates, RATE_LIMIT, worst);
 
     // M: both lines on one gradient and one marker, line 1 a constant one
     // or one and a half samples later on every channel, at SLOPE 0.2. Half

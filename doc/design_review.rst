@@ -286,8 +286,8 @@ last result of each test or run.
      - The lane reset enters the core domain through a 2-flop synchronizer
        and clears the core side synchronously (section 7.2).
      - lane-resets structural check of the layout netlist, resets run
-     - passed in the whole sign-off run 029, and on the layout netlist of
-       revision 3 (run 032)
+     - passed in the whole sign-off run 029, and on the layout netlists of
+       revision 3 (runs 032 and 033)
    * - R23
      - Two lines whose reads are not shared put up to twice one line's
        load on one bank: nearby profiles (46/64 and 45/64, SLOPE 0.484)
@@ -299,13 +299,18 @@ last result of each test or run.
      - Revision 3: lines start their focal points together, lines bound
        to one marker keep the same focal point, and line 0 moves one focal
        point against line 1 while the lines keep meeting in one bank
-       (section 3.3). Lines on one marker whose samples differ within one
-       word at a low SLOPE still miss 8.4 (section 4.5).
-     - workload cases L0 to L4, S0 to S4 and U, each judged against 8.4;
-       cases M1 and M2 of the remaining miss, judged by sign-off's goal
-     - L, S and U passed in the whole sign-off run 032; M1 and M2 take
-       8.935 and 8.683 there, a miss listed in signoff/pending; a scratch
-       sweep finds 8 of 1,078 random cases above 8.4 (specification 4.5)
+       (section 3.3). Run 033: the bank offset table is chosen against two
+       lines whose reads are not all shared (section 4.5). Lines on one
+       marker whose samples differ by a sample or more at a low SLOPE
+       still miss 8.4.
+     - workload cases L0 to L4, S0 to S4 (back in step from focal point
+       100), U, Q and Q1, each judged against 8.4; cases M1, M2 and the
+       48 drawn cases R of the remaining miss, judged by sign-off's goal;
+       make rate-sweep, outside sign-off
+     - L, S, U and Q passed in the whole sign-off run 033; M1 takes 8.504
+       there, M2 8.000 and R at most 8.396, a miss listed in
+       signoff/pending; make rate-sweep finds 41 of 1,200 drawn cases over
+       8.4, worst 9.547 (80 with the table of run 032)
    * - R24
      - Line B needs one new frame every focal point and is held at group
        0 for its window, while line A is never held. A waits at group 0

@@ -64,8 +64,10 @@ include $(TSU_ROOT)/tools/bench.mk
 # ----------------------------------------------------------------------------
 
 # Four draws of 300 acquisitions of two lines on one marker whose reads are
-# not all shared (the bench's rate_sweep), each with its own seed. It
-# judges nothing; each draw's RECORD line gives its count over 8.4 cycles.
+# not all shared (the bench's rate_sweep), each with its own seed, and as
+# many broad draws (+broad: that class, one profile, or unrelated
+# gradients, SLOPE up to 1.55). It judges nothing; each draw's RECORD line
+# gives its count over 8.4 cycles.
 SWEEP_SEEDS ?= 1 2 3 4
 SWEEP_CASES ?= 300
 
@@ -74,11 +76,11 @@ rate-sweep: $(BENCH_SOURCES)
 	@mkdir -p $(BENCH_BUILD)/sweep
 	@for seed in $(SWEEP_SEEDS); do \
 	  ( $(call bench_sim,+test=rate_sweep +cases=$(SWEEP_CASES) +sweep_seed=$$seed +watchdog_ns=1e9,$(BENCH_BUILD)/sweep/seed$$seed.log) ) & \
+	  ( $(call bench_sim,+test=rate_sweep +cases=$(SWEEP_CASES) +sweep_seed=$$seed +broad +watchdog_ns=1e9,$(BENCH_BUILD)/sweep/broad$$seed.log) ) & \
 	done; wait; \
 	failed=0; \
-	for seed in $(SWEEP_SEEDS); do \
-	  log=$(BENCH_BUILD)/sweep/seed$$seed.log; \
-	  grep -h '^RECORD' $$log || { echo "rate-sweep: seed $$seed gave no record, see $$log"; failed=1; }; \
-	  grep -q '^BENCH PASS' $$log || { echo "rate-sweep: seed $$seed did not pass its checks, see $$log"; failed=1; }; \
+	for log in $(foreach seed,$(SWEEP_SEEDS),$(BENCH_BUILD)/sweep/seed$(seed).log $(BENCH_BUILD)/sweep/broad$(seed).log); do \
+	  grep -h '^RECORD' $$log || { echo "rate-sweep: no record in $$log"; failed=1; }; \
+	  grep -q '^BENCH PASS' $$log || { echo "rate-sweep: $$log did not pass its checks"; failed=1; }; \
 	done; \
 	exit $$failed

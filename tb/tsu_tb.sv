@@ -1276,7 +1276,13 @@ module tsu_tb;
   // of 1/16. The draw has its own generator, so that it does not move with
   // the rest of the run. Each rate enters the worst so far as a known miss
   // (specification 4.5), and the count over the limit is printed.
-  task automatic rate_sweep(int cases, bit [31:0] seed, string label, real limit, ref real worst);
+  //
+  // With broad set, each acquisition is one of three kinds, drawn alike: the
+  // class above, both lines on one profile, or line 1 on an unrelated
+  // gradient of the covered range and 0 to 100 samples later, all on one
+  // marker and at SLOPE 0.05 to 1.55.
+  task automatic rate_sweep(int cases, bit [31:0] seed, string label, real limit, ref real worst,
+                            input bit broad = 0);
     bit [31:0] state;
     real       rates [NUM_LINES];
     bit [31:0] conflicts [NUM_LINES];
@@ -1288,6 +1294,8 @@ module tsu_tb;
     int        step;
     int        later;
     int        pivot;
+    int        pivot1;
+    int        kind;
     real       base;
     real       slope;
     string     name;
@@ -1312,11 +1320,23 @@ module tsu_tb;
         if (gradient + step > 192 || gradient + step < -192)
           step = -step;
       end
+      if (broad) begin
+        kind  = sweep_draw(state, 3);
+        slope = 0.05 * (1 + sweep_draw(state, 31));
+        if (kind == 1) begin
+          later = 0;
+          step  = 0;
+        end else if (kind == 2) begin
+          step  = sweep_draw(state, 385) - 192 - gradient;
+          later = sweep_draw(state, 1601);
+        end
+      end
+      pivot1 = gradient + step < 0 ? 31 : 0;
       name = $sformatf("%s %0d, gradient %0d/64, line 1 %0d steps and %0.1f samples away, SLOPE %0.2f, base %0.4f",
                        label, i, gradient, step, real'(later) / 16.0, slope, base);
       rate_case(name,
                 tsu_tb_profiles::ramp(gradient, pivot, base, tsu_tb_profiles::step_word(slope, 0)),
-                tsu_tb_profiles::ramp(gradient + step, pivot, base + real'(later) / 16.0,
+                tsu_tb_profiles::ramp(gradient + step, pivot1, base + real'(later) / 16.0,
                                       tsu_tb_profiles::step_word(slope, 0)),
                 0, 200, 60, 0, aligned, rates, conflicts, 2'b00);
       if (rates[0] < 0.0 || rates[1] < 0.0)
@@ -1334,18 +1354,22 @@ module tsu_tb;
   endtask
 
   // A longer draw of the same class, outside sign-off (make rate-sweep):
-  // +cases=N acquisitions from +sweep_seed=S. It judges nothing; its
-  // RECORD line gives the count over the limit.
+  // +cases=N acquisitions from +sweep_seed=S, and the broad draw with
+  // +broad. It judges nothing; its RECORD line gives the count over the
+  // limit.
   task automatic test_rate_sweep();
     int  cases;
     int  seed;
+    bit  broad;
     real worst;
     cases = 300;
     seed  = 1;
     void'($value$plusargs("cases=%d", cases));
     void'($value$plusargs("sweep_seed=%d", seed));
+    broad = $test$plusargs("broad");
     worst = 0.0;
-    rate_sweep(cases, 32'(seed) * 32'h9E37_79B9, $sformatf("sweep seed %0d", seed), 8.4, worst);
+    rate_sweep(cases, 32'(seed) * 32'h9E37_79B9,
+               $sformatf("%ssweep seed %0d", broad ? "broad " : "", seed), 8.4, worst, broad);
   endtask
 
   // A draw of 0 to range - 1 from the sweep's own generator

@@ -310,7 +310,8 @@ last result of each test or run.
      - L, S, U and Q passed in the whole sign-off run 033; M1 takes 8.504
        there, M2 8.000 and R at most 8.396, a miss listed in
        signoff/pending; make rate-sweep finds 41 of 1,200 drawn cases over
-       8.4, worst 9.547 (80 with the table of run 032)
+       8.4, worst 9.547 (80 with the table of run 032), and in its broad
+       draws 15 of 420 lines on unrelated gradients bound to one marker
    * - R24
      - Line B needs one new frame every focal point and is held at group
        0 for its window, while line A is never held. A waits at group 0

@@ -574,6 +574,12 @@ module tsu
     assign fp_valid[line]    = 1'b0;
     assign fp_last[line]     = 1'b0;
     assign fp_data[256*line +: 256] = '0;
+    assign step_binding[line] = 1'b0;
+    assign step_group[line]   = '0;
+    assign step_issued[line]  = '0;
+    assign step_calm[line]    = 1'b0;
+    assign step_moving[line]  = 1'b0;
+    assign step_ready[line]   = 1'b0;
 
     for (genvar index = 0; index < GROUP_SIZE; index++) begin : gen_request
       assign offer_member[line][index] = '0;

@@ -264,16 +264,13 @@ module tsu_line_ctrl
   // Two running lines start their focal points in the same cycle, so that
   // they offer the same group together and the arbiter takes them as a
   // pair. A line at group 0 waits while the other line is in the middle of
-  // a focal point and moving. Lines bound to one marker also keep the same
-  // focal point, so that they read the same frames: a line up to MAX_LEAD
-  // focal points ahead, as after a stalled output, waits until the other
-  // has caught up. Lines further apart, which their window holds put there,
-  // keep their own focal points.
+  // a focal point and moving. It never waits for the other line to reach
+  // its focal point, so a line that a slow consumer or the write side holds
+  // back never sets the rate of the other.
   //
   // Neither line waits while either has had its output stalled or a group
-  // held for its window within the last CALM_CYCLES. So neither line hangs
-  // on the other, and a line that a slow consumer or the write side holds
-  // back does not hold back the other.
+  // held for its window within the last CALM_CYCLES, so that neither line
+  // hangs on the other.
   //
   // Each line sees the other one cycle late. A line that has just reached
   // group 0 therefore waits one more cycle when the other is ready there,
@@ -283,8 +280,8 @@ module tsu_line_ctrl
   // point for a long time where their SLOPE is low. Line 0 then moves one
   // focal point against line 1: after a focal point in which its offers
   // were refused in SKIP_CONFLICTS cycles or more, it waits eight cycles
-  // before the next, while line 1 goes on. Lines that keep the same focal
-  // point never do this.
+  // before the next, while line 1 goes on. Lines bound to one marker within
+  // MAX_LEAD focal points of each other never do this.
   localparam logic signed [15:0] MAX_LEAD       = 16'sd7;
   localparam int                 CALM_CYCLES    = 255;
   localparam int                 SKIP_CONFLICTS = 2;
@@ -302,7 +299,6 @@ module tsu_line_ctrl
   logic              other_ready_q;
   logic              other_calm_q;
   logic signed [15:0] lead;
-  logic              ahead;
   logic              in_step;
   logic              near;
   logic [2:0]        conflicts;
@@ -357,7 +353,6 @@ module tsu_line_ctrl
   end
 
   assign lead    = $signed(issued_q - other_issued_q);
-  assign ahead   = same_marker_q & (lead > 16'sd0) & (lead <= MAX_LEAD);
   assign in_step = group_last_q == other_group_q;
 
   // Conflicts in the focal point being issued, and the skip after it
@@ -385,9 +380,8 @@ module tsu_line_ctrl
   end
 
   assign step_wait = (skip_left != 4'd0)
-                   | (step_calm & other_calm_q
-                      & ((ahead & (other_moving_q | other_ready_q))
-                       | (~in_step & (other_moving_q | (other_ready_q & (group_last_q != 3'd0))))));
+                   | (step_calm & other_calm_q & ~in_step
+                      & (other_moving_q | (other_ready_q & (group_last_q != 3'd0))));
 
   // ==========================================================================
   // Focal points and groups

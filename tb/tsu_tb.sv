@@ -33,6 +33,16 @@ module tsu_tb;
 
   localparam bit [31:0] STICKY_BITS = 32'h0000_FF7F;
 
+  // Lines of the block. The two-line build gives the instance no parameter,
+  // because the netlist runs use the same instance and a netlist has none.
+`ifdef TSU_ONE_LINE
+  localparam int BENCH_LINES = 1;
+  `define TSU_BENCH_LINES #(.LINES(1))
+`else
+  localparam int BENCH_LINES = 2;
+  `define TSU_BENCH_LINES
+`endif
+
   // Line states
   localparam int STATE_IDLE  = 0;
   localparam int STATE_ARMED = 1;
@@ -116,7 +126,7 @@ module tsu_tb;
 
   logic [15:0]  scan_out;
 
-  tsu dut (
+  tsu `TSU_BENCH_LINES dut (
     .core_clk     (core_clk),
     .core_rst_n   (core_rst_n),
     .rx_clk0      (rx_clk[0]),
@@ -528,6 +538,24 @@ module tsu_tb;
       ack_data = cfg_rdata;
     end
   end
+
+  // Outputs of line 1 where the block has one line, which are 0 in every
+  // cycle, reset included. Each is reported once.
+  bit line1_absent = 0;
+  bit line1_valid_reported = 0;
+  bit line1_data_reported = 0;
+
+  always @(negedge core_clk)
+    if (line1_absent) begin
+      if ({fp_valid[1], fp_last[1]} !== 2'b00 && !line1_valid_reported) begin
+        fail($sformatf("line 1 absent: fp_valid[1] %b, fp_last[1] %b, expected 0", fp_valid[1], fp_last[1]));
+        line1_valid_reported = 1;
+      end
+      if (fp_data[511:256] !== '0 && !line1_data_reported) begin
+        fail("line 1 absent: fp_data[511:256] is not 0");
+        line1_data_reported = 1;
+      end
+    end
 
 `ifdef TSU_QUEUE_PROBES
   // ==========================================================================
@@ -2603,6 +2631,71 @@ module tsu_tb;
     end
   endtask
 
+  // The block built with one line (TSU_ONE_LINE). Line 0 runs from
+  // power-up on a marker that follows its START, while profile 0 of table 1
+  // is written with the same words. Then the line-1 registers, table and
+  // command bits must do nothing, and line 1's outputs stay at 0
+  // throughout. fp_ready[1] is driven at random, since it is not read.
+  task automatic test_one_line();
+    localparam int COUNT        = 48;
+    localparam int LINE1_COUNT  = 20;
+    localparam int LIMIT_CYCLES = 40000;
+    profile_t   words;
+    focal_t     seen [$];
+    tsu_ref_run run;
+    int         latency;
+
+    if (BENCH_LINES != 1)
+      fail("one_line: the bench is built with two lines, define TSU_ONE_LINE");
+    line1_absent  = 1;
+    ready_mode[1] = READY_RANDOM;
+    expect_reg(ADDR_ID, 32'hFFFF_FFFF, 32'h5453_5511, "ID with one line");
+
+    // Lanes aligned, a word in every lane cycle
+    lane_rate = burst_rate();
+    queue_marker_frames(24);
+    wait_lanes_idle();
+    check_aligned(1, "one line, lanes aligned");
+
+    // Delays of 0 to 10 samples, SLOPE 1.0, CURVE 0
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      words[2 * c]     = tsu_tb_profiles::delay_word(real'(random_range(0, 10000)) / 1000.0);
+      words[2 * c + 1] = 32'h1000_0000;
+    end
+    load_profile(0, 0, words);
+    configure_line(0, 0, COUNT);
+    start_lines(2'b01);
+    queue_marker_frames(tsu_tb_profiles::frames_read(words, COUNT) + 4);
+    for (int i = 0; i < PROFILE_WORDS; i++)
+      reg_write(table_address(1, i), words[i]);
+    wait_line_done(0, LIMIT_CYCLES * core_period_ns);
+    wait_lanes_idle();
+
+    seen = focal_seen[0];
+    run  = model.newest(0);
+    check_run(0, run, COUNT);
+    check_line_registers(0, run, COUNT);
+    check_line_timing(0, seen, latency);
+    check_status("one line");
+
+    // Line 1's registers and table are unmapped
+    reg_write(ADDR_CONFIG + 8, {16'(LINE1_COUNT), 16'h0});
+    for (int address = ADDR_CONFIG + 8; address <= ADDR_ELAPSED + 8; address++)
+      expect_reg(address, 32'hFFFF_FFFF, 0, "line 1 register with one line");
+    for (int i = 0; i < PROFILE_WORDS; i++)
+      expect_reg(table_address(1, i), 32'hFFFF_FFFF, 0, "table 1 with one line");
+
+    // START and ABORT of line 1 are ignored, and a marker binds nothing
+    reg_write(ADDR_CONTROL, 32'h0000_0022);
+    queue_marker_frames(LINE1_COUNT + 8);
+    wait_lanes_idle();
+    repeat (200) @(posedge core_clk);
+    expect_reg(ADDR_LSTATUS, 32'h7, STATE_IDLE, "line 0 after the commands of line 1");
+    expect_reg(ADDR_STATUS, 32'h0000_AA00, 0, "STATUS bits of line 1 with one line");
+    check_status("commands of line 1");
+    lane_rate = RATE_FULL;
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -2615,7 +2708,10 @@ module tsu_tb;
     model.start_margin_ns = 16 * core_period_ns;
     reset_block();
 
-    case (test_name)
+    if (BENCH_LINES == 1 && test_name != "one_line")
+      fail($sformatf("test %s needs the block with two lines", test_name));
+    else case (test_name)
+      "one_line":     test_one_line();
       "workload":     test_workload();
       "latency":      test_latency();
       "lane_offset":  test_lane_offset();

@@ -53,6 +53,7 @@ module tsu_tb;
   localparam int READY_LOW      = 2;
   localparam int READY_STALL    = 3;
   localparam int READY_PERIODIC = 4;
+  localparam int READY_LATER    = 5;
 
   // Lane rates
   localparam int RATE_FULL  = 0;
@@ -431,6 +432,13 @@ module tsu_tb;
         return 1;
       end
       READY_PERIODIC: return (cycle - start_cycle[line]) % stall_period[line] >= stall_length[line];
+      READY_LATER: begin
+        if (focal_seen[line].size() < stall_after[line])
+          return 1;
+        ready_mode[line]  = READY_PERIODIC;
+        start_cycle[line] = cycle;
+        return stall_length[line] == 0;
+      end
       default: begin
         if (ready_low_left[line] > 0) begin
           ready_low_left[line]--;
@@ -458,6 +466,15 @@ module tsu_tb;
   // line's last START write
   function automatic void stall_every(int line, int period, int cycles);
     ready_mode[line]   = READY_PERIODIC;
+    stall_period[line] = period;
+    stall_length[line] = cycles;
+  endfunction
+
+  // The same pattern, counted from the cycle in which the line has sent a
+  // number of focal points. fp_ready is high until then.
+  function automatic void stall_every_after(int line, int after, int period, int cycles);
+    ready_mode[line]   = READY_LATER;
+    stall_after[line]  = after;
     stall_period[line] = period;
     stall_length[line] = cycles;
   endfunction
@@ -1271,6 +1288,14 @@ module tsu_tb;
     rate_case("case Q1, line 0 judged", steep_n, steep_n, 0, 300, 100, 0, aligned, rates, conflicts);
     ready_mode[1] = READY_HIGH;
     check_line_rate("case Q1", 0, rates, RATE_LIMIT, worst);
+
+    // Q2: fp_ready[1] high until line 1 has sent 20 focal points, then low
+    // for the first 40 cycles of every 400. Line 0 must not follow line 1's
+    // rate.
+    stall_every_after(1, 20, 400, 40);
+    rate_case("case Q2, line 0 judged", steep_n, steep_n, 0, 400, 100, 0, aligned, rates, conflicts);
+    ready_mode[1] = READY_HIGH;
+    check_line_rate("case Q2", 0, rates, RATE_LIMIT, worst);
 
     // M: both lines on one gradient and one marker, line 1 a constant one
     // or one and a half samples later on every channel, at SLOPE 0.2. Half

@@ -55,6 +55,10 @@ module tsu_tb;
   localparam int READY_PERIODIC = 4;
   localparam int READY_LATER    = 5;
 
+  // Verdicts on a rate miss of lines whose reads are not all shared
+  localparam bit MISS_FAILS  = 0;
+  localparam bit MISS_LISTED = 1;
+
   // Lane rates
   localparam int RATE_FULL  = 0;
   localparam int RATE_BURST = 1;
@@ -1019,6 +1023,9 @@ module tsu_tb;
       end
   endtask
 
+  // Zero half-words that LATE explains, per line, in the last rate case
+  int case_late_zeros [NUM_LINES];
+
   // Cycles per focal point from beat 1 of focal point first to that of last,
   // or -1 if the line did not send them
   function automatic real rate_of(focal_t seen [$], int first, int last);
@@ -1052,11 +1059,13 @@ module tsu_tb;
   // over focal points first to count - 1. LINE_HOLD must not move over the
   // timed focal points on the lines of hold_checked. With one profile on
   // both lines, the lines must also run in step and have their offers
-  // refused in the same cycles.
+  // refused in the same cycles. trail frames follow those that the lines
+  // read, so that the write side keeps running while they read.
   task automatic rate_case(string name, profile_t words0, profile_t words1, bit one_profile,
                            int count, int first, int lead, int skew [NUM_LANES],
                            output real rate [NUM_LINES], output bit [31:0] conflict [NUM_LINES],
-                           input bit [1:0] hold_checked = 2'b11, input int in_step_from = -1);
+                           input bit [1:0] hold_checked = 2'b11, input int in_step_from = -1,
+                           input int trail = 0);
     focal_t     seen [NUM_LINES][$];
     tsu_ref_run run;
     int         frames;
@@ -1065,6 +1074,7 @@ module tsu_tb;
     bit [1:0]   sampled;
     bit [31:0]  hold_before [NUM_LINES];
     bit [31:0]  hold_after [NUM_LINES];
+    int         late_before [NUM_LINES];
 
     load_profile(0, 0, words0);
     load_profile(1, 0, words1);
@@ -1076,7 +1086,7 @@ module tsu_tb;
 
     start_lines(2'b11);
     queue_frames(lead);
-    queue_acquisition(frames + 4, skew);
+    queue_acquisition(frames + 4 + trail, skew);
 
     // HOLD as the timed focal points of each line enter the pipeline
     sampled  = 0;
@@ -1098,7 +1108,9 @@ module tsu_tb;
     for (int line = 0; line < NUM_LINES; line++) begin
       run = model.newest(line);
       seen[line] = focal_seen[line];
+      late_before[line] = scoreboard.late_zeros[line];
       check_run(line, run, count);
+      case_late_zeros[line] = scoreboard.late_zeros[line] - late_before[line];
       check_line_registers(line, run, count);
       check_line_timing(line, seen[line], latency);
       reg_read(ADDR_CONFLICT + 8 * line, conflict[line]);
@@ -1143,9 +1155,9 @@ module tsu_tb;
   // nearby gradients at a low slope across lane skews and marker frames,
   // one profile on both lines after an output stall of line 1, two
   // unrelated gradients, and one line held back by the write side or by a
-  // slow consumer, where only the other line is judged. Last, two cases of
-  // the design's known miss, whose rates enter the figure without failing
-  // the run.
+  // slow consumer, where only the other line is judged. Last, lines on one
+  // marker whose reads are not all shared, judged on their rate and on late
+  // zeros, or recorded as a listed miss.
   task automatic test_workload();
     localparam int COUNT = 640;
     localparam int FIRST = 128;
@@ -1297,24 +1309,32 @@ module tsu_tb;
     ready_mode[1] = READY_HIGH;
     check_line_rate("case Q2", 0, rates, RATE_LIMIT, worst);
 
-    // M: both lines on one gradient and one marker, line 1 a constant one
-    // or one and a half samples later on every channel, at SLOPE 0.2. Half
-    // of the channels then read the two halves of one word, which are not
-    // shared, and the pattern stays for many focal points at this SLOPE.
-    // The design misses the limit here (specification 4.5). These rates
-    // enter the figure, which sign-off's goal judges against the limit, but
-    // do not fail the run, so that the runs that coverage and the mutants
-    // need still pass; every other acquisition fails the run above it.
+    // M: both lines on one marker at a low SLOPE, so that a read pattern
+    // stays for many focal points, with reads that are not all shared. In
+    // M1 and M2 line 1 is one or one and a half samples later on the same
+    // gradient, and half of the channels read the two halves of one word.
+    // In M3 the gradients are unrelated. M1 and M3 fail the run over the
+    // limit or on a late zero; M2 is recorded as the design's known miss.
+    // In M3 the lanes go on for 200 frames after those read, as a live
+    // stream does, so X keeps moving while the lines read. By the last
+    // focal point, channel 0 of line 1 reads about 184 frames behind X at
+    // 8.0 cycles a focal point, and beyond the age limit of 186 from about
+    // 8.1 cycles on.
     rate_case("case M1, gradient 46/64, one sample later",
               tsu_tb_profiles::ramp(46, 0, 8.8125, tsu_tb_profiles::step_word(0.2, 0)),
               tsu_tb_profiles::ramp(46, 0, 9.8125, tsu_tb_profiles::step_word(0.2, 0)),
               0, 200, 60, 0, aligned, rates, conflicts);
-    record_rate_miss("case M1", rates, RATE_LIMIT, worst);
+    judge_unshared("case M1", rates, MISS_FAILS, RATE_LIMIT, worst);
     rate_case("case M2, gradient -100/64, one and a half samples later",
               tsu_tb_profiles::ramp(-100, 0, 80.0, tsu_tb_profiles::step_word(0.2, 0)),
               tsu_tb_profiles::ramp(-100, 0, 81.5, tsu_tb_profiles::step_word(0.2, 0)),
               0, 200, 60, 0, aligned, rates, conflicts);
     record_rate_miss("case M2", rates, RATE_LIMIT, worst);
+    rate_case("case M3, gradients 138/64 and 180/64, line 1 70 samples later",
+              tsu_tb_profiles::ramp(138, 0, 1.6875, 32'h01E8_0000),
+              tsu_tb_profiles::ramp(180, 0, 71.6875, 32'h01E8_0000),
+              0, 200, 60, 0, aligned, rates, conflicts, 2'b11, -1, 200);
+    judge_unshared("case M3", rates, MISS_FAILS, RATE_LIMIT, worst);
 
     rate_sweep(48, 32'h2026_1226, "cases R", RATE_LIMIT, worst);
 
@@ -1456,6 +1476,41 @@ module tsu_tb;
       fail($sformatf("%s: a line did not send the focal points of its rate", name));
     $display("RECORD %s: %0.3f cycles per focal point on the worse line, limit %0.1f, %s", name,
              worse, limit, worse > limit ? "over (known miss, judged by the goal)" : "met");
+    if (worse > worst)
+      worst = worse;
+  endfunction
+
+  // Two lines whose reads are not all shared: the worse line against the
+  // limit, and no half-word may come back zero with LATE. The rate enters
+  // the worst so far either way. A listed miss is only recorded.
+  function automatic void judge_unshared(string name, real rate [NUM_LINES], bit verdict, real limit,
+                                         ref real worst);
+    real   worse;
+    int    zeros;
+    string outcome;
+
+    worse = rate[0] > rate[1] ? rate[0] : rate[1];
+    zeros = case_late_zeros[0] + case_late_zeros[1];
+    if (rate[0] < 0.0 || rate[1] < 0.0)
+      fail($sformatf("%s: a line did not send the focal points of its rate", name));
+
+    if (worse <= limit && zeros == 0)
+      outcome = "met";
+    else if (verdict == MISS_LISTED)
+      outcome = "missed (listed)";
+    else
+      outcome = "missed";
+    $display("RECORD %s: %0.3f and %0.3f cycles per focal point, limit %0.1f on the worse line, %0d and %0d half-words zero with LATE, %s",
+             name, rate[0], rate[1], limit, case_late_zeros[0], case_late_zeros[1], outcome);
+
+    if (verdict == MISS_FAILS) begin
+      if (worse > limit)
+        fail($sformatf("%s: %0.3f cycles per focal point on the worse line, the limit is %0.1f",
+                       name, worse, limit));
+      if (zeros > 0)
+        fail($sformatf("%s: %0d half-words zero with LATE on line 0 and %0d on line 1", name,
+                       case_late_zeros[0], case_late_zeros[1]));
+    end
     if (worse > worst)
       worst = worse;
   endfunction

@@ -182,6 +182,7 @@ package tsu_tb_pkg;
     bit [31:0]    flags_may;
     int           checked_halves;
     int           checked_zeros;
+    int           late_zeros [NUM_LINES];
     int           mismatched_halves;
     string        messages [$];
 
@@ -217,6 +218,7 @@ package tsu_tb_pkg;
       if (want.may_late) begin
         bits[STATUS_LATE + line] = 1;
         count++;
+        late_zeros[line]++;
       end
       if (want.may_limit)
         case (want.limit_reason)

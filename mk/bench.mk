@@ -84,3 +84,41 @@ rate-sweep: $(BENCH_SOURCES)
 	  grep -q '^BENCH PASS' $$log || { echo "rate-sweep: $$log did not pass its checks"; failed=1; }; \
 	done; \
 	exit $$failed
+
+# ----------------------------------------------------------------------------
+# One-line build
+# ----------------------------------------------------------------------------
+
+# Test one_line on the block with LINES = 1, in four states (start x) and
+# with the block in two states from random starts 1 to 7. Each run prints
+# its verdict line, and the target fails if any run failed.
+ONE_LINE_BUILD  := $(TSU_ROOT)/build/one_line
+ONE_LINE_DEFINE := TSU_ONE_LINE
+ONE_LINE_STARTS ?= x 1 2 3 4 5 6 7
+
+.PHONY: bench-one-line lint-one-line
+
+bench-one-line: $(foreach start,$(ONE_LINE_STARTS),$(ONE_LINE_BUILD)/start_$(start).log)
+	@failed=0; \
+	for start in $(ONE_LINE_STARTS); do \
+	  log=$(ONE_LINE_BUILD)/start_$$start.log; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+	  echo "one_line, start $$start: $${verdict:-no verdict, see $$log}"; \
+	  grep -m3 '^ERROR' $$log || true; \
+	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
+	done; \
+	exit $$failed
+
+$(ONE_LINE_BUILD)/start_%.log: $(BENCH_SOURCES) FORCE
+	@mkdir -p $(dir $@)
+	-$(call bench_sim_one_line,+test=one_line,$@,$*)
+
+# The RTL with LINES = 1 must drive every net that it reads
+lint-one-line: $(CHECK_RTL) $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS)
+	@mkdir -p $(ONE_LINE_BUILD)
+	@if $(call lint_one_line,$(ONE_LINE_BUILD)/lint.log); then \
+	  echo "lint-one-line: PASS"; \
+	else \
+	  $(call lint_refusals,$(ONE_LINE_BUILD)/lint.log); \
+	  echo "lint-one-line: FAIL, see $(ONE_LINE_BUILD)/lint.log"; exit 1; \
+	fi

@@ -25,11 +25,12 @@ include tools/equivalence.mk
 .PHONY: ci
 ci: offsets-check function placed-def early floorplan-check flow-gate
 	$(MAKE) --no-print-directory bench-probes bench-assert-fault
+	$(MAKE) --no-print-directory bench-one-line lint-one-line
 	$(MAKE) --no-print-directory equiv merge-copies-fault equiv-fault
 	$(MAKE) --no-print-directory own-checks-gate own-checks-gate-case own-checks-faults
 	python3 scripts/ci_summary.py --function $(BUILD)/signoff/function/report.json \
 	  --early $(BUILD)/signoff/early/report.json --gate $(GATE_BUILD)/flow_gate.txt \
-	  --bench $(BENCH_BUILD) $(BENCH_TESTS)
+	  --bench $(BENCH_BUILD) --logs $(ONE_LINE_LOGS) -- $(BENCH_TESTS)
 
 # Lock, design rules, bench, coverage and mutants, from the sources alone
 .PHONY: function

@@ -95,6 +95,7 @@ rate-sweep: $(BENCH_SOURCES)
 ONE_LINE_BUILD  := $(TSU_ROOT)/build/one_line
 ONE_LINE_DEFINE := TSU_ONE_LINE
 ONE_LINE_STARTS ?= x 1 2 3 4 5 6 7
+ONE_LINE_LOGS   := $(foreach start,$(ONE_LINE_STARTS),$(ONE_LINE_BUILD)/start_$(start).log)
 
 .PHONY: bench-one-line lint-one-line
 

@@ -55,12 +55,22 @@ def bench_runs(folder, tests, counts):
         counts["passed" if verdicts[-1].startswith("BENCH PASS") else "failed"] += 1
 
 
+def bench_logs(paths, counts):
+    for path in paths:
+        verdicts = [line for line in pathlib.Path(path).read_text().splitlines()
+                    if BENCH_VERDICT.match(line)]
+        if not verdicts:
+            raise ValueError(f"bench log {path}: no verdict")
+        counts["passed" if verdicts[-1].startswith("BENCH PASS") else "failed"] += 1
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--function", required=True, help="report.json of the function run")
     parser.add_argument("--early", required=True, help="report.json of the early run")
     parser.add_argument("--gate", required=True, help="result of the flow gate")
     parser.add_argument("--bench", required=True, help="folder of the probe bench logs")
+    parser.add_argument("--logs", nargs="*", default=[], help="further bench logs")
     parser.add_argument("tests", nargs="+", help="bench runs")
     arguments = parser.parse_args()
 
@@ -70,6 +80,7 @@ def main():
         early = signoff_groups(arguments.early, counts)
         gate = gate_rows(arguments.gate, counts)
         bench_runs(arguments.bench, arguments.tests, counts)
+        bench_logs(arguments.logs, counts)
     except (OSError, ValueError, KeyError) as error:
         print(f"ci summary: FAIL, {error}")
         return 1

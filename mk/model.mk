@@ -33,10 +33,12 @@ model: $(MURPHI_MODELS:%=$(MODEL_BUILD)/%)
 # one slot no queue holds a read when both lines offer, so the fault copies
 # are built with two slots (and four focal point numbers in the message
 # model), where the first counterexample is reached within seconds. The
-# step fault keeps one slot, as with two the run first ends on the wait
-# bound in M after 13 minutes.
+# step wait bound of one cycle holds for one slot only, so these copies
+# take eight. The step fault keeps one slot, as with two the run first ends
+# on the wait bound in M after 13 minutes.
 MODEL_FAULT_SIZE := -e 's/^\(  SLOTS *: \)1;/\12;/' \
-                    -e 's/^\(  SEQUENCES *: \)2;/\14;/'
+                    -e 's/^\(  SEQUENCES *: \)2;/\14;/' \
+                    -e 's/^\(  STEP_WAIT_LIMIT *: \)1;/\18;/'
 
 # Review finding R2: each line checks only its own count against the queue
 # occupancy. Both models must end in a replay queue overflow.

@@ -30,10 +30,11 @@ const
   -- a line that arrives on its turn can pass one that already waits.
   WAIT_LIMIT      : 3;
 
-  -- Step rule of lines bound to one marker, and the longest run of cycles
-  -- in which a line may wait for the other
-  MAX_LEAD        : 1;
-  STEP_WAIT_LIMIT : 8;
+  -- Longest run of cycles in which a line may wait for the other under the
+  -- step rule. It is one here, the other line's last group, because with
+  -- one slot the other's M register is empty when its group 0 leaves U and
+  -- a line that was past group 0 in the previous cycle has no free slot.
+  STEP_WAIT_LIMIT : 1;
 
   -- Set only by the fault runs. The first must end in a queue overflow, the
   -- second in a hub counter that differs from its bank. In the third a
@@ -64,9 +65,10 @@ type
   member_flags_t : array [member_t] of boolean;
   step_wait_t : 0..STEP_WAIT_LIMIT;
 
-  -- Issued focal points of line 0 less those of line 1. The ends stand for
-  -- any larger lead.
-  lead_t    : -(MAX_LEAD+1)..MAX_LEAD+1;
+  -- Issued focal points of line 0 less those of line 1. A lead that reaches
+  -- either end stays there, as it stands for any larger lead. Only a cover
+  -- reads it.
+  lead_t    : -3..3;
 
   -- Occupancy as counted, which a fault run can take past the depth
   fill_t    : 0..QUEUE_DEPTH+2*LINES*GROUP_SIZE;
@@ -139,8 +141,6 @@ var
   -- Step rule
   same_marker : boolean;
   lead        : lead_t;
-  last_lead   : lead_t;
-  apart       : boolean;
 
   -- Hub
   hub_count  : array [bank_t] of fill_t;
@@ -505,8 +505,6 @@ begin
   end;
   same_marker := bound;
   lead := 0;
-  last_lead := 0;
-  apart := false;
   for bank : bank_t do
     hub_count[bank] := 0;
     for line : line_t do
@@ -576,26 +574,30 @@ begin
   return -lead;
 end;
 
--- Both lines see each other through the copies of the previous cycle
-function step_waits(line : line_t; wants : boolean) : boolean;
+-- Past group 0 and not held for its window in the previous cycle
+function other_moving(line : line_t) : boolean;
 var other : line_t;
 begin
   other := 1 - line;
-  if !same_marker | !wants then
+  return line_unit[other].next_group != 0 &
+         (!line_unit[other].was_held | STEP_NO_EXCEPTIONS);
+end;
+
+-- Wait of a ready line, from the copies of the previous cycle. Lines that
+-- each started on their own are not held to the rule.
+function step_waits(line : line_t) : boolean;
+var other : line_t;
+begin
+  other := 1 - line;
+  if !same_marker then
     return false;
   end;
-  if line_unit[0].next_group = line_unit[1].next_group & last_lead = 0 then
+
+  if line_unit[0].next_group = line_unit[1].next_group then
     return false;
   end;
-  if lead_of(line) < 0 | lead_of(line) > MAX_LEAD then
-    return false;
-  end;
-  if line_unit[other].next_group != 0 &
-     (!line_unit[other].was_held | STEP_NO_EXCEPTIONS) then
-    return true;
-  end;
-  return line_unit[other].wanted &
-         (lead_of(line) > 0 | line_unit[line].next_group != 0);
+  return other_moving(line) |
+         (line_unit[other].wanted & line_unit[line].next_group != 0);
 end;
 
 -- ----------------------------------------------------------------------------
@@ -604,15 +606,13 @@ end;
 -- Inputs per line: the line is running and its count is not reached (want),
 -- the window check holds the group in U (hold) and the output stream is
 -- ready (ready). alike sets line 1's new focal point to read the samples of
--- line 0 wherever the banks agree, and far picks the lead after a saturated
--- lead steps back. The guard fixes choices that cannot matter in a state to
--- false.
+-- line 0 wherever the banks agree. The guard fixes choices that cannot
+-- matter in a state to false.
 ruleset want0 : boolean; want1 : boolean;
         hold0 : boolean; hold1 : boolean;
         ready0 : boolean; ready1 : boolean;
-        alike : boolean; far : boolean do
+        alike : boolean do
 rule "clock"
-  (far -> same_marker & (lead = MAX_LEAD + 1 | lead = -(MAX_LEAD + 1))) &
   (alike -> want1 & line_unit[1].held < SLOTS) &
   (hold0 -> line_unit[0].update.valid) &
   (hold1 -> line_unit[1].update.valid) &
@@ -637,7 +637,6 @@ var
   head      : request_t;
   request   : request_t;
   focal     : focal_t;
-  moved     : -1..1;
 begin
   want[0] := want0;
   want[1] := want1;
@@ -653,7 +652,7 @@ begin
     wants[line] := want[line] & line_unit[line].held < SLOTS;
   end;
   for line : line_t do
-    start[line] := wants[line] & !step_waits(line, wants[line]);
+    start[line] := wants[line] & !step_waits(line);
     if wants[line] & !start[line] then
       if line_unit[line].step_wait = STEP_WAIT_LIMIT then
         error "line waits too long for the other line";
@@ -822,7 +821,6 @@ begin
       end;
     end;
   end;
-  last_lead := lead;
 
   -- Stage U register
   for line : line_t do
@@ -864,25 +862,13 @@ begin
     end;
   end;
 
-  -- Issued lead, where a saturated lead may stay saturated as it steps back
-  if same_marker then
-    moved := 0;
+  -- Issued lead
+  if same_marker & lead > -3 & lead < 3 then
     if start[0] then
-      moved := moved + 1;
+      lead := lead + 1;
     end;
     if start[1] then
-      moved := moved - 1;
-    end;
-    if lead = MAX_LEAD + 1 & moved = -1 & far then
-      moved := 0;
-    elsif lead = -(MAX_LEAD + 1) & moved = 1 & far then
-      moved := 0;
-    elsif lead + moved > MAX_LEAD + 1 | lead + moved < -(MAX_LEAD + 1) then
-      moved := 0;
-    end;
-    lead := lead + moved;
-    if lead != 0 then
-      apart := true;
+      lead := lead - 1;
     end;
   end;
 end;
@@ -1185,8 +1171,6 @@ begin
   return 0;
 end;
 
-cover "bound lines that were apart offer the same group of one focal point"
-  same_marker & apart &
-  line_unit[0].offer.valid & line_unit[1].offer.valid &
-  line_unit[0].offer.group = line_unit[1].offer.group &
-  lead = issued_after_offer(0) - issued_after_offer(1);
+cover "lines one focal point apart offer the same group together"
+  same_marker & paired() & (lead = 1 | lead = -1) &
+  issued_after_offer(0) = issued_after_offer(1);

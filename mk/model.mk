@@ -34,8 +34,8 @@ model: $(MURPHI_MODELS:%=$(MODEL_BUILD)/%)
 # are built with two slots (and four focal point numbers in the message
 # model), where the first counterexample is reached within seconds. The
 # step wait bound of one cycle holds for one slot only, so these copies
-# take eight. The step fault keeps one slot, as with two the run first ends
-# on the wait bound in M after 13 minutes.
+# take eight. The step and ahead faults keep one slot. With two, the step
+# fault's run first ended on the wait bound in M after 13 minutes.
 MODEL_FAULT_SIZE := -e 's/^\(  SLOTS *: \)1;/\12;/' \
                     -e 's/^\(  SEQUENCES *: \)2;/\14;/' \
                     -e 's/^\(  STEP_WAIT_LIMIT *: \)1;/\18;/'
@@ -53,6 +53,9 @@ MODEL_FAULT_SIZE := -e 's/^\(  SLOTS *: \)1;/\12;/' \
 # Step fault: the step rule also waits for a line that is held for its window
 # or has no free slot. The pipeline model must find a line that waits without
 # bound.
+# Ahead fault: a line one focal point ahead of the other on one marker waits
+# for it, as before the line controller dropped that wait. The pipeline model
+# must find a ready line that waits while both lines are at the same group.
 MODEL_SHARED_ERRORS := shared read takes one|has one copy|each hub counter|written twice
 MODEL_SPLIT_ERRORS  := shared read takes one|has one copy|belongs to|written twice|liveness|deadlock
 
@@ -60,7 +63,8 @@ model-faults: $(MURPHI_MODELS:%=$(MODEL_BUILD)/%_r2) \
               $(MURPHI_MODELS:%=$(MODEL_BUILD)/%_counter) \
               $(MURPHI_MODELS:%=$(MODEL_BUILD)/%_shared) \
               $(MURPHI_MODELS:%=$(MODEL_BUILD)/%_split) \
-              $(MODEL_BUILD)/tsu_pipeline_step
+              $(MODEL_BUILD)/tsu_pipeline_step \
+              $(MODEL_BUILD)/tsu_pipeline_ahead
 	@set -e; for name in $(MURPHI_MODELS:%=%_r2); do \
 	  echo "model-faults: $$name"; \
 	  if $(MODEL_BUILD)/$$name > $(MODEL_BUILD)/$$name.log 2>&1; then \
@@ -115,6 +119,16 @@ model-faults: $(MURPHI_MODELS:%=$(MODEL_BUILD)/%_r2) \
 	    echo "model-faults: tsu_pipeline_step failed for another reason"; exit 1; }
 	@sed -n '/error trace/,$$p' $(MODEL_BUILD)/tsu_pipeline_step.log | \
 	  grep -E '^Rule|error|failed' | head -20
+	@echo "model-faults: tsu_pipeline_ahead"
+	@if $(MODEL_BUILD)/tsu_pipeline_ahead > $(MODEL_BUILD)/tsu_pipeline_ahead.log 2>&1; then \
+	  echo "model-faults: tsu_pipeline_ahead passed, expected a counterexample"; exit 1; \
+	fi
+	@grep -q 'invariant "a ready line waits only while the groups' \
+	  $(MODEL_BUILD)/tsu_pipeline_ahead.log || \
+	  { tail -20 $(MODEL_BUILD)/tsu_pipeline_ahead.log; \
+	    echo "model-faults: tsu_pipeline_ahead failed for another reason"; exit 1; }
+	@sed -n '/error trace/,$$p' $(MODEL_BUILD)/tsu_pipeline_ahead.log | \
+	  grep -E '^Rule|error|failed' | head -20
 
 $(MODEL_BUILD)/%_r2.m: $(MODEL_DIR)/%.m
 	@mkdir -p $(MODEL_BUILD)
@@ -140,6 +154,11 @@ $(MODEL_BUILD)/tsu_pipeline_step.m: $(MODEL_DIR)/tsu_pipeline.m
 	@mkdir -p $(MODEL_BUILD)
 	sed 's/^\(  STEP_NO_EXCEPTIONS *: \)false;/\1true;/' $< > $@
 	grep -q '^  STEP_NO_EXCEPTIONS *: true;' $@
+
+$(MODEL_BUILD)/tsu_pipeline_ahead.m: $(MODEL_DIR)/tsu_pipeline.m
+	@mkdir -p $(MODEL_BUILD)
+	sed 's/^\(  STEP_WAITS_AHEAD *: \)false;/\1true;/' $< > $@
+	grep -q '^  STEP_WAITS_AHEAD *: true;' $@
 
 # ----------------------------------------------------------------------------
 # Verifier build

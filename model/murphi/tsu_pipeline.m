@@ -40,12 +40,14 @@ const
   -- second in a hub counter that differs from its bank. In the third a
   -- shared member of line 1 is also pushed, in the fourth the turn may split
   -- a pair, and in the fifth a line also waits for a line that is held or
-  -- has no free slot.
+  -- has no free slot. The sixth brings back the earlier wait of a line that
+  -- is one focal point ahead of the other.
   PER_LINE_ACCEPT      : false;
   HUB_COUNTS_TURN_ONLY : false;
   SHARED_ALSO_PUSHED   : false;
   PAIR_SPLIT           : false;
   STEP_NO_EXCEPTIONS   : false;
+  STEP_WAITS_AHEAD     : false;
 
 type
   line_t    : 0..LINES-1;
@@ -67,7 +69,9 @@ type
 
   -- Issued focal points of line 0 less those of line 1. A lead that reaches
   -- either end stays there, as it stands for any larger lead. Only a cover
-  -- reads it.
+  -- and the ahead fault read it. The fault needs a lead of two that steps
+  -- back to one, because with one slot a line is one ahead with a free slot
+  -- while the other moves or is ready only after that step.
   lead_t    : -3..3;
 
   -- Occupancy as counted, which a fault run can take past the depth
@@ -591,6 +595,12 @@ begin
   other := 1 - line;
   if !same_marker then
     return false;
+  end;
+
+  -- Fault run only
+  if STEP_WAITS_AHEAD & lead_of(line) = 1 &
+     (other_moving(line) | line_unit[other].wanted) then
+    return true;
   end;
 
   if line_unit[0].next_group = line_unit[1].next_group then
@@ -1135,6 +1145,23 @@ invariant "beat 1 waits for beat 0"
       forall member : beat_member_t do
         line_unit[line].filled[0][member]
       end
+  end;
+
+-- ----------------------------------------------------------------------------
+-- Step rule
+-- ----------------------------------------------------------------------------
+-- A line that may be ready in the next cycle, for some choice of inputs
+function may_start(line : line_t) : boolean;
+begin
+  return line_unit[line].held < SLOTS & at_group_zero(line, false);
+end;
+
+-- A line waits to get in step with the other's group, never for the other's
+-- focal point count
+invariant "a ready line waits only while the groups of the lines differ"
+  forall line : line_t do
+    may_start(line) & step_waits(line) ->
+      line_unit[0].next_group != line_unit[1].next_group
   end;
 
 -- ----------------------------------------------------------------------------

@@ -629,6 +629,18 @@ module tsu_tb;
     end
   end
 
+  // Focal point starts, for the step rule. A start is the cycle in which
+  // group 0 of a focal point is taken for its first delay update, which no
+  // port shows.
+  longint focal_start [NUM_LINES][$];
+
+  for (genvar line = 0; line < BENCH_LINES; line++) begin : gen_start_probe
+    always @(negedge core_clk)
+      if (core_rst_n && !test_mode && dut.gen_line[line].group_valid && dut.gen_line[line].group_taken
+          && dut.gen_line[line].group_index == 0)
+        focal_start[line].push_back(cycle + 1);
+  end
+
   // A wrong hub counter for one cycle, which the check above must report
   localparam int INJECT_BANK = 4;
 
@@ -643,6 +655,10 @@ module tsu_tb;
       @(negedge core_clk);
       release dut.u_arbiter.occupancy[INJECT_BANK];
       $display("inject: hub counter of bank %0d forced to %0d for one cycle", INJECT_BANK, wrong);
+    end
+    else if (inject == "step_distance") begin
+      step_shift = 1;
+      $display("inject: lines after a stall expected one focal point further apart than they are");
     end
     else if (inject != "")
       fail($sformatf("unknown injection %s", inject));
@@ -1052,6 +1068,86 @@ module tsu_tb;
       fail($sformatf("%s: beat 1 of line 1 off that of line 0 in %0d more focal points", what, reports - 3));
   endfunction
 
+  // Distance in focal points added to the one seen, which only the
+  // injection step_distance sets
+  int step_shift = 0;
+
+  // Index of the beat 1 nearest to the given cycle
+  function automatic int nearest_beat(focal_t seen [$], longint at);
+    int  best;
+    best = 0;
+    foreach (seen[k])
+      if ((seen[k].cycle1 > at ? seen[k].cycle1 - at : at - seen[k].cycle1)
+          < (seen[best].cycle1 > at ? seen[best].cycle1 - at : at - seen[best].cycle1))
+        best = k;
+    return best;
+  endfunction
+
+  // Lines on one profile after a stall of one output: from focal point
+  // first on, every focal point of line 1 starts in the same cycle as one
+  // of line 0, a constant number of focal points away. Lines on different
+  // focal points share no reads, so their beats can leave a few cycles
+  // apart even where their starts are paired. The ports therefore show
+  // only the distance, and the starts are compared in the probe runs.
+  function automatic void check_paired(string what, focal_t seen0 [$], focal_t seen1 [$], int first);
+    int     distance;
+    int     partner;
+    int     paired;
+    int     reports;
+    longint offset;
+    longint offset_low;
+    longint offset_high;
+
+    if (seen0.size() <= first || seen1.size() <= first) begin
+      fail($sformatf("%s: no focal point %0d on both lines", what, first));
+      return;
+    end
+
+    // Distance at the ports
+    distance = nearest_beat(seen0, seen1[first].cycle1) - first + step_shift;
+    reports = 0;
+    paired = 0;
+    offset_low = 0;
+    offset_high = 0;
+    for (int k = first; k < seen1.size() && k + distance < seen0.size(); k++) begin
+      partner = nearest_beat(seen0, seen1[k].cycle1);
+      offset = seen1[k].cycle1 - seen0[k + distance].cycle1;
+      if (paired == 0 || offset < offset_low)
+        offset_low = offset;
+      if (paired == 0 || offset > offset_high)
+        offset_high = offset;
+      paired++;
+      if (partner != k + distance) begin
+        reports++;
+        if (reports <= 3)
+          fail($sformatf("%s: beat 1 of focal point %0d of line 1 nearest that of focal point %0d of line 0, expected %0d",
+                         what, k, partner, k + distance));
+      end
+    end
+    if (reports > 3)
+      fail($sformatf("%s: line 1 off the distance of %0d focal points in %0d more", what, distance, reports - 3));
+    $display("%s: from focal point %0d, line 1 behind line 0 by %0d in %0d pairs, beat 1 %0d to %0d cycles after its partner's",
+             what, first, distance, paired, offset_low, offset_high);
+
+`ifdef TSU_QUEUE_PROBES
+    // Starts in the same cycle
+    reports = 0;
+    for (int k = first; k < seen1.size() && k + distance < seen0.size(); k++)
+      if (k >= focal_start[1].size() || k + distance >= focal_start[0].size()) begin
+        fail($sformatf("%s: no start seen for focal point %0d of line 1 or %0d of line 0", what, k, k + distance));
+        break;
+      end
+      else if (focal_start[1][k] != focal_start[0][k + distance]) begin
+        reports++;
+        if (reports <= 3)
+          fail($sformatf("%s: focal point %0d of line 1 started %0d cycles after focal point %0d of line 0, expected 0",
+                         what, k, focal_start[1][k] - focal_start[0][k + distance], k + distance));
+      end
+    if (reports > 3)
+      fail($sformatf("%s: starts of line 1 apart from those of line 0 in %0d more focal points", what, reports - 3));
+`endif
+  endfunction
+
   // One acquisition on both lines for the sustained rate: profile 0 of each
   // table, one CONTROL write with both START bits, then lead frames, a
   // marker behind the given lane skew and the frames that the lines read.
@@ -1059,13 +1155,15 @@ module tsu_tb;
   // over focal points first to count - 1. LINE_HOLD must not move over the
   // timed focal points on the lines of hold_checked. With one profile on
   // both lines, the lines must also run in step and have their offers
-  // refused in the same cycles. trail frames follow those that the lines
-  // read, so that the write side keeps running while they read.
+  // refused in the same cycles. Where an output stalls at focal point
+  // stalled_at, the lines must run in step before it and start their focal
+  // points together from paired_from on. trail frames follow those that
+  // the lines read, so that the write side keeps running while they read.
   task automatic rate_case(string name, profile_t words0, profile_t words1, bit one_profile,
                            int count, int first, int lead, int skew [NUM_LANES],
                            output real rate [NUM_LINES], output bit [31:0] conflict [NUM_LINES],
-                           input bit [1:0] hold_checked = 2'b11, input int in_step_from = -1,
-                           input int trail = 0);
+                           input bit [1:0] hold_checked = 2'b11, input int stalled_at = -1,
+                           input int paired_from = -1, input int trail = 0);
     focal_t     seen [NUM_LINES][$];
     tsu_ref_run run;
     int         frames;
@@ -1084,6 +1182,10 @@ module tsu_tb;
     if (tsu_tb_profiles::frames_read(words1, count) > frames)
       frames = tsu_tb_profiles::frames_read(words1, count);
 
+`ifdef TSU_QUEUE_PROBES
+    foreach (focal_start[line])
+      focal_start[line].delete();
+`endif
     start_lines(2'b11);
     queue_frames(lead);
     queue_acquisition(frames + 4 + trail, skew);
@@ -1126,15 +1228,16 @@ module tsu_tb;
         fail($sformatf("%s: line %0d: LINE_HOLD went from %0d to %0d over the timed focal points",
                        name, line, hold_before[line], hold_after[line]));
 
-    // Lines on one profile that a stall took out of step must be back in
-    // step from the given focal point on (specification 3.3)
-    if (in_step_from >= 0) begin
-      focal_t from0 [$];
-      focal_t from1 [$];
-      from0 = seen[0][in_step_from:$];
-      from1 = seen[1][in_step_from:$];
-      check_in_step($sformatf("%s, from focal point %0d", name, in_step_from), from0, from1);
+    // Stall of one output
+    if (stalled_at > 0 && seen[0].size() >= stalled_at && seen[1].size() >= stalled_at) begin
+      focal_t before0 [$];
+      focal_t before1 [$];
+      before0 = seen[0][0:stalled_at - 1];
+      before1 = seen[1][0:stalled_at - 1];
+      check_in_step($sformatf("%s, before focal point %0d", name, stalled_at), before0, before1);
     end
+    if (paired_from >= 0)
+      check_paired(name, seen[0], seen[1], paired_from);
 
     if (one_profile) begin
       check_in_step(name, seen[0], seen[1]);
@@ -1260,13 +1363,14 @@ module tsu_tb;
     end
 
     // S: one profile on both lines, with fp_ready[1] low for a while once
-    // line 1 has sent 20 focal points. The lines are out of step after the
-    // stall, so they no longer share reads, until the step rule brings them
-    // back: from focal point 100 on they must run in step again.
+    // line 1 has sent 20 focal points. The lines run in step up to the
+    // stall. After it line 1 keeps the focal points that it lost, and from
+    // focal point 100 on the lines must start their focal points in the
+    // same cycle, a constant number of focal points apart.
     foreach (stall_lengths[i]) begin
       name = $sformatf("case S%0d, stall %0d, skew %s", i, stall_lengths[i], offset_text(stall_skew[i]));
       stall_once(1, 20, stall_lengths[i]);
-      rate_case(name, steep_n, steep_n, 0, 300, 100, 0, stall_skew[i], rates, conflicts, 2'b11, 100);
+      rate_case(name, steep_n, steep_n, 0, 300, 100, 0, stall_skew[i], rates, conflicts, 2'b11, 20, 100);
       ready_mode[1] = READY_HIGH;
       check_rate(name, rates, RATE_LIMIT, worst);
     end
@@ -1333,7 +1437,7 @@ module tsu_tb;
     rate_case("case M3, gradients 138/64 and 180/64, line 1 70 samples later",
               tsu_tb_profiles::ramp(138, 0, 1.6875, 32'h01E8_0000),
               tsu_tb_profiles::ramp(180, 0, 71.6875, 32'h01E8_0000),
-              0, 200, 60, 0, aligned, rates, conflicts, 2'b11, -1, 200);
+              0, 200, 60, 0, aligned, rates, conflicts, 2'b11, -1, -1, 200);
     judge_unshared("case M3", rates, MISS_FAILS, RATE_LIMIT, worst);
 
     rate_sweep(48, 32'h2026_1226, "cases R", RATE_LIMIT, worst);

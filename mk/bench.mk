@@ -11,7 +11,7 @@ BENCH_TESTS  := $(shell python3 -c 'import json, sys; \
                   $(DESIGN_JSON))
 BENCH_SOURCES = $(CHECK_RTL) $(BENCH_FILES) $(SIM_MODELS)
 
-.PHONY: bench-probes bench-assert-fault
+.PHONY: bench-probes bench-assert-fault bench-step-fault
 
 # ----------------------------------------------------------------------------
 # Runs, which must pass
@@ -56,6 +56,26 @@ bench-assert-fault: $(BENCH_SOURCES)
 	  echo "bench-assert-fault: failed for another reason"; grep -m3 '^ERROR' $(BENCH_FAULT_LOG); exit 1; }
 	@grep -m1 '^ERROR' $(BENCH_FAULT_LOG)
 	@echo "bench-assert-fault: refused as it should be"
+
+# The workload run expects the lines of cases S one focal point further
+# apart than they are after the stall. It must fail first on the distance
+# at the ports, and also on the starts.
+STEP_FAULT_LOG := $(BENCH_BUILD)/faults/step_distance.log
+
+bench-step-fault: $(BENCH_SOURCES)
+	@mkdir -p $(dir $(STEP_FAULT_LOG))
+	-$(call bench_sim,+test=workload +inject=step_distance,$(STEP_FAULT_LOG))
+	@grep -q '^inject: lines after a stall' $(STEP_FAULT_LOG) || { \
+	  echo "bench-step-fault: the distance was never shifted, see $(STEP_FAULT_LOG)"; exit 1; }
+	@if grep -q '^BENCH PASS' $(STEP_FAULT_LOG); then \
+	  echo "bench-step-fault: passed a bad input"; exit 1; fi
+	@grep -m1 '^ERROR' $(STEP_FAULT_LOG) | grep -q 'case S0, .*: beat 1 of focal point 100 of line 1 nearest' || { \
+	  echo "bench-step-fault: failed for another reason"; grep -m3 '^ERROR' $(STEP_FAULT_LOG); exit 1; }
+	@grep -q '^ERROR.*case S0, .*: focal point 100 of line 1 started' $(STEP_FAULT_LOG) || { \
+	  echo "bench-step-fault: the starts passed a bad input"; exit 1; }
+	@grep -m1 '^ERROR' $(STEP_FAULT_LOG)
+	@grep -m1 '^ERROR.*started' $(STEP_FAULT_LOG)
+	@echo "bench-step-fault: refused as it should be"
 
 include $(TSU_ROOT)/tools/bench.mk
 

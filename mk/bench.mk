@@ -86,8 +86,9 @@ include $(TSU_ROOT)/tools/bench.mk
 # Four draws of 300 acquisitions of two lines on one marker whose reads are
 # not all shared (the bench's rate_sweep), each with its own seed, and as
 # many broad draws (+broad: that class, one profile, or unrelated
-# gradients, SLOPE up to 1.55). It judges nothing; each draw's RECORD line
-# gives its count over 8.4 cycles.
+# gradients, SLOPE up to 1.55, and after every third of them one profile
+# with one output stalled once). It judges nothing; each draw's RECORD
+# line gives its count over 8.4 cycles, and a broad draw's also per kind.
 SWEEP_SEEDS ?= 1 2 3 4
 SWEEP_CASES ?= 300
 

@@ -1458,14 +1458,19 @@ module tsu_tb;
   // With broad set, each acquisition is one of three kinds, drawn alike: the
   // class above, both lines on one profile, or line 1 on an unrelated
   // gradient of the covered range and 0 to 100 samples later, all on one
-  // marker and at SLOPE 0.05 to 1.55.
+  // marker and at SLOPE 0.05 to 1.55. Every third of them is followed by
+  // one of a fourth kind: both lines on one profile of that range, with
+  // the output of line 0 or line 1 stalled once for 15 to 300 cycles after
+  // 20 focal points, timed over focal points 100 to 299. The fourth kind
+  // is drawn from a generator of its own, so the other three draw the
+  // same acquisitions as without it.
   task automatic rate_sweep(int cases, bit [31:0] seed, string label, real limit, ref real worst,
                             input bit broad = 0);
     bit [31:0] state;
+    bit [31:0] stall_state;
     real       rates [NUM_LINES];
     bit [31:0] conflicts [NUM_LINES];
     int        aligned [NUM_LANES];
-    real       worse;
     real       sweep_worst;
     int        over;
     int        gradient;
@@ -1477,11 +1482,21 @@ module tsu_tb;
     real       base;
     real       slope;
     string     name;
+    int        stalled;
+    int        stall_cycles;
+    int        kind_cases [4];
+    int        kind_over [4];
+    real       kind_worst [4];
+    string     kind_names [4] = '{"class of R", "one profile", "unrelated gradients", "one output stalled"};
 
     aligned = '{default: 0};
     state = seed == 0 ? 32'h2026_1226 : seed;
-    over = 0;
-    sweep_worst = 0.0;
+    stall_state = state ^ 32'h6D2B_79F5;
+    if (stall_state == 0)
+      stall_state = 32'h6D2B_79F5;
+    kind_cases = '{default: 0};
+    kind_over = '{default: 0};
+    kind_worst = '{default: 0.0};
     for (int i = 0; i < cases; i++) begin
       gradient = sweep_draw(state, 385) - 192;
       pivot    = gradient < 0 ? 31 : 0;
@@ -1489,6 +1504,7 @@ module tsu_tb;
       slope    = 0.05 * (1 + sweep_draw(state, 10));
       later    = 0;
       step     = 0;
+      kind     = 0;
       if (sweep_draw(state, 2) == 0)
         later = 8 * (1 + sweep_draw(state, 6));
       else begin
@@ -1517,24 +1533,63 @@ module tsu_tb;
                 tsu_tb_profiles::ramp(gradient + step, pivot1, base + real'(later) / 16.0,
                                       tsu_tb_profiles::step_word(slope, 0)),
                 0, 200, 60, 0, aligned, rates, conflicts, 2'b00);
-      if (rates[0] < 0.0 || rates[1] < 0.0)
-        fail($sformatf("%s: a line did not send the focal points of its rate", name));
-      worse = rates[0] > rates[1] ? rates[0] : rates[1];
-      if (worse > limit)
-        over++;
-      if (worse > sweep_worst)
-        sweep_worst = worse;
+      sweep_tally(name, kind, rates, limit, kind_cases, kind_over, kind_worst);
+
+      // Fourth kind
+      if (broad && i % 3 == 2) begin
+        gradient     = sweep_draw(stall_state, 385) - 192;
+        pivot        = gradient < 0 ? 31 : 0;
+        base         = 8.0 + real'(sweep_draw(stall_state, 32)) / 16.0;
+        slope        = 0.05 * (1 + sweep_draw(stall_state, 31));
+        stalled      = sweep_draw(stall_state, 2);
+        stall_cycles = 15 + sweep_draw(stall_state, 286);
+        name = $sformatf("%s %0d stall, gradient %0d/64 on both lines, fp_ready[%0d] low %0d cycles, SLOPE %0.2f, base %0.4f",
+                         label, i, gradient, stalled, stall_cycles, slope, base);
+        stall_once(stalled, 20, stall_cycles);
+        rate_case(name,
+                  tsu_tb_profiles::ramp(gradient, pivot, base, tsu_tb_profiles::step_word(slope, 0)),
+                  tsu_tb_profiles::ramp(gradient, pivot, base, tsu_tb_profiles::step_word(slope, 0)),
+                  0, 300, 100, 0, aligned, rates, conflicts, 2'b00);
+        ready_mode[stalled] = READY_HIGH;
+        sweep_tally(name, 3, rates, limit, kind_cases, kind_over, kind_worst);
+      end
     end
-    $display("RECORD %s: %0d of %0d over %0.1f cycles per focal point, worst %0.3f%s", label, over, cases,
-             limit, sweep_worst, over > 0 ? " (known miss, judged by the goal)" : "");
+
+    over = 0;
+    sweep_worst = 0.0;
+    foreach (kind_cases[k]) begin
+      over += kind_over[k];
+      if (kind_worst[k] > sweep_worst)
+        sweep_worst = kind_worst[k];
+    end
+    $display("RECORD %s: %0d of %0d over %0.1f cycles per focal point, worst %0.3f%s", label, over,
+             kind_cases.sum(), limit, sweep_worst, over > 0 ? " (known miss, judged by the goal)" : "");
+    if (broad)
+      foreach (kind_cases[k])
+        $display("RECORD %s, %s: %0d of %0d over %0.1f cycles per focal point, worst %0.3f", label,
+                 kind_names[k], kind_over[k], kind_cases[k], limit, kind_worst[k]);
     if (sweep_worst > worst)
       worst = sweep_worst;
   endtask
 
+  // One acquisition of a sweep into the counts of its kind
+  function automatic void sweep_tally(string name, int kind, real rate [NUM_LINES], real limit,
+                                      ref int kind_cases [4], ref int kind_over [4], ref real kind_worst [4]);
+    real worse;
+    if (rate[0] < 0.0 || rate[1] < 0.0)
+      fail($sformatf("%s: a line did not send the focal points of its rate", name));
+    worse = rate[0] > rate[1] ? rate[0] : rate[1];
+    kind_cases[kind]++;
+    if (worse > limit)
+      kind_over[kind]++;
+    if (worse > kind_worst[kind])
+      kind_worst[kind] = worse;
+  endfunction
+
   // A longer draw of the same class, outside sign-off (make rate-sweep):
   // +cases=N acquisitions from +sweep_seed=S, and the broad draw with
   // +broad. It judges nothing; its RECORD line gives the count over the
-  // limit.
+  // limit, and in the broad draw one more line per kind does.
   task automatic test_rate_sweep();
     int  cases;
     int  seed;

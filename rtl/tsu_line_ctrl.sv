@@ -277,11 +277,13 @@ module tsu_line_ctrl
   // and lines whose groups were equal in the last cycle are in step.
   //
   // Lines on different focal points can meet the same banks in every focal
-  // point for a long time where their SLOPE is low. Line 0 then moves one
-  // focal point against line 1: after a focal point in which its offers
+  // point for a long time where their SLOPE is low. One line then moves one
+  // focal point against the other: after a focal point in which its offers
   // were refused in SKIP_CONFLICTS cycles or more, it waits eight cycles
-  // before the next, while line 1 goes on. Lines bound to one marker within
-  // MAX_LEAD focal points of each other never do this.
+  // before the next, while the other goes on. Of lines bound to one marker
+  // only the one more than MAX_LEAD focal points behind does this, so the
+  // line ahead never gives up time to a line that was held back. Of lines
+  // bound to different markers line 0 does it.
   localparam logic signed [15:0] MAX_LEAD       = 16'sd7;
   localparam int                 CALM_CYCLES    = 255;
   localparam int                 SKIP_CONFLICTS = 2;
@@ -300,7 +302,7 @@ module tsu_line_ctrl
   logic              other_calm_q;
   logic signed [15:0] lead;
   logic              in_step;
-  logic              near;
+  logic              behind;
   logic [2:0]        conflicts;
   logic [3:0]        skip_left;
   logic              skip;
@@ -356,9 +358,9 @@ module tsu_line_ctrl
   assign in_step = group_last_q == other_group_q;
 
   // Conflicts in the focal point being issued, and the skip after it
-  assign near = same_marker_q & (lead >= -MAX_LEAD) & (lead <= MAX_LEAD);
-  assign skip = (LINE == 0) & (other_moving_q | other_ready_q) & ~near
-              & (conflicts >= 3'(SKIP_CONFLICTS));
+  assign behind = same_marker_q ? (lead < -MAX_LEAD) : (LINE == 0);
+  assign skip   = behind & (other_moving_q | other_ready_q)
+                & (conflicts >= 3'(SKIP_CONFLICTS));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

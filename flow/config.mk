@@ -130,10 +130,14 @@ export GLOBAL_PLACEMENT_ARGS         =  -routability_max_density $(TSU_ROUTABILI
 # Buffer trees of the scan enable and the core reset, built before the
 # repair after global placement (fanout_tree.tcl): leaf groups of at most
 # TSU_TREE_FANOUT pins within TSU_TREE_SPAN um, then TSU_TREE_NODE_FANOUT a
-# buffer up to the root.
+# buffer up to the root. The scan enable's node levels span at most
+# TSU_TREE_NODE_SPAN um, so that each buf_8 drives at most about twice
+# that much wire; at placement, node nets of 0.9 to 1.1 mm took 0.7 to
+# 0.9 ns of slew at ss and those of 2.1 to 2.6 mm about 2 ns (run 034).
 export TSU_TREE_FANOUT               ?= 20
 export TSU_TREE_NODE_FANOUT          ?= 8
 export TSU_TREE_SPAN                 ?= 150
+export TSU_TREE_NODE_SPAN            ?= 250
 
 # Densities of the hub regions: arbiter and crossbar, and each assembly.
 # At 0.60 instead of 0.66 and 0.65 they fill the hub column, and the hub
@@ -212,6 +216,13 @@ export TSU_LANE_DENSITY              ?= 0.60
 export TSU_WRITE_FENCE               ?= 1
 export TSU_WRITE_DENSITY             ?= 0.55
 export TSU_WRITE_LENGTH              ?= 0
+
+# Lane heads in the write fence (1) or in their lanes' bands (0): each
+# lane's head registers, with the logic up to TSU_HEAD_DEPTH cells in front
+# of them short of the buffer's read multiplexer, stand beside the deskew
+# that releases them.
+export TSU_LANE_HEADS                ?= 1
+export TSU_HEAD_DEPTH                ?= 3
 
 # Site of the line controllers, register file and register port: with the
 # hub region (hub), fenced in the east end of channel B (channel), or

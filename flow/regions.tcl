@@ -586,6 +586,90 @@ if {$::env(TSU_ACCUM_FENCE)} {
 }
 
 # ----------------------------------------------------------------------------
+# Lane heads
+# ----------------------------------------------------------------------------
+
+# With TSU_LANE_HEADS 1, each lane's head registers, with the logic in
+# front of them up to TSU_HEAD_DEPTH cells back, join the write fence
+# beside the deskew. The read pointer and the buffer's read multiplexer
+# stay in the lane's band, so that every path between band and deskew
+# crosses the strip once. In run 034 the deskew's one-cycle release ran
+# from one lane's head_valid or lane_up to the deskew and back to the heads
+# of the others, 9.8 ns of data path and 0.9 ns short at ss. With the read
+# pointers beside the deskew as well, the pointer's way to the multiplexer
+# and back was 1.9 ns short at the global route.
+proc is_register {inst} {
+  expr {[$inst findITerm CLK] ne "NULL" || [$inst findITerm GATE] ne "NULL"}
+}
+
+proc lane_logic {name} {
+  regexp {^(gen_lane\[\d\]\.u_lane_rx\._\d+_|_\d+_)$} $name
+}
+
+if {$::env(TSU_WRITE_FENCE) && $::env(TSU_LANE_HEADS)} {
+  array unset read_mux
+  set frontier {}
+  foreach inst [$block getInsts] {
+    if {[string match {gen_lane?*?.u_lane_rx.buffer*} [string map {\\ {}} [$inst getName]]]} {
+      lappend frontier $inst
+    }
+  }
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach inst $frontier {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach load [$net getITerms] {
+          if {[$load isOutputSignal]} continue
+          set cell [$load getInst]
+          set cell_name [string map {\\ {}} [$cell getName]]
+          if {[is_register $cell] || ![lane_logic $cell_name] || [info exists read_mux($cell_name)]} continue
+          set read_mux($cell_name) 1
+          lappend next $cell
+        }
+      }
+    }
+    set frontier $next
+  }
+
+  set heads 0
+  foreach inst [$block getInsts] {
+    set inst_name [string map {\\ {}} [$inst getName]]
+    if {![regexp {^gen_lane\[\d\]\.u_lane_rx\.head_} $inst_name]} continue
+    set ::tsu_owner($inst_name) write
+    incr heads
+    set frontier [list $inst]
+    for {set depth 1} {$depth <= $::env(TSU_HEAD_DEPTH)} {incr depth} {
+      set next {}
+      foreach cell $frontier {
+        foreach iterm [$cell getITerms] {
+          if {![$iterm isInputSignal]} continue
+          if {[[$iterm getMTerm] getName] in {CLK SCE SCD RESET_B SET_B}} continue
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+          foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} continue
+            set source [$driver getInst]
+            set source_name [string map {\\ {}} [$source getName]]
+            if {[is_register $source] || ![lane_logic $source_name]} continue
+            if {$depth > 1 && [info exists read_mux($source_name)]} continue
+            if {![info exists ::tsu_owner($source_name)] || $::tsu_owner($source_name) ne "write"} {
+              set ::tsu_owner($source_name) write
+              incr heads
+            }
+            lappend next $source
+          }
+        }
+      }
+      set frontier $next
+    }
+  }
+  utl::report "$heads lane head registers and cells join the write fence"
+}
+
+# ----------------------------------------------------------------------------
 # Lane bands
 # ----------------------------------------------------------------------------
 
@@ -600,7 +684,9 @@ set strip_width [expr {$bank_west - $core_x0}]
 for {set lane 0} {$lane < 4} {incr lane} {
   set lane_area 0.0
   foreach inst [$block getInsts] {
-    if {![string match "gen_lane?${lane}?.*" [string map {\\ {}} [$inst getName]]]} continue
+    set inst_name [string map {\\ {}} [$inst getName]]
+    if {![string match "gen_lane?${lane}?.*" $inst_name]} continue
+    if {[info exists ::tsu_owner($inst_name)] && $::tsu_owner($inst_name) ne "lane$lane"} continue
     set master [$inst getMaster]
     set lane_area [expr {$lane_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
@@ -635,7 +721,11 @@ if {$::env(TSU_WRITE_FENCE)} {
   set write_area 0.0
   foreach inst [$block getInsts] {
     set inst_name [string map {\\ {}} [$inst getName]]
-    if {![string match "u_deskew.*" $inst_name] && ![string match "u_write_swizzle.*" $inst_name]} continue
+    if {[info exists ::tsu_owner($inst_name)]} {
+      if {$::tsu_owner($inst_name) ne "write"} continue
+    } elseif {![string match "u_deskew.*" $inst_name] && ![string match "u_write_swizzle.*" $inst_name]} {
+      continue
+    }
     set master [$inst getMaster]
     set write_area [expr {$write_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }

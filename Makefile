@@ -24,7 +24,7 @@ include tools/equivalence.mk
 
 .PHONY: ci
 ci: offsets-check function placed-def early floorplan-check flow-gate
-	$(MAKE) --no-print-directory bench-probes bench-assert-fault
+	$(MAKE) --no-print-directory bench-probes bench-assert-fault bench-step-fault
 	$(MAKE) --no-print-directory bench-one-line lint-one-line
 	$(MAKE) --no-print-directory equiv merge-copies-fault equiv-fault
 	$(MAKE) --no-print-directory own-checks-gate own-checks-gate-case own-checks-faults

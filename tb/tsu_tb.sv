@@ -1269,6 +1269,7 @@ module tsu_tb;
     profile_t  profile_b;
     profile_t  steep_n;
     profile_t  steep_p;
+    profile_t  steep_n_low;
     real       worst;
     real       rate;
     real       rates [NUM_LINES];
@@ -1412,6 +1413,20 @@ module tsu_tb;
     rate_case("case Q2, line 0 judged", steep_n, steep_n, 0, 400, 100, 0, aligned, rates, conflicts);
     ready_mode[1] = READY_HIGH;
     check_line_rate("case Q2", 0, rates, RATE_LIMIT, worst);
+
+    // Q3: one profile at SLOPE 0.12, fp_ready[1] low for the first 60
+    // cycles of every 600 once line 1 has sent 20 focal points. The pauses
+    // put the lines on different focal points, where their reads keep
+    // meeting in the same banks at this SLOPE. Only line 1, the line
+    // behind, may give up focal points for that, and line 0 must keep its
+    // own rate. A line 0 that also gave them up while ahead ran at about
+    // 8.9 cycles on this input.
+    steep_n_low = tsu_tb_profiles::ramp(-181, 31, 0.75, tsu_tb_profiles::step_word(0.12, 0));
+    stall_every_after(1, 20, 600, 60);
+    rate_case("case Q3, line 0 judged", steep_n_low, steep_n_low, 0, 800, 100, 0, aligned, rates,
+              conflicts);
+    ready_mode[1] = READY_HIGH;
+    check_line_rate("case Q3", 0, rates, RATE_LIMIT, worst);
 
     // M: both lines on one marker at a low SLOPE, so that a read pattern
     // stays for many focal points, with reads that are not all shared. In

@@ -1428,6 +1428,17 @@ module tsu_tb;
     ready_mode[1] = READY_HIGH;
     check_line_rate("case Q3", 0, rates, RATE_LIMIT, worst);
 
+    // S5: as case N at SLOPE 0.1, fp_ready[1] low for 100 cycles once line
+    // 1 has sent 20 focal points. The lines stay on different focal points
+    // after the stall and no longer share their reads, so this is of the
+    // class of the known miss and is recorded, not failed.
+    steep_n_low = tsu_tb_profiles::ramp(-181, 31, 0.75, tsu_tb_profiles::step_word(0.1, 0));
+    stall_once(1, 20, 100);
+    rate_case("case S5, stall 100, SLOPE 0.1", steep_n_low, steep_n_low, 0, 300, 100, 0, aligned,
+              rates, conflicts);
+    ready_mode[1] = READY_HIGH;
+    judge_unshared("case S5", rates, MISS_LISTED, RATE_LIMIT, worst);
+
     // M: both lines on one marker at a low SLOPE, so that a read pattern
     // stays for many focal points, with reads that are not all shared. In
     // M1 and M2 line 1 is one or one and a half samples later on the same

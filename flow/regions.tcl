@@ -667,6 +667,56 @@ if {$::env(TSU_WRITE_FENCE) && $::env(TSU_LANE_HEADS)} {
     }
   }
   utl::report "$heads lane head registers and cells join the write fence"
+
+  # Synthesis leaves part of the deskew's release logic at the top level.
+  # Unfenced, global placement put those cells over the banks beside the
+  # write fence, and legalization then carried them into channels A and C,
+  # 500 um away (run 034). Each one whose nets join mostly the write
+  # fence's cells joins the fence too.
+  foreach inst [$block getInsts] {
+    set inst_name [string map {\\ {}} [$inst getName]]
+    if {[info exists ::tsu_owner($inst_name)]} continue
+    if {[string match "u_deskew.*" $inst_name] || [string match "u_write_swizzle.*" $inst_name]} {
+      set ::tsu_owner($inst_name) write
+    }
+  }
+  set adopted 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    foreach inst [$block getInsts] {
+      set inst_name [string map {\\ {}} [$inst getName]]
+      if {![regexp {^_\d+_$} $inst_name] || [info exists ::tsu_owner($inst_name)]} continue
+      array unset votes
+      set outside 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set terms [$net getITerms]
+        if {[llength $terms] > 32} continue
+        foreach other $terms {
+          set neighbour [$other getInst]
+          if {$neighbour eq $inst} continue
+          set other_name [string map {\\ {}} [$neighbour getName]]
+          if {[info exists ::tsu_owner($other_name)]} {
+            incr votes($::tsu_owner($other_name))
+          } elseif {![regexp {^_\d+_$} $other_name]} {
+            incr outside
+          }
+        }
+      }
+      if {![info exists votes(write)]} continue
+      set best write
+      foreach {name count} [array get votes] {
+        if {$count > $votes($best)} {
+          set best $name
+        }
+      }
+      if {$best eq "write" && $votes(write) > $outside} {
+        set ::tsu_owner($inst_name) write
+        incr adopted
+      }
+    }
+  }
+  utl::report "$adopted top-level cells join the write fence"
 }
 
 # ----------------------------------------------------------------------------

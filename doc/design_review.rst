@@ -23,8 +23,14 @@ rules and the second by reading the reset paths of the lanes. Case R23
 was found in the RTL of revision 2 with the bench's rate cases. Cases R24
 to R34 come from a review, by reading only, of revisions 2 and 3 (sections
 3.3, 4.2, 4.5 and 4.6 and section 2 of the interface document), made
-before the RTL of revision 3. Every fault was fixed in the specification
-or is listed with the reason for no fix.
+before the RTL of revision 3. Cases R35 to R38 were found in the RTL of
+revision 3 by runs at its ports: a simulation of the LINES = 1 build from
+random start values, a periodic stall of one consumer, and two lines on
+one marker at a low SLOPE, and R38 by comparing interface section 2 with
+specification 3.3. Cases R39 to R44 come from a review, by reading only,
+of revision 4 (sections 3.3, 4.5, 4.6 and 11, and section 2 of the
+interface document), made before its layout. Every fault was fixed in the
+specification or is listed with the reason for no fix.
 
 The faults are listed in the following table, with the test or run that
 covers each. Bench runs are named by their ``+test`` plusarg. The status gives the
@@ -296,22 +302,21 @@ last result of each test or run.
        output stalled for 15 to 22 cycles, and lines on unrelated
        gradients at a low SLOPE take up to 9.4.
      - high
-     - Revision 3: lines start their focal points together, lines bound
-       to one marker keep the same focal point, and line 0 moves one focal
-       point against line 1 while the lines keep meeting in one bank
+     - Revision 3: lines start their focal points together, and a line
+       moves one focal point while the lines keep meeting in one bank
        (section 3.3). Run 033: the bank offset table is chosen against two
-       lines whose reads are not all shared (section 4.5). Lines on one
-       marker whose samples differ by a sample or more at a low SLOPE
-       still miss 8.4.
-     - workload cases L0 to L4, S0 to S4 (back in step from focal point
-       100), U, Q and Q1, each judged against 8.4; cases M1, M2 and the
-       48 drawn cases R of the remaining miss, judged by sign-off's goal;
-       make rate-sweep, outside sign-off
-     - L, S, U and Q passed in the whole sign-off run 033; M1 takes 8.504
-       there, M2 8.000 and R at most 8.396, a miss listed in
-       signoff/pending; make rate-sweep finds 41 of 1,200 drawn cases over
-       8.4, worst 9.547 (80 with the table of run 032), and in its broad
-       draws 15 of 420 lines on unrelated gradients bound to one marker
+       lines whose reads are not all shared (section 4.5). Revision 4: no
+       line waits for the other to reach its focal point, and of lines on
+       one marker only the one behind moves. Lines on one marker whose
+       samples differ by a sample or more at a low SLOPE still miss 8.4.
+     - workload cases L0 to L4, S0 to S4, U, Q to Q3, M1 and M2, each
+       judged against 8.4; cases S5, M3 and the 48 drawn cases R of the
+       remaining miss, judged by sign-off's goal; make rate-sweep, outside
+       sign-off
+     - every bench case at or under 8.4 (worst R at 8.396, simulator run
+       of commit 4d40156); make rate-sweep finds 34 of 1,200 drawn cases
+       over 8.4 (worst 9.547) and 20 of 1,600 in its broad draws, 11 of
+       421 of them on unrelated gradients and 7 of 400 after a stall
    * - R24
      - Line B needs one new frame every focal point and is held at group
        0 for its window, while line A is never held. A waits at group 0
@@ -327,12 +332,12 @@ last result of each test or run.
        during each stall and, 31 cycles after it, waits for line 0 to
        catch up, so both run at about 10.7 cycles a focal point.
      - medium
-     - The waits start only after 255 cycles without a stall or a hold on
-       either line, so a line with a slow consumer is not followed
-       (section 3.3).
+     - Revision 3: the waits start only after 255 cycles without a stall
+       or a hold on either line. Revision 4: a line never waits for the
+       other to reach its focal point (section 3.3).
      - workload case Q (line 1 judged, line 0's output stalled
        periodically)
-     - passed: case Q, line 1 at 8.030 (simulator run of commit 5605890)
+     - passed: case Q, line 1 at 8.005 (simulator run of commit 4d40156)
    * - R26
      - Interface section 2 promised that lines on one profile present
        each beat in the same cycle and return to it after a stall, which
@@ -413,3 +418,100 @@ last result of each test or run.
      - Section 4.5 gives 14.
      - none (documents)
      - fixed in the documents
+   * - R35
+     - With LINES = 1 the step signals of the absent line were undriven, so
+       line 0 could read the other line as calm, moving and at another
+       group and never issue a focal point; which it did depended on the
+       start values.
+     - high
+     - Revision 4 drives them in the absent line's block. A lint of the
+       LINES = 1 build refuses undriven nets.
+     - bench-one-line (four states and seven random two-state starts),
+       lint-one-line
+     - passed: both in the simulator runs of commit 4d40156; failed before
+       the fix (four-state run and start 6, six undriven nets)
+   * - R36
+     - fp_ready[1] low for 40 cycles in every 400: after each pause line 0
+       waited at group 0 for line 1 to catch up, and ran at line 1's rate,
+       8.82 cycles a focal point.
+     - high
+     - Revision 4: a line never waits for the other to reach its focal
+       point (section 3.3).
+     - workload case Q2 (line 0 judged), pipeline model step check and its
+       ahead fault copy
+     - passed: Q2 at 8.027 (8.856 before the fix, simulator run of commit
+       4d40156); make model and make model-faults at commit afb7137
+   * - R37
+     - Two lines on one marker whose reads are not shared at a low SLOPE:
+       M1 (one sample later, SLOPE 0.2) took 8.504 cycles, and M3
+       (gradients 138/64 and 180/64, SLOPE 0.119) 9.194 cycles on line 0,
+       returning 16 half-words zero with LATE.
+     - high
+     - Revision 4's step rule takes M1 to 8.000 and M3 to 8.317; M3's
+       line 1 still reaches the age limit (section 4.5). No mend of the
+       bank load itself in this revision.
+     - workload cases M1 (judged), M3 (recorded, listed miss), make
+       rate-sweep
+     - M1 passed; M3 is a listed miss (33 half-words zero with LATE on
+       line 1, simulator run of commit 4d40156)
+   * - R38
+     - Interface section 2 said the lines return to step 31 cycles after a
+       stall, where specification 3.3 and the RTL use 255 cycles without a
+       stall or a window hold.
+     - low
+     - Both state the rule of revision 4 in the same terms.
+     - none (documents)
+     - fixed in the documents
+   * - R39
+     - Line 0 moved one focal point back after conflicts whenever the
+       lines were more than seven focal points apart, also when it was
+       ahead. With fp_ready[1] low 100 of every 400 cycles on one profile
+       at SLOPE 0.2, line 0 kept closing the distance to the held line and
+       followed its rate.
+     - high
+     - Of lines on one marker only the line more than seven focal points
+       behind moves (section 3.3).
+     - workload case Q3 (line 0 judged); a draw of 240 such acquisitions
+       gave 52 over 8.4 before the fix and 2 after
+     - passed: Q3 at 8.246 (8.921 with the earlier rule), simulator run of
+       commit 4d40156
+   * - R40
+     - Section 4.5 still said that lines on one profile are kept on the
+       same focal point, and section 3.3 that lines apart share no reads,
+       where they share the reads of the same half-word.
+     - low
+     - Both sections corrected.
+     - none (documents)
+     - fixed in the documents
+   * - R41
+     - The wait bound of section 3.3 was one cycle short (eight cycles
+       without conflicts), and a moved focal point costs nine cycles and
+       one of the other line, not eight.
+     - low
+     - Section 3.3 states both.
+     - none (documents)
+     - fixed in the documents
+   * - R42
+     - Interface section 2 spoke of fp_ready low where the rule counts a
+       stall (fp_valid high and fp_ready low), and gave no settling point.
+     - low
+     - Interface section 2 uses the stall and says from which focal point
+       the lines start together.
+     - workload cases S0 to S4 (paired starts from focal point 100)
+     - passed
+   * - R43
+     - Nothing said how the step rule and the move of a focal point behave
+       with LINES = 1.
+     - low
+     - Section 3.3: the absent line never makes line 0 wait or move.
+     - bench-one-line
+     - passed (simulator run of commit 4d40156)
+   * - R44
+     - Revision 4 leaves two lines on one profile apart after a stall, so a
+       single stall at a low SLOPE puts them in the class of the known
+       miss, which no bench case recorded.
+     - medium
+     - Listed with the miss (section 4.5); workload case S5 records it.
+     - workload case S5 (recorded), make rate-sweep (one output stalled)
+     - listed: S5 at 8.095; 7 of 400 drawn acquisitions over 8.4, worst
+       8.859 (make rate-sweep at commit 4d40156)

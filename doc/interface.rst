@@ -135,12 +135,16 @@ presented in cycle 12 and beat 1 in cycle 16, counting the first delay
 update of that focal point as cycle 0, and a line presents two beats every
 eight cycles. With LINES = 2, two running lines start their focal points
 in the same cycle, and two lines started by one write keep the same focal
-point (specification, section 3.3). Two such lines on one profile, with
-fp_ready high on both, therefore present each beat in the same cycle, also
-after a window hold. After fp_ready of one line has been low, the lines
-return to this once both streams have run without a stall for 31 cycles,
-and the line that is ahead waits at the start of a focal point for up to
-seven focal points.
+point until one of them is held back (specification, section 3.3). Two
+such lines on one profile, with fp_ready high on both, therefore present
+each beat in the same cycle, also after a window hold. After a stall of
+one line's stream (fp_valid high and fp_ready low), that line stays behind
+by the focal points that it lost. Once both have run for 255 cycles without
+a stall or a window hold, the lines start their focal points in the same
+cycle again, from the first focal point after the ones that they are then
+issuing. Their beats then leave within a few cycles of each other, since
+lines on different focal points share few reads. A line never waits for
+the other line to reach its focal point.
 
 3 Lanes
 =======

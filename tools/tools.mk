@@ -159,7 +159,7 @@ eco: route
 	    > $(FLOW_BUILD)/eco.log 2>&1)
 
 edits: eco
-	$(call staged,edits,$(STAMPS)/eco $(addprefix $(HOOKS)/,eco.tcl ties.tcl port_chains.tcl extraction.tcl) $(TSU_ROOT)/tools/edits.tcl $(SHIFT_SDC),\
+	$(call staged,edits,$(STAMPS)/eco $(addprefix $(HOOKS)/,eco.tcl ties.tcl port_chains.tcl scan_slew.tcl extraction.tcl) $(TSU_ROOT)/tools/edits.tcl $(SHIFT_SDC),\
 	  $(ECO_ROUTE_ARGS) $(EXTRACTION) $(ECO_SETTINGS) CHAIN_DISTANCE=$(CHAIN_DISTANCE),$(ORFS_RESULT)/5_route.odb,\
 	  env TSU_ROOT=$(TSU_ROOT) DATABASE_IN=$(ORFS_RESULT)/5_route_eco.odb \
 	    DATABASE_OUT=$(ORFS_RESULT)/5_route.odb SDC_FILE=$(ORFS_RESULT)/5_route.sdc \

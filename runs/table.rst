@@ -139,6 +139,10 @@ whole sign-off                        routed)               ff)
 033 bank table against  sign-off      +0.30 / +0.40 --      +0.125   48,628           0         6.50
 two lines, spines in                  (-0.459               (routed)
 their bands' channels                 routed)
+034 revision 4, lane    sign-off      +0.62 / +0.33 --      +0.114   27,966           0         6.50
+heads and release cells               (+0.088               (routed)
+in the write fence,                   routed)
+scan nets' slew
 ======================= ============= ============= ======= ======== ================ ========= =========
 
 Runs 001 to 003 had no timing repair on the placement, so their placed WNS
@@ -176,11 +180,11 @@ router's count after the route end and the ECO stage, and that of run 029 after 
 ECO stage's second route of the last markers' nets. The DRC columns of runs 030 and 031
 are the route stage's count of markers after its last call; none of their
 layouts reached the ECO stage, and no sign-off ran on them. The overflow
-of runs 030 to 033 is the global router's total after its last pass, and
-the routed setup and hold of runs 032 and 033 are their sign-off figures. The other
+of runs 030 to 034 is the global router's total after its last pass, and
+the routed setup and hold of runs 032 to 034 are their sign-off figures. The other
 trials of run 031 are in its record. The placed WNS of run 020 was not kept.
 
 runs/signoff.csv is written by the sign-off command, under ``make signoff
 SIGNOFF_FLAGS=--record`` or ``signoff run --only ... --record`` for the
-figures of the checks run. It holds the 16 figures of the whole sign-off
-run 033 (``make signoff SIGNOFF_FLAGS=--record``).
+figures of the checks run. It holds the figures of the whole sign-off
+run 034 (``make signoff SIGNOFF_FLAGS=--record``).

@@ -16,11 +16,12 @@ ss_100C_1v60 with 5% OCV, and hold also at ff_n40C_1v95. Ports and
 registers are specified in the interface document (Dewas-TSU interface).
 
 Figures in these notes name the run that measured them. The final layout
-is that of run 033 (revision 3 of the RTL with the bank offset table of
-run 033), which routes clean and passes DRC and LVS but is **not signed
-off** (section 12). Its outline is 2,902.60 x 2,238.56 um (6.498 mm2,
-within the specification's limit of 6.5 mm2). Figures measured on it are
-marked *(run 033)*. The pin map,
+is that of run 034 (revision 4 of the RTL), which routes clean, meets
+setup and hold and passes DRC and LVS but is **not signed off** (section
+12). Its outline is 2,903.06 x 2,238.56 um (6.499 mm2, within the
+specification's limit of 6.5 mm2). Figures measured on it are marked
+*(run 034)*; figures marked *(run 033)* were measured on the layout of
+revision 3 and not again. The pin map,
 supply straps and floorplan are those of the earlier layouts, so their
 figures keep the mark *(run 026)*; figures marked *(run 028)* or *(run
 029)* were measured on the layouts of revision 1 and 2 and not again, and
@@ -105,7 +106,7 @@ core_clk comes from the chip clock spine, on the same root as beamsum, at
 105 MHz (9.523 ns). Its root mux sits at the north pin. The specification
 limits the insertion delay to 4.0 ns to every flop and SRAM clock pin,
 so that beamsum can be matched, and the skew to 0.6 ns. The insertion at
-each corner is listed in the following table *(run 033)*, measured by the
+each corner is listed in the following table *(run 034)*, measured by the
 clock-tree check on the routed layout without the OCV derates, on the
 flow's final extraction (the kit's worst-case rules with cut resistances,
 metal fill counted, at every corner).
@@ -113,19 +114,20 @@ metal fill counted, at every corner).
 ========= ================= ========= ========= ===========================
 Corner    Insertion (ns)    Middle    Skew (ns) Against the limits
 ========= ================= ========= ========= ===========================
-ss        3.683 to 4.286    3.98      0.603     insertion and skew over
-tt        2.065 to 2.451    2.26      0.386     met
-ff        1.385 to 1.681    1.53      0.297     met
+ss        3.585 to 4.243    3.91      0.658     insertion and skew over
+tt        2.019 to 2.424    2.22      0.405     met
+ff        1.363 to 1.655    1.51      0.292     met
 ========= ================= ========= ========= ===========================
 
 The middle of the range stands for the tree's arrival. The chip should
 balance beamsum's core_clk root to the block's mean insertion at each
 corner, which the hand-off Liberty views carry as the clock-tree arcs of
-core_clk. The routed tree of run 033 misses the insertion limit at ss by
-0.286 ns and the skew limit there by 0.003 ns, and meets both at tt and
-ff; its spine drivers stand in the channels of the taps that they feed
-(run 033 record). Run 032 read 3.570 to 5.094 ns at ss (skew 1.524 ns),
-and run 028 3.574 to 4.311 ns (skew 0.737 ns). The placed tree met them
+core_clk. The routed tree of run 034 misses the insertion limit at ss by
+0.243 ns and the skew limit there by 0.058 ns, and meets both at tt and
+ff; its spine drivers stand in the channels of the taps that they feed.
+Run 033 read 3.683 to 4.286 ns at ss (skew 0.603 ns), run 032 3.570 to
+5.094 ns (skew 1.524 ns), and run 028 3.574 to 4.311 ns (skew 0.737
+ns). The placed tree met them
 (3.32 to 3.71 ns, skew 0.40 ns, run 005).
 
 3.2 rx_clk0 to rx_clk3
@@ -137,15 +139,15 @@ balancing between them and core_clk. The lane inputs are timed against
 rx_clkL at the block's pin, so the PHY must deliver data 1.2 to 4.8 ns
 after the rising edge there, whatever the clock's insertion inside the
 block. The specification limits the rx skew to 0.5 ns. The insertion and
-skew at ss are listed in the following table *(run 033)*.
+skew at ss are listed in the following table *(run 034)*.
 
 ========= ================= =========
 Clock     Insertion (ns)    Skew (ns)
 ========= ================= =========
-rx_clk0   1.894 to 1.926    0.031
-rx_clk1   1.963 to 2.050    0.087
-rx_clk2   1.912 to 1.979    0.067
-rx_clk3   1.788 to 1.823    0.036
+rx_clk0   1.802 to 1.836    0.034
+rx_clk1   1.806 to 1.913    0.106
+rx_clk2   1.811 to 1.865    0.053
+rx_clk3   1.506 to 1.536    0.030
 ========= ================= =========
 
 A lane's clock must run while its reset is released, because the reset
@@ -476,41 +478,44 @@ every timing figure on an SRAM path in these views is an estimate.
 12 Not signed off
 =================
 
-The block is not signed off. The final layout, that of run 033, passes
-routing, DRC (the kit's deck, metal fill included), LVS and antennas. Its
-whole sign-off run leaves open the items listed in the following table
-*(run 033)*.
+The block is not signed off. The final layout, that of run 034, passes
+setup and hold in both modes at every corner, capacitance in mode func,
+clock-pin slew, routing, DRC (the kit's deck, metal fill included), LVS
+and antennas. Its whole sign-off run leaves open the items listed in the
+following table *(run 034)*.
 
 ======================== ===================== ================================
 Check                    Figure                Where
 ======================== ===================== ================================
-Setup at ss              -0.459 ns on 64 ends  the deskew's release from one
-                                               lane's head to the other lanes'
-                                               heads across the west strip
-Capacitance              29 pins at ss, 10 at  lane 2's input ports and their
-                         tt                    buffers, whose nets the router
-                                               detoured
-Slew, limit 0.75 ns      2,814 pins at ss, 281 scan-enable pins behind the
-                         at tt, 94 at ff       scan-enable tree's upper
-                                               levels, and lane 2's inputs
-Clock-pin slew, 150 ps   173.48 ps on 8 pins   line 1's assembly
-at tt
-core_clk insertion at ss 3.683 to 4.286 ns     clock-tree check, section 3.1
+Slew, limit 0.75 ns      31 pins at ss, 6 at   two repair buffers' nets that
+                         tt, 3 at ff (worst    the edit stage's route detoured
+                         2.478 ns)             (2,445 um for about 300 um at
+                                               the west end of channel B, and
+                                               2,138 um for 170 um beside line
+                                               1's table), and scan-enable
+                                               pins of clock-gate copies at
+                                               0.751 to 0.77 ns
+Capacitance              1 pin in mode shift   the repair buffer that drives
+                         at ss (483.6 fF       the second of those nets, on a
+                         against 353.4 fF)     test net
+core_clk insertion at ss 3.585 to 4.243 ns     clock-tree check, section 3.1
                          against 4.0 ns
-core_clk skew at ss      0.603 ns against 0.6  clock-tree check, section 3.1
+core_clk skew at ss      0.658 ns against 0.6  clock-tree check, section 3.1
                          ns
-Sustained rate           8.504 cycles a focal  two lines on one marker whose
-                         point against 8.4     samples differ by a sample or
-                                               more at a low SLOPE
-                                               (specification 4.5)
+Sustained rate           every bench case at   two lines on one marker whose
+                         or under 8.4 (8.396); samples differ at a low SLOPE
+                         34 of 1,200 and 20 of (specification 4.5)
+                         1,600 drawn cases
+                         over 8.4, worst 9.547
 ======================== ===================== ================================
 
-Hold is met in both modes at every corner, and recovery, removal and
-output setup are met. The lane 2 input ports that miss their
-capacitance limit present up to 757 fF at ss (lane2_data[2]) to the
-chip's driver of lane 2. The IR share of section 7.2 rests on an estimate of the met5
-drop, and the power of the banks and tables in section 7.3 is still that
-of run 023.
+The slew misses sit on test nets and on two nets of the edit stage's
+slew repair; the functional paths through them meet their timing. Lines
+whose reads are not shared can also fall behind the age limit of
+specification 4.2 at a low SLOPE and return zeros with LATE (the bench's
+case M3, 33 half-words on line 1). The IR share of section 7.2 rests on an
+estimate of the met5 drop, and the power of the banks and tables in
+section 7.3 is still that of run 023.
 
 The hand-off views and the Gray report by bus and bit were made from the
-layout of run 033 (runs/033-handoff-readback.txt, runs/033-gray-skew.txt).
+layout of run 034 (runs/034-handoff-readback.txt, runs/034-gray-skew.txt).
